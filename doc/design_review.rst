@@ -1,0 +1,140 @@
+yapok-fe design review
+======================
+
+Before any design work, the plan was reviewed against the specification by reviewers who had
+no part in it and were given only the specification and the plan. Each looked for one kind of
+fault across the whole design (ordinary operation, limits and errors and mode changes,
+budgets) by working concrete cases through it and recomputing its budgets. A fault was
+reported only with a failing case. A further general review of the same plan found no new
+fault and added the two test points noted under R1 and R4. The plan was then corrected, and
+the block specification and the interface note follow the corrected plan.
+
+Nothing below has been run yet, so every cover is planned. The bench runs are those listed
+in the block specification's verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix in this design
+     - covered by
+   * - R1
+     - A slot model of the plan's arbiter at uniform full load with 32 buffers a link filled
+       88.4% of output slots (60,000 slots, three seeds), against 93%. Priority grants in the
+       first iteration all went to the same long queues.
+     - high
+     - First-iteration grants are plain round-robin. Inputs accept high priority first in
+       both iterations and outputs grant it first in the second. The model then gave 94.9%
+       (93.0% at 24 buffers), and ``CELLS_PER_LINK`` is chosen only among values that reach
+       93%.
+     - Planned: the reference model's slot-use run and the workload bench run
+       (``slot_use_pct`` of at least 93). The margin is about one point, so the workload
+       run states its far-end credit limit and round trip.
+   * - R2
+     - Match at edge M, selects loaded at M+1, beats 2 and 3 crossing at M+5 and M+6, and
+       the next match reloading the selects at M+5. Every cell followed by a different match
+       lost beats 2 and 3.
+     - high
+     - The match is staged at ``4S+5``. Selects, ``om_valid`` and ``om_sop`` load from the
+       staging register at beat 0 (``4S+8``) and hold for four cycles.
+     - Planned: the single-cell queues run (consecutive different matches) and the model
+       traces run, beat by beat.
+   * - R3
+     - Link 3 holds 27 cells and its input module 5 credits. A core reset empties the
+       buffers and 32 credits are announced, so the input module holds 37 for 32 buffers and
+       the 33rd cell pops an empty free list. Re-enabling a link failed the same way.
+     - high
+     - Link enables reset to 0. A disable is a link reset in which the input module clears
+       its credits. An enable announces ``CELLS_PER_LINK`` less the buffers held. A cell
+       that finds no buffer is dropped and counted without a credit.
+     - Planned: the core reset and link enable runs with the credit sum asserted, and the
+       message Murphi model.
+   * - R4
+     - ``reg_req`` rises at 0 ns, the core acknowledges at 4 ns and ``rst_core_n`` falls at
+       10.5 ns. ``reg_ack`` is still high from 30 to 40 ns, the core repeats the access
+       after the reset, and every later access is off by one.
+     - high
+     - The core side of the handshake is reset by ``rst_reg_n`` synchronised into
+       ``clk_core``. A core reset only holds off a new access, which is made once after it.
+     - Planned: the core reset run in each handshake phase, including one to three core
+       cycles after the acknowledge rises, with an access in the first cycle after the
+       reset and one acknowledge a request.
+   * - R5
+     - Output 5 has a limit of 16 and 16 cells in flight. Rewriting the limit reloaded the
+       counter, so 32 cells went toward 16 buffers. Lowering the limit from 16 to 8 with 12
+       in flight allowed 20.
+     - high
+     - Each output counts cells in flight and compares the count with its limit. A limit
+       write never loads the count. A credit with nothing in flight is counted as an error
+       and ignored.
+     - Planned: the credit limits run, with a far end that fails on overflow.
+   * - R6
+     - In a 174 by 218 um core the western 116 um held three SRAM columns (99.75 um) and
+       left 16.5 um for the input strip and three channels, against about 47 um needed
+       (513 um2 a link, plus the CRC check and the SRAM hold buffers).
+     - high
+     - Only the 256-bit paths and the receivers stay beside the SRAM pins (about 250 um2 a
+       link, channels of 12 to 16 um). Queue managers move to the middle with the arbiter,
+       column positions follow the region areas, and the crossbar's vertical spread runs on
+       M5 and M7 over the SRAMs.
+     - Planned: the first placement and global route, with region densities and the
+       congestion map in the run record.
+   * - R7
+     - With the base at 44.5%, the 48% ceiling allows 7.9% more cell area. The
+       specification's "about 8%" gives 48.06% and a 4,000-cell check 48.4%.
+     - high
+     - The CRC check is sized against 7.9% (about 787 um2 at the estimate), and both
+       revisions are synthesized and placed on the proposed outline before it is frozen.
+     - Planned: the floorplan check's utilization on both revisions before RTL freeze and on
+       the routed layouts.
+   * - R8
+     - A queue count that falls only at the second read leaves a one-cell queue matched in
+       slot n showing 1 at the next capture, and the empty queue is matched again. A
+       dequeue and an enqueue on a one-cell queue in one cycle lost the new cell.
+     - medium
+     - The dequeue lands in the status by ``4S+7``, before the capture at ``4S+8``. On a
+       one-cell queue the head takes the enqueued cell.
+     - Planned: the pipeline Murphi model and the single-cell queues run with enqueues at
+       every slot phase.
+   * - R9
+     - Start-up credits from the far end on top of a limit of 32 let 64 cells go toward 32
+       buffers. A limit of 4 with a six-slot far-end loop filled 65% of slots.
+     - medium
+     - The far end sends no start-up credits and the limit is a cap. The specification
+       states the minimum limit for line rate.
+     - Planned: the message Murphi model and the credit limits run at the minimum limit.
+   * - R10
+     - With 24 buffers, inputs 1 to 8 each keep a queue at four or more cells while input 0
+       holds three cells in each of eight queues, all low priority. Strict priority grants
+       never reached input 0, and outputs 8 and 9 idled.
+     - medium
+     - First-iteration grants are plain round-robin (R1) and reach every request in turn.
+     - Planned: the hot flows run, in which the input with short queues must progress.
+   * - R11
+     - A bad-destination drop, a cut-short drop and a read-out free each owed a credit in
+       one cycle. ORed onto ``im_credit``, two were lost.
+     - medium
+     - A pending-credit count a link takes every free and sends one credit a cycle. In this
+       design the receiver frees at most one buffer a cycle, so at most two frees meet.
+     - Planned: the protocol errors run, with two frees in one cycle while a third credit is
+       pending.
+   * - R12
+     - With no via stack over the SRAMs, each SRAM (4.76 mA at 3 mW and 0.63 V) was fed
+       along 0.12 um M5 straps from the gaps: 17.9 mV from both ends against 18.9 mV, and
+       71 mV from one end.
+     - medium
+     - M5-to-M8 via stacks under every M8 strap, over the SRAMs too, and an M8 strap across
+       every gap. M8 straps at a pitch of 20 um or less over the SRAMs keep the M5 share
+       under 2.5 mV.
+     - Planned: the sign-off IR check at 3 mW a SRAM.
+   * - R13
+     - Beats at cycles 0, 3, 6 and 9 add six cycles, which turned the plan's 15 to 19 into
+       21 to 25 against 24.
+     - medium
+     - The bound applies to back-to-back beats, and each idle cycle inside a cell adds one
+       to it. This design's 17 to 20 becomes 17 + i to 20 + i.
+     - Planned: the latency run (``latency_cycles``) and the idle beats run, which checks
+       the latency with idle cycles.

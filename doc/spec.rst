@@ -1,0 +1,735 @@
+yapok-fe block specification
+============================
+
+yapok-fe is the central-stage switch element of one plane of a Clos router fabric. Ten
+input-module links bring 64-byte cells in at the west edge. Each link stores its cells in
+its own 64x256 SRAM under ten virtual output queues, a central arbiter matches inputs to
+outputs once every four-cycle slot, and a 10x10, 128-bit crossbar drains the matched cells
+to ten output-module links at the east edge. The block is built flat in ASAP7 at 900 MHz
+(1.111 ns) with ten ``fakeram7_64x256`` macros. What is seen at the ports and registers is
+in the interface note (``doc/interface.rst``).
+
+There are two revisions of the one level. ``yapok_fe`` is the base revision.
+``yapok_fe_crc`` adds a CRC-8 check on every arriving cell. It is built from the same RTL
+with the package parameter ``CRC_CHECK`` set by the compile-time define ``YAPOK_FE_CRC``,
+and is laid out on the frozen base floorplan.
+
+Units
+-----
+
+=========================  =====  ======================================================================
+module                     count  function
+=========================  =====  ======================================================================
+``yapok_fe``               1      top: units, reset synchronisers, scan ports
+``fe_rx``                  10     input port register, framing, write buffer, SRAM writes, enqueue decision
+``fe_crc8``                10     CRC-8 of each cell (final revision only)
+``fe_buf``                 10     SRAM port schedule around ``fe_sram_64x256``
+``fe_sram_64x256``         10     wrapper of one ``fakeram7_64x256``
+``fe_qm``                  10     free list, next-pointer array, ten queues, pending credits
+``fe_rdctl``               10     two SRAM reads a cell, read register, beat register
+``fe_arb``                 1      request capture, two request-grant-accept iterations, pointers, in-flight counts
+``fe_xbar``                1      select staging, replicated select registers, AND-OR crossbar
+``fe_tx``                  10     output port registers, ``om_credit`` capture
+``fe_regs``                1      registers, counters, read mux, core side of the handshake
+``fe_regport``             1      ``clk_reg`` side of the handshake
+``fe_sync``                       two-flop synchroniser
+``fe_rst_sync``                   reset synchroniser with scan bypass
+``fe_clkgate``                    clock gate with test enable
+=========================  =====  ======================================================================
+
+Slot schedule
+-------------
+
+Every unit keeps its own copy of a two-bit slot phase, reset to 0 by the core reset and
+counting 0, 1, 2, 3 from the first cycle after it. Below, cycle ``4S+p`` is phase ``p`` of
+slot ``S``, and an edge is named after the cycle that it starts. A value "registered at
+``n``" is seen from cycle ``n`` on.
+
+The SRAM is read in phases 0 and 2 and written in phases 1 and 3. A read presents address
+and ``ce`` in the cycle, and the data is on ``rd_out`` in the next cycle and holds until the
+next read.
+
+Input side, for a cell whose beat 3 is in the port register in cycle ``t``:
+
+* Beat ``k`` is in the ``fe_rx`` port register one cycle after it is on the pins.
+* Even beats are kept in the low half of the write buffer. An odd beat is written with its
+  pair, ``{odd beat, low half}`` at word ``{buffer, pair}``, in the cycle it is in the port
+  register if that cycle is an odd phase; otherwise it is kept in the high half and written
+  from ``{high half, low half}`` in the next cycle, which is an odd phase. Pair 0 is beats 0
+  and 1, pair 1 is beats 2 and 3.
+* A buffer is taken from ``fe_qm`` in the cycle that the first beat is in the port register.
+* In cycle ``t`` the CRC of the cell is completed and compared. The check stage register
+  holds the cell's outcome in cycle ``t+1``, and ``fe_rx`` presents the enqueue or the
+  release of the buffer to ``fe_qm`` in that cycle (the enqueue decision). ``fe_qm`` updates
+  the queue at ``t+2`` and its registered queue status at ``t+3``.
+
+Arbiter, for slot ``S``:
+
+* At ``4S`` the arbiter registers the queue status (lengths saturated at 5) and the match
+  of slot ``S-1`` is in its match register.
+* Cycle ``4S`` (phase 0): effective lengths are the status less the match of slot ``S-1``.
+  An input requests an output when the effective length is at least 1 and the output's
+  in-flight count is below its limit; the request is high priority when the effective
+  length is 4 or more. First-iteration grants.
+* Cycle ``4S+1``: first-iteration accepts and pointer updates.
+* Cycle ``4S+2``: second-iteration grants among unmatched inputs and outputs.
+* Cycle ``4S+3``: second-iteration accepts. The match is registered at ``4S+4``, and the
+  in-flight counts of matched outputs rise at ``4S+4``.
+
+The capture at ``4S`` takes the status seen in cycle ``4S-1``, so a cell whose beat 3 is in the
+port register in cycle ``t`` can be matched in slot ``S`` when ``t <= 4S-4``. The in-flight
+count used in phase 0 of slot ``S`` is the one seen in cycle ``4S``. An ``om_credit`` pulse on
+the pins in cycle ``c`` is registered by ``fe_tx`` (seen in ``c+1``) and lowers the count seen
+from ``c+2``.
+
+Because each dequeue lands in the status by ``4S+7``, the status registered at ``4S+8`` holds
+every match up to slot ``S``, and only the match of slot ``S+1`` has to be subtracted.
+
+Output side, for a match of slot ``S``:
+
+* ``4S+4``: the match is in the arbiter's match register (one cycle).
+* ``4S+5``: ``fe_qm`` and ``fe_xbar`` have registered their copy of the match. ``fe_qm``
+  dequeues in this cycle: count, head and buffer out.
+* ``4S+6`` (phase 2): the dequeued buffer is registered; ``fe_rdctl`` reads word
+  ``{buffer, 0}``.
+* ``4S+8`` (phase 0): word 0 is captured, beat 0 is in the beat register, and word
+  ``{buffer, 1}`` is read. The crossbar select registers load from the staging register.
+* ``4S+9``: beat 0 is in the ``om_`` port register; beats 1 to 3 follow in
+  ``4S+10`` to ``4S+12``. Read control releases the buffer to ``fe_qm`` in ``4S+9``.
+
+Credits. ``fe_qm`` keeps a pending count for its link. The buffers freed in cycle ``c``
+(``release_valid`` from ``fe_rx``, ``free_valid`` from ``fe_rdctl``) are added in that cycle, and
+one credit a cycle is drained into ``fe_qm``'s ``credit`` register, so a lone free in cycle ``c``
+gives ``credit`` in ``c+1`` and ``im_credit`` on the pins in ``c+2``. When the link enable rises in
+cycle ``c``, the pending count is set at ``c+1`` to the number of free buffers after the frees
+and the allocation of cycle ``c``; while the link is disabled the pending count is held at 0. An input module that sees ``im_credit`` high in
+cycle ``c`` may start a cell in ``c+1``.
+
+The latency from the first beat on the ``im_`` pins to the first beat on the ``om_`` pins
+is 17 to 20 cycles for back-to-back beats, against the specification's 24.
+
+Unit connections
+----------------
+
+Signals are named from the driving unit. All are single-cycle unless marked as levels.
+
+``fe_rx`` (per link) to and from ``fe_qm``:
+
+==================  ========  ===  ==================================================================
+signal              width     dir  meaning
+==================  ========  ===  ==================================================================
+``alloc_valid``     1         in   a free buffer is offered (level, registered in ``fe_qm``)
+``alloc_buf``       5         in   the offered buffer
+``alloc_take``      1         out  the offered buffer is taken this cycle
+``enq_valid``       1         out  enqueue ``enq_buf`` on queue ``enq_dest`` this cycle
+``enq_dest``        4         out  destination, below 10
+``enq_buf``         5         out  buffer holding the cell
+``release_valid``   1         out  return ``release_buf`` to the free list this cycle
+``release_buf``     5         out  buffer of a dropped cell
+``credit``          1         in   one credit to send on ``im_credit`` (registered by ``fe_rx``)
+==================  ========  ===  ==================================================================
+
+``fe_rx`` to ``fe_buf``: ``wr_req``, ``wr_addr[5:0]``, ``wr_data[255:0]``, asserted only in
+odd phases. ``fe_rx`` to ``fe_regs``: ``ev_enqueue``, ``ev_error``, ``ev_cause[3:0]``,
+``ev_discard``, ``ev_crc_error``, at most one each a cycle. ``fe_regs`` to ``fe_rx`` and
+``fe_qm``: ``link_enable`` (level).
+
+``fe_qm`` (per link) to and from ``fe_arb``, ``fe_rdctl`` and ``fe_regs``:
+
+==================  ========  ===  ==================================================================
+signal              width     dir  meaning
+==================  ========  ===  ==================================================================
+``voq_status``      10 x 3    out  registered queue lengths, saturated at 5
+``match_valid``     1         in   the arbiter's match of this input (one cycle, at ``4S+4``)
+``match_dest``      4         in   the matched output
+``deq_valid``       1         out  a dequeued buffer (registered, at ``4S+6``)
+``deq_buf``         5         out  the dequeued buffer
+``free_valid``      1         in   from ``fe_rdctl``: return ``free_buf`` to the free list
+``free_buf``        5         in   the buffer read out
+``held``            6         out  buffers held (level)
+==================  ========  ===  ==================================================================
+
+``fe_rdctl`` (per link) to ``fe_buf``: ``rd_req``, ``rd_addr[5:0]`` in even phases;
+from ``fe_buf``: ``rd_data[255:0]``. To ``fe_xbar``: ``beat[127:0]``, registered.
+
+``fe_arb`` outputs: per input ``match_valid``, ``match_dest[3:0]``; per output
+``grant_valid``, ``grant_src[3:0]``, all in the match register for one cycle at ``4S+4``;
+per output ``in_flight[5:0]`` (level) and ``ev_credit_error``. Inputs: ``voq_status`` of
+every input, per output ``credit_limit[5:0]`` from ``fe_regs`` and ``credit_return`` from
+``fe_tx``.
+
+``fe_xbar`` to ``fe_tx`` per output: ``data[127:0]``, ``valid``, ``sop``, combinational
+from the select and beat registers, registered at the ``om_`` pins by ``fe_tx``. ``fe_tx``
+sends ``credit_return`` (its registered ``om_credit``) to ``fe_arb`` and ``ev_cell`` to
+``fe_regs`` with the first beat.
+
+Register port. ``fe_regport`` registers ``reg_req``, ``reg_we``, ``reg_addr`` and
+``reg_wdata`` on ``clk_reg``. ``fe_regs`` synchronises the request level, and when it sees it
+high with its acknowledge low and the core out of reset it makes the access, holds the read
+data and raises its acknowledge; when it sees the request low it lowers the acknowledge.
+``fe_regport`` synchronises the acknowledge, loads ``reg_rdata`` from the held read data in
+the cycle the synchronised acknowledge rises, and drives ``reg_ack`` from a register.
+
+Clocking and resets
+-------------------
+
+The block has two clocks, both entering on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 64
+
+   * - clock
+     - period
+     - mode
+     - sinks
+   * - ``clk_core``
+     - 1.111 ns
+     - ``func``
+     - all units except ``fe_regport``, the ten SRAM clock pins, two reset synchronisers
+   * - ``clk_reg``
+     - 10 ns
+     - ``func``
+     - ``fe_regport`` and its reset synchroniser, fewer than a hundred flip-flops
+   * - both
+     - 10 ns
+     - ``shift``
+     - the scan chains, with ``scan_en`` and ``scan_mode`` at 1
+
+``clk_core`` enters at the centre of the south edge, which is about as far from the west
+strip as from the east transmitters, and one tree drives all its sinks. ``clk_reg`` is
+asynchronous to it and stays local to the register port pins. In shift mode both clock pins
+carry the tester's 10 ns clock and are timed as synchronous, because a chain may pass from
+``clk_reg`` flip-flops to ``clk_core`` ones.
+
+Resets. Each reset pin is synchronised by ``fe_rst_sync`` into each domain that it resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 48
+
+   * - instance
+     - pin
+     - clock
+     - resets
+   * - ``u_rst_core``
+     - ``rst_core_n``
+     - ``clk_core``
+     - the core domain, except the core side of the handshake
+   * - ``u_rst_reg``
+     - ``rst_reg_n``
+     - ``clk_reg``
+     - ``fe_regport``
+   * - ``u_rst_handshake``
+     - ``rst_reg_n``
+     - ``clk_core``
+     - the core side of the handshake in ``fe_regs`` (acknowledge level, read-data hold)
+
+The synchroniser is two flip-flops without reset that sample the pin level, so a reset
+starts and ends two to three cycles of its clock after the pin changes, and the clock must
+run during reset. Its output is an active-high synchronous reset. No other flip-flop sees a
+reset pin, because no ASAP7 scan flip-flop has an asynchronous reset. In ``scan_mode`` the
+synchroniser is bypassed and the reset follows the pin, so the tester controls it.
+
+* A core reset alone empties the queues and clears the core registers, counters, pointers
+  and in-flight counts. All links are left disabled, so no credit is announced until
+  software enables a link. A register request held during the reset is made once after it.
+* A register port reset alone abandons the handshake on both sides and touches nothing
+  else. The core side leaves this reset within three core cycles (3.3 ns) of the pin
+  rising and the ``clk_reg`` side only after 20 to 30 ns, so a request raised in the first
+  ``clk_reg`` cycle after the reset always finds the core side ready.
+
+The interface note gives what each reset does at the ports.
+
+Clock gates. ``fe_clkgate`` wraps the kit's integrated clock gate (``ICGx1``, which latches
+its enable while the clock is low) and ties its test enable to ``scan_en``, so gated
+registers shift in shift mode. Gates are used on wide registers that load in few cycles:
+
+* ``fe_rx``: the low and high halves of the write buffer
+* ``fe_rdctl``: the upper half of the read register
+* ``fe_qm``: the next-pointer array
+* ``fe_arb``: the status capture and the request registers, once a slot
+* ``fe_xbar``: the staging and select registers of each output, once a slot
+* ``fe_regs``: the credit limits, each counter, the request capture and the read-data hold
+
+A gate's enable includes the reset of the registers behind it. Their resets are
+synchronous, so a closed gate would otherwise hold them through a reset.
+
+Clock tree. The port registers (data, valid, start and credit registers of both link
+sides, and the ``fe_regport`` registers) are balanced to the mean clock arrival of their
+clock, because the specification's port delays count from that arrival. The sign-off check
+holds each of them within 5% of the period or 30 ps of the mean. The SRAM clock pins are
+sinks of the register tree with no branch of their own, so the read data and the registers
+that capture it share the skew budget of any register pair.
+
+Crossings. Four groups of paths cross between the clocks: the request level into its
+synchroniser, the address, write enable and write data into the core's request capture,
+the acknowledge level into its synchroniser, and the held read data into ``reg_rdata``. Each
+is bounded at one core period (1.111 ns) with no hold check. The core takes the address and
+data two core cycles after the first synchroniser stage sees the request, and the
+``clk_reg`` side loads ``reg_rdata`` two ``clk_reg`` cycles after its first stage sees the
+acknowledge. A data path of at most one core period is therefore settled at least a core
+cycle before it is used. The reset pins reach only the first stage of their
+synchronisers and get the same bound. In shift mode they reach the flip-flops through the
+bypass and are timed as inputs.
+
+Latency
+-------
+
+The table counts from cycle ``f``, in which beat 0 is on the ``im_`` pins, for a cell
+whose beats are back to back and which meets no contention (an empty queue, a free output
+with a credit). Cycle names are those of the slot schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - step
+     - cycles
+     - seen from
+   * - beat 0 in the ``fe_rx`` port register
+     - 1
+     - ``f+1``
+   * - beats 1 to 3 in the port register
+     - 3
+     - ``t = f+4``
+   * - CRC completed and compared, check stage register
+     - 1
+     - ``t+1``
+   * - enqueue applied by ``fe_qm``
+     - 1
+     - ``t+2``
+   * - registered queue status
+     - 1
+     - ``t+3``
+   * - capture at the next slot boundary
+     - 1 to 4
+     - ``4S >= t+4``
+   * - grant and accept, two iterations, match register
+     - 4
+     - ``4S+4``
+   * - match copied by ``fe_qm`` and ``fe_xbar``, dequeue
+     - 1
+     - ``4S+5``
+   * - dequeued buffer registered, read of word 0 (phase 2)
+     - 1
+     - ``4S+6``
+   * - word 0 on the SRAM output
+     - 1
+     - ``4S+7``
+   * - beat 0 in the beat register, select registers loaded
+     - 1
+     - ``4S+8``
+   * - beat 0 in the ``om_`` port register and on the pins
+     - 1
+     - ``4S+9``
+   * - total
+     - 17 to 20
+     -
+
+The wait for the slot boundary depends on the phase ``p`` of cycle ``f``. The latency is
+``17 + ((4 - p) mod 4)`` cycles, that is 17, 20, 19 and 18 for ``p`` = 0, 1, 2 and 3. The
+specification's bound of 24 leaves four cycles. Both revisions have the check stage, so
+their latencies are the same.
+
+Idle cycles. With ``i`` idle cycles between beat 0 and beat 3, ``t = f+4+i`` and the
+latency is ``17 + i + ((4 - (p+i) mod 4) mod 4)``. The bound of 20 rises by one for each
+idle cycle, and the bound of 24 applies to back-to-back beats only. Note that one more idle
+cycle can leave a given cell's latency unchanged or raise it by four, because the cell
+moves into the next slot only when its status misses the capture.
+
+Output credit loop. The same schedule gives the credit limit that an output needs to carry
+a cell every slot. Let ``d`` be the cycles from the last beat of a cell on the ``om_`` pins
+to its ``om_credit`` pulse on the pins. A match in slot ``S`` raises the in-flight count at
+``4S+4``, the last beat is on the pins at ``4S+12``, and the pulse lowers the count from
+``4S+14+d``, in time for slot ``S + ceil((14+d)/4)``. Line rate therefore needs a limit of
+at least ``ceil((14+d)/4)``, which is 4 for ``d`` up to 2 and 5 for ``d`` from 3 to 6. The
+interface note's rule (the round trip in slots plus four) gives the same or one more.
+
+Port budgets
+------------
+
+The specification's delays outside the block and 33 ps of setup uncertainty leave the
+budgets below inside it, counted from the mean clock arrival at the port registers. Each
+port has a register at its pin, so a budget holds only the pin wire, its buffers and the
+register's setup or clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - ports
+     - period
+     - outside
+     - inside
+     - register at the pin
+   * - ``im_valid``, ``im_sop``, ``im_data``
+     - 1.111 ns
+     - 500 ps
+     - 578 ps
+     - ``fe_rx`` port register, west strip
+   * - ``im_credit``
+     - 1.111 ns
+     - 500 ps
+     - 578 ps
+     - ``fe_rx`` credit register, west strip
+   * - ``om_valid``, ``om_sop``, ``om_data``
+     - 1.111 ns
+     - 555 ps
+     - 523 ps
+     - ``fe_tx`` port register, east
+   * - ``om_credit``
+     - 1.111 ns
+     - 445 ps
+     - 633 ps
+     - ``fe_tx`` credit register, east
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 10 ns
+     - 4 ns
+     - 5.967 ns
+     - ``fe_regport`` input registers
+   * - ``reg_ack``, ``reg_rdata``
+     - 10 ns
+     - 4 ns
+     - 5.967 ns
+     - ``fe_regport`` output registers
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 10 ns
+     - 4 ns
+     - 5.967 ns
+     - first and last flip-flop of each chain
+
+The inside budget is the period less the outside delay and the uncertainty, for example
+1,111 - 555 - 33 = 523 ps for ``om_`` outputs. The scan ports' 4 ns is our choice,
+the register port's figure. The specification's minimum delays are 0, so a port register
+that clocks later than the mean needs that much hold delay on its input. Keeping the port
+registers at the mean keeps these hold buffers few.
+
+Critical paths
+--------------
+
+Each path below has one cycle, 1,111 - 33 = 1,078 ps at the slow corner before clock-to-output,
+setup and OCV, and the RTL cuts it so that nothing else shares that cycle.
+
+Grant. In phases 0 and 2 each output picks one requesting input. The request is formed in
+the same cycle as the first grant, from the registered status, the registered match of the
+previous slot and the in-flight count against the limit. An effective length of at least
+one means a status of 2 or more, or 1 without the previous match, so the request adds only
+a few gate levels before the round-robin pick. The second-iteration grant adds the
+high-priority level and the mask of unmatched inputs and outputs.
+
+Accept. In phases 1 and 3 each input picks one granting output, high priority first, and
+in phase 1 the pointers of accepted pairs move and the masks for the second iteration are
+formed. The output pointer depends on the accept, so this is the longer of the two arbiter
+paths. The arbiter, the queue managers and the register file sit together in the middle
+region to keep these wires short.
+
+Crossbar. The beat registers in the channels drive the ten-way AND-OR to the ``om_`` port
+registers at the east edge, up to about 330 um of wire across the block. The beat register
+is the last register before the crossbar and the crossbar has only AND-OR gates, so the cycle
+holds wire, buffers and about five gate levels.
+
+Match fan-out. The match register (``4S+4``) is copied by ``fe_qm`` and by the ``fe_xbar``
+staging register (``4S+5``), fifty wires to each from the middle region. The staging
+register loads the select registers at ``4S+8``. Each output's one-hot select drives 1,280
+AND legs (ten inputs of 128 bits), so it is kept in four copies, one for each 32-bit slice
+of the beat, and a select flip-flop drives 32 legs. The dequeued buffer register in
+``fe_qm`` drives the read address of its SRAM in ``4S+6``, from the middle region to a
+channel.
+
+SRAM read. The macro's clock-to-output is 218 ps in its only (typical) view, 240 ps with the
+10% derate that applies to such instances, so 838 ps remain for the wire to the read and
+beat registers beside the pins, the beat-select mux and setup. The macro's input setup and
+hold are 50 ps (55 ps derated). With its input registers in the channel next to the pins,
+each SRAM needs hold delay on its 264 data and control inputs, estimated at about 500 hold
+buffers a SRAM. The SRAM figures rest on the typical-only model and are estimates.
+
+CRC. The CRC of beats 0 to 2 is accumulated as they arrive. Each of the eight next-state
+bits is the XOR of 64 to 69 of the 136 beat and state bits, seven levels of two-input XOR.
+In cycle ``t`` the last beat is folded in (120 bits) and compared with byte 63, and the
+result is registered in the check stage at ``t+1``, where it meets the enqueue decision.
+The check sits in the channels beside the receivers, fed from the port registers in the
+west strip.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area (all placed cells except fill, tap and decap cells)
+over the core area less the SRAM footprints. The specification's 44.5% and 48% apply to
+this figure, and our floorplan check computes it. The sign-off report's
+``utilisation_pct`` also counts taps and macros and is not the same figure.
+
+Outline. The core area is the cell area over 0.445 plus the ten SRAMs, and the height is
+1.25 times the width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - estimate
+     - from
+   * - standard cells after layout
+     - 10,000 um2
+     - the plan's unit estimates
+   * - area for cells at 44.5%
+     - 22,472 um2
+     - 10,000 / 0.445
+   * - ten SRAMs of 33.25 x 46.8 um
+     - 15,561 um2
+     - 10 x 1,556.1
+   * - core
+     - 38,033 um2
+     - sum
+   * - core width and height
+     - 174.4 x 218.0 um
+     - width = sqrt(38,033 / 1.25)
+
+These are estimates. The measured cell area of the base revision replaces them at RTL
+freeze, when the outline is fixed and joins the limits. The ratio is held on the die. The
+margins from core to die are 1.25 times larger at top and bottom than at the sides, so die
+and core have the same ratio.
+
+SRAMs. Each macro has all signal pins on one vertical edge on M4 (read data at the bottom,
+write data in the middle, address and clock at the top) and blocks M1 to M4. Macros are
+placed in R0 or MY only, with the pin edge facing the channel of their links.
+
+* One column of four SRAMs takes 187.2 um of the 218.0 um, which leaves halos of 3.8 um
+  above and below each macro.
+* Two columns of three take 163.2 um with the same halos and stand against the north edge,
+  so a band of about 55 um under them joins the middle region near the south pins.
+* Three columns take 99.75 um of the width.
+
+Channels. Only the 256-bit paths and the receivers hug the SRAM pins. Each pin edge faces a
+channel that holds its links' receivers, write buffers, read and beat registers, about 250
+um2 of cells a link, and in the final revision their CRC check. A channel is 16 um wide
+beside four SRAMs (29% dense at the estimate) and 12 um beside three (38%). The rest of its
+room takes the hold buffers on the SRAM inputs and the CRC check.
+
+Regions. From west to east: the input strip, the column of four with its channel, the two
+columns of three with theirs, the middle and the east. The cell areas below are the plan's
+unit estimates scaled to 10,000 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - region
+     - contents
+     - cells
+     - room at 44.5%
+   * - west strip
+     - ``im_`` port and credit registers
+     - 470 um2
+     - 1,070 um2, 4.9 um wide
+   * - channels
+     - receivers, write buffers, read control
+     - 2,550 um2
+     - 5,720 um2
+   * - middle
+     - queue managers, arbiter, register file, register port
+     - 5,230 um2
+     - 11,750 um2
+   * - east
+     - crossbar, transmitters
+     - 1,750 um2
+     - 3,930 um2, 18.0 um wide
+
+The channels are set by their wires rather than their cells, at 16, 12 and 12 um. The
+width left for a full-height middle is 174.4 - 4.9 - 99.75 - 40 - 18.0 = 11.7 um,
+which with the band under the short columns gives about 7,500 um2. At these estimates the
+middle would run near 70% while the channels run near 30 to 40%. Halos leave about 19,900
+um2 for cells, so the cells average 50% there, and a region that runs lighter pushes
+another above it. The column positions are set from the area of each region, and the first
+placement reports each region's density and the congestion map before the positions are
+frozen.
+
+Routing. Signals route on M2 to M7, and M8 and M9 carry power. Input data and read data
+cross the SRAM columns on M6, and the crossbar's vertical spread runs on M5 and M7, over the
+SRAMs where needed.
+
+Pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 10 20
+
+   * - edge
+     - layers
+     - ports
+     - pins
+     - order
+   * - west
+     - M4, M6
+     - ``im_valid``, ``im_sop``, ``im_data``, ``im_credit``
+     - 1,310
+     - a band of about 21.8 um a link, facing its SRAM
+   * - east
+     - M4, M6
+     - ``om_valid``, ``om_sop``, ``om_data``, ``om_credit``
+     - 1,310
+     - a band a link, link 0 at the south
+   * - south
+     - M5, M7
+     - clocks, resets, ``reg_``, ``scan_``
+     - 117
+     - ``clk_core`` at the centre
+
+With the west and east pins split between two layers, each layer has a pin about
+once in 0.33 um, on one M4 track in seven (0.048 um) or one M6 track in five (0.064 um).
+
+Final drop. The final revision is placed on the frozen base floorplan (outline, pin order,
+macro placement and power grid). With the base at 44.5%, the 48% ceiling allows
+48 / 44.5 = 1.079, at most 7.9% more cell area than the base. At the estimate that is 787
+um2, about 79 um2 a link including its error counter. The specification's "about 8%" would
+give 48.06%, and a check of 4,000 cells on the base's 46,000 would give 48.4%. The check is
+therefore sized against 7.9%, and both revisions are synthesized and placed on the proposed
+outline before it is frozen.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - horizontal
+     - followpins on every row
+   * - M5
+     - vertical
+     - straps over the whole core, over the SRAMs too, where they reach the macros' M4 supply stripes
+   * - M6, M7
+     -
+     - signals only, crossed by the M5-to-M8 via stacks
+   * - M8
+     - horizontal
+     - straps, with a via stack to M5 under every strap, over the SRAMs too, and a strap across every gap between SRAMs
+   * - M9
+     - vertical
+     - straps, carrying the block's supply pins
+
+The specification allows a static drop of 3% a rail. The sign-off power and IR checks run
+at the typical corner, whose ASAP7 libraries state 0.7 V, so the limit is 21 mV on VDD and
+21 mV on VSS. The first power run's report will confirm the supply it used. Each SRAM is
+taken at 3 mW at full access, 4.3 mA at 0.7 V.
+
+Thin M5 straps fed only from the gaps above and below an SRAM were estimated at 17.9 mV fed
+from both ends and 71 mV from one end, at 0.63 V and 4.76 mA, against 18.9 mV allowed at
+that voltage. The drop of a uniformly loaded strap fed from both ends grows with the square
+of its length (about 54 um for an SRAM and its halos), so M8 straps at a pitch of 20 um or
+less over the SRAMs bring the M5 share under 2.5 mV and leave the rest of the 21 mV to the
+followpins, the via stacks and the M8 and M9 mesh. The logic's power is not known until the
+workload runs on the netlist, and the block's drop is read from the first power run.
+
+The specification shares the IR limit between levels in a hierarchy. This block is flat, so
+the whole 3% is its own. The IR check feeds each net at its M9 pins, where the chip's bumps
+connect, and the drop above M9 belongs to the chip.
+
+Scan and test
+-------------
+
+The block is fully scanned. All flip-flops except the first stage of each reset
+synchroniser are ``SDFH`` scan flip-flops. These have an inverting output (``QN``), so
+each stage of a chain inverts the data. The flip-flops are swapped to scan flip-flops after
+the floorplan and stitched by location after a first global placement.
+
+* 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), balanced to within one flip-flop. At
+  the plan's 16,000 flip-flops a chain holds about 1,000, and a load takes about 10 us at
+  10 ns.
+* ``scan_en`` drives the ``SE`` pins and the test enables of the clock gates, so gated
+  registers shift. It gets its own buffer tree after placement and is 0 in ``func``.
+* ``scan_mode`` bypasses the reset synchronisers. Their first stages sample an
+  asynchronous pin and are left out of the chains.
+* The chain ports are on the south edge on M5 and M7, and shift runs at 10 ns.
+* A shift simulation through each chain expects ``scan_out`` to repeat ``scan_in`` after as
+  many cycles as the chain has flip-flops, inverted when that number is odd.
+
+Verification plan
+-----------------
+
+The reference model (``model/yapok_fe_model.py``) predicts, for a given stimulus, each
+output cell, credit and counter, including the match of each slot.
+``model/slot_use.py`` runs it under sustained uniform full load to choose
+``CELLS_PER_LINK`` among the values at which at least 93% of output slots carry a cell.
+
+Two Murphi models check what the RTL has to get right around the credit loop and the
+arbiter pipeline. Both are to be written, and run by ``make model`` outside CI.
+
+* Messages: one input link with two buffers, two outputs and their far ends, with cells,
+  credits, drops, link enable and disable and a core reset as messages. An unexpected
+  message is an error. It checks the credit sum, that no cell is lost, repeated or
+  reordered between an input and an output, and that the loop cannot deadlock.
+* Pipeline: two inputs and two outputs, cycle by cycle, with the status capture, the match
+  register, the in-flight counts, the dequeue timing and the one-cell queue bypass of the
+  slot schedule. It checks that no empty queue and no output without a credit is matched,
+  that queue order holds, and that no state deadlocks.
+
+Their findings go into this specification, and each counterexample becomes a bench case.
+
+Testbench. The self-checking testbench is written from this specification and the interface
+note. The sign-off command takes at most twelve runs, under 40 s together, so these are its
+runs, by purpose:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - workload
+     - sustained uniform full load, stating its far-end credit limit and round trip. Prints
+       ``FIGURE slot_use_pct`` (at least 93) and gives the activity for power
+   * - latency
+     - single uncontended cells at each slot phase. Prints ``FIGURE latency_cycles`` and checks
+       17, 20, 19 and 18 cycles by phase
+   * - idle beats
+     - cells with idle cycles between beats, checked against the latency with ``i`` idle
+       cycles. It prints no latency figure
+   * - core reset
+     - a core reset alone in mid-traffic and during each handshake phase, including one to
+       three cycles after ``reg_ack`` rises, then an access in the first cycle after it ends.
+       Each request gets one acknowledge, each write lands once, and no credit is announced
+   * - register port reset
+     - a register port reset alone in mid-traffic, before and after a write takes effect,
+       then an access in the first ``clk_reg`` cycle after it ends
+   * - link enable
+     - a link disabled and enabled again in mid-traffic, with the credit sum checked
+   * - protocol errors
+     - each receiver outcome, with a receiver drop and a read-out free in one cycle while a
+       third credit is pending, and the credits counted on ``im_credit``
+   * - credit limits
+     - limits rewritten and lowered under load against a far end that fails on overflow,
+       the minimum limit for line rate, and ``om_credit`` with nothing in flight
+   * - hot flows
+     - eight inputs with long queues and one with only short ones, which must make progress
+   * - single-cell queues
+     - enqueues at every slot phase onto queues of one cell, and consecutive different
+       matches of each output, checked beat by beat
+   * - register map
+     - every address, reset value, access type and counter write with an event, and the CRC
+       check in the final revision (error counters read 0 in the base)
+   * - model traces
+     - random stimuli checked cell by cell, credit by credit and counter by counter against
+       the reference model
+
+Both revisions run all cases. Coverage (lines and branches) is measured from RTL freeze on
+and mutants from the first landing whose testbench passes. A surviving mutant is answered
+with a better test.
+
+Equivalence. The last netlist of the CI flow, and the routed netlist of each revision, are
+proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out.
+
+Gate level. The bench runs are repeated on the synthesized and routed netlists by the
+sign-off command. Our own scripts add a four-state simulation in which no control output is
+unknown after reset, and the shift simulation through each chain.
+
+Sign-off. CI runs ``signoff run --only lock,design,bench`` on both configurations, the flow
+through global placement, the equivalence proof, the early sign-off and the floorplan check
+(utilization of both revisions, keep-outs, pin sides, macro orientation, chains and routing
+layers). ``make signoff`` rebuilds both revisions from a clean checkout to GDS and runs the
+full sign-off of ``signoff/yapok_fe.toml`` and ``signoff/yapok_fe_crc.toml`` with our
+scripts. None of these has been run on this design yet.
