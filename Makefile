@@ -36,7 +36,8 @@ $(BUILD)/stamps/rtl.sha: FORCE
 FORCE:
 
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module yapok_fe $(RTL_FILES) $(SIM_MODELS)
+	verilator --lint-only -Wall --top-module yapok_fe rtl/lint.vlt $(RTL_FILES) $(SIM_MODELS)
+	verilator --lint-only -Wall --top-module yapok_fe +define+YAPOK_FE_CRC rtl/lint.vlt $(RTL_FILES) $(SIM_MODELS)
 
 -include tools/tools.mk
 -include tools/sim.mk
