@@ -1,0 +1,53 @@
+include = "signoff/yapok_fe_crc.limits.toml"
+design = "designs/yapok_fe_crc.json"
+patience = 3
+
+[files]
+synth = "build/synth/yapok_fe_crc/synth.v"
+def = "build/flow/yapok_fe_crc/final.def"
+gds = "build/flow/yapok_fe_crc/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yapok_fe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yapok_fe.shift.sdc"]
+
+# The specification's port budgets are for functional operation. In scan shift every port
+# is driven and read by the tester at 100 MHz, with 4 ns outside the block each way.
+[[timing.port]]
+name = "im_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "om_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# MACROS
+
+# The platform ships only an empty stub of this SRAM, so the model is the project's own.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
