@@ -100,7 +100,9 @@ Link enable. Each input link has an enable bit in ``LINK_ENABLE`` (reset 0).
   switched and freed.
 * Disabling a link is a link reset. A cell in progress on the link is dropped and its
   buffer freed. The input module must clear the credits it holds, and credits still
-  pending inside the block are cancelled.
+  pending inside the block are cancelled: ``im_credit`` stays low from the core cycle after
+  the one in which the disabling write is made, including a credit that was already on its
+  way to the pin.
 * Enabling a link announces ``CELLS_PER_LINK`` minus the buffers still held by the link,
   one credit a cycle, the first on ``im_credit`` within three cycles of the core cycle in
   which the write is made. The input module starts from zero credits and counts what it
