@@ -118,7 +118,8 @@ Signals are named from the driving unit. All are single-cycle unless marked as l
 ==================  ========  ===  ==================================================================
 signal              width     dir  meaning
 ==================  ========  ===  ==================================================================
-``alloc_valid``     1         in   a free buffer is offered (level, registered in ``fe_qm``)
+``alloc_valid``     1         in   a free buffer is offered (level, registered in ``fe_qm``;
+                                   a buffer freed in cycle ``c`` is offered from ``c+2``)
 ``alloc_buf``       5         in   the offered buffer
 ``alloc_take``      1         out  the offered buffer is taken this cycle
 ``enq_valid``       1         out  enqueue ``enq_buf`` on queue ``enq_dest`` this cycle
@@ -444,10 +445,13 @@ hold are 50 ps (55 ps derated). With its input registers in the channel next to 
 each SRAM needs hold delay on its 264 data and control inputs, estimated at about 500 hold
 buffers a SRAM. The SRAM figures rest on the typical-only model and are estimates.
 
-CRC. The CRC of beats 0 to 2 is accumulated as they arrive. Each of the eight next-state
-bits is the XOR of 64 to 69 of the 136 beat and state bits, seven levels of two-input XOR.
-In cycle ``t`` the last beat is folded in (120 bits) and compared with byte 63, and the
-result is registered in the check stage at ``t+1``, where it meets the enqueue decision.
+CRC. One 128-bit network serves all four beats. The running remainder is added into byte
+0 of each beat, and beat 3 is folded in whole, byte 63 included. Because the CRC has
+initial value 0, no reflection and no final inversion, a good cell leaves a remainder of
+zero, so no separate compare with byte 63 is needed. Each of the eight next-state bits is
+the XOR of 64 to 69 of the 136 beat and state bits, seven levels of two-input XOR. The
+result of beat 3 (in the port register in cycle ``t``) is registered in the check stage at
+``t+1``, where it meets the enqueue decision.
 The check sits in the channels beside the receivers, fed from the port registers in the
 west strip.
 

@@ -70,6 +70,22 @@ module fe_arb
     end
   end
 
+  // PHASE COPIES
+  // Each output's grant arbiter reads the phase from a copy of its own, so that no phase
+  // flop drives more than a few tens of loads on the way into the grant logic.
+  link_set_t second_iteration;               // [output], phase[1]
+  link_set_t grant_load;                     // [output], phase[0] low
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_iteration <= '0;
+      grant_load <= '1;
+    end else begin
+      second_iteration <= {LINKS{phase[1] ^ phase[0]}};
+      grant_load <= {LINKS{phase[0]}};
+    end
+  end
+
   // STATUS CAPTURE
   // The capture loads once a slot, so it sits behind its own clock gate. Lengths are kept as
   // thresholds so that phase 0 only has to take off the previous match.
@@ -162,7 +178,7 @@ module fe_arb
       link_set_t column;
       link_set_t urgent;
       for (int i = 0; i < LINKS; i++) begin
-        if (phase[1]) begin
+        if (second_iteration[j]) begin
           column[i] = request[i][j] & input_free[i] & output_free[j];
           urgent[i] = high[i][j];
         end else begin
@@ -175,8 +191,10 @@ module fe_arb
   end
 
   always_ff @(posedge clk) begin
-    if (!phase[0]) begin
-      grant <= grant_next;
+    for (int j = 0; j < LINKS; j++) begin
+      if (grant_load[j]) begin
+        grant[j] <= grant_next[j];
+      end
     end
   end
 
@@ -283,6 +301,10 @@ module fe_arb
   end
 
   // ASSERTIONS
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   second_iteration == {LINKS{phase[1]}} && grant_load == {LINKS{~phase[0]}})
+    else $error("phase copies differ from the phase");
+
   for (genvar k = 0; k < LINKS; k++) begin : g_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0) phase == 2'd3 |-> $onehot0(final_match[k]))
       else $error("input %0d matched twice", k);

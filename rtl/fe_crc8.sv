@@ -1,4 +1,4 @@
-// CRC-8 (x^8 + x^2 + x + 1) of one cell, checked against its last byte.
+// CRC-8 (x^8 + x^2 + x + 1) of one cell, checked by folding in its last byte.
 module fe_crc8
   import yapok_fe_pkg::*;
 (
@@ -12,10 +12,10 @@ module fe_crc8
   localparam int BYTES = BEAT_BITS / 8;
 
   // Bytes from the low end of the beat, each most significant bit first.
-  function automatic logic [7:0] crc_bytes(input logic [7:0] seed, input logic [BEAT_BITS-1:0] data, input int count);
+  function automatic logic [7:0] crc_bytes(input logic [BEAT_BITS-1:0] data);
     logic [7:0] crc;
-    crc = seed;
-    for (int k = 0; k < count; k++) begin
+    crc = '0;
+    for (int k = 0; k < BYTES; k++) begin
       for (int b = 7; b >= 0; b--) begin
         crc = {crc[6:0], 1'b0} ^ ({8{crc[7] ^ data[8 * k + b]}} & 8'h07);
       end
@@ -23,17 +23,15 @@ module fe_crc8
     return crc;
   endfunction
 
-  // The CRC is linear, so each result bit is the parity of a fixed set of
-  // data and seed bits. The sets are found here once, and the logic is
-  // built as balanced parity trees rather than a chain of 128 steps.
-  typedef logic [7:0][BEAT_BITS-1:0] data_masks_t;
-  typedef logic [7:0][7:0]           seed_masks_t;
+  // The CRC is linear, so each result bit is the parity of a fixed set of beat
+  // bits. The sets are found here once and built as balanced parity trees.
+  typedef logic [7:0][BEAT_BITS-1:0] masks_t;
 
-  function automatic data_masks_t data_masks(input int count);
-    data_masks_t  masks;
-    logic [7:0]   crc;
+  function automatic masks_t data_masks();
+    masks_t     masks;
+    logic [7:0] crc;
     for (int p = 0; p < BEAT_BITS; p++) begin
-      crc = crc_bytes(8'h00, BEAT_BITS'(1) << p, count);
+      crc = crc_bytes(BEAT_BITS'(1) << p);
       for (int j = 0; j < 8; j++) begin
         masks[j][p] = crc[j];
       end
@@ -41,34 +39,22 @@ module fe_crc8
     return masks;
   endfunction
 
-  function automatic seed_masks_t seed_masks(input int count);
-    seed_masks_t masks;
-    logic [7:0]  crc;
-    for (int q = 0; q < 8; q++) begin
-      crc = crc_bytes(8'(1) << q, '0, count);
-      for (int j = 0; j < 8; j++) begin
-        masks[j][q] = crc[j];
-      end
-    end
-    return masks;
-  endfunction
+  localparam masks_t MASKS = data_masks();
 
-  localparam data_masks_t FULL_DATA = data_masks(BYTES);
-  localparam seed_masks_t FULL_SEED = seed_masks(BYTES);
-  localparam data_masks_t LAST_DATA = data_masks(BYTES - 1);
-  localparam seed_masks_t LAST_SEED = seed_masks(BYTES - 1);
+  logic [7:0]           partial;     // CRC of beats 0 to 2
+  logic [BEAT_BITS-1:0] folded;
+  logic [7:0]           beat_crc;
 
-  logic [7:0] partial;     // bytes of beats 0 to 2
-  logic [7:0] seed;
-  logic [7:0] beat_crc;
-  logic [7:0] final_crc;
-
-  // ACCUMULATE
-  assign seed = (beat_index == 2'd0) ? 8'h00 : partial;
+  // ONE NETWORK FOR EVERY BEAT
+  // With an 8-bit CRC and no reflection the running remainder simply adds to the
+  // first byte of the next beat. Beat 3 folds in all 16 bytes, byte 63 included,
+  // and a good cell leaves a remainder of zero because there is no initial value
+  // or final inversion.
+  assign folded = {beat[BEAT_BITS-1:8], beat[7:0] ^ (beat_index == 2'd0 ? 8'h00 : partial)};
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      beat_crc[j] = ^(beat & FULL_DATA[j]) ^ ^(seed & FULL_SEED[j]);
+      beat_crc[j] = ^(folded & MASKS[j]);
     end
   end
 
@@ -78,13 +64,6 @@ module fe_crc8
     end
   end
 
-  // FOLD AND COMPARE
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      final_crc[j] = ^(beat & LAST_DATA[j]) ^ ^(partial & LAST_SEED[j]);
-    end
-  end
-
-  assign crc_ok = final_crc == beat[BEAT_BITS-1 -: 8];
+  assign crc_ok = beat_crc == 8'h00;
 
 endmodule

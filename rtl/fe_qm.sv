@@ -29,15 +29,38 @@ module fe_qm
   localparam logic [COUNT_BITS-1:0] STATUS_MAX = COUNT_BITS'(HIGH_PRIORITY + 1);
 
   // FREE LIST
+  // The offer is the lowest buffer of the registered free map, less the one taken this
+  // cycle. Both candidates are searched from registers and the take only picks one, so
+  // neither the take nor the release decode reaches the search. A buffer freed in cycle c
+  // joins the map at c+1 and is offered from c+2, before its credit can bring a cell.
   logic [CELLS_PER_LINK-1:0] free_map;
   logic [CELLS_PER_LINK-1:0] free_map_next;
-  logic [BUF_BITS-1:0]       offer_next;
+  logic [CELLS_PER_LINK-1:0] offered;
+  logic [CELLS_PER_LINK-1:0] free_after_take;
+  logic [BUF_BITS-1:0]       offer_stay;
+  logic [BUF_BITS-1:0]       offer_take;
   logic [COUNT_BITS-1:0]     held_next;
 
   always_comb begin
+    for (int b = 0; b < CELLS_PER_LINK; b++) begin
+      offered[b] = alloc_buf == BUF_BITS'(b);
+    end
+    free_after_take = free_map & ~offered;
+
+    offer_stay = '0;
+    offer_take = '0;
+    for (int b = CELLS_PER_LINK - 1; b >= 0; b--) begin
+      if (free_map[b]) begin
+        offer_stay = BUF_BITS'(b);
+      end
+      if (free_after_take[b]) begin
+        offer_take = BUF_BITS'(b);
+      end
+    end
+
     free_map_next = free_map;
     for (int b = 0; b < CELLS_PER_LINK; b++) begin
-      if (alloc_take && alloc_buf == BUF_BITS'(b)) begin
+      if (alloc_take && offered[b]) begin
         free_map_next[b] = 1'b0;
       end
       if ((release_valid && release_buf == BUF_BITS'(b)) || (free_valid && free_buf == BUF_BITS'(b))) begin
@@ -45,18 +68,9 @@ module fe_qm
       end
     end
 
-    offer_next = '0;
-    for (int b = CELLS_PER_LINK - 1; b >= 0; b--) begin
-      if (free_map_next[b]) begin
-        offer_next = BUF_BITS'(b);
-      end
-    end
-
     held_next = held + COUNT_BITS'(alloc_take) - COUNT_BITS'(release_valid) - COUNT_BITS'(free_valid);
   end
 
-  // The offer is the lowest free buffer after this cycle's take and frees, so a taken
-  // buffer is never offered twice.
   always_ff @(posedge clk) begin
     if (rst) begin
       free_map <= '1;
@@ -65,8 +79,8 @@ module fe_qm
       held <= '0;
     end else begin
       free_map <= free_map_next;
-      alloc_valid <= |free_map_next;
-      alloc_buf <= offer_next;
+      alloc_valid <= alloc_take ? |free_after_take : |free_map;
+      alloc_buf <= alloc_take ? offer_take : offer_stay;
       held <= held_next;
     end
   end
@@ -182,11 +196,14 @@ module fe_qm
   // PENDING CREDITS
   // On the enable edge the count restarts from the buffers that will be free next cycle,
   // which already counts any buffer freed in this cycle.
+  // The restart value is formed without this cycle's take, which then picks one of two.
   logic                  enable_seen;
   logic [COUNT_BITS-1:0] pending;
   logic                  credit_next;
+  logic [COUNT_BITS-1:0] free_after_frees;
 
   assign credit_next = link_enable & enable_seen & ((pending != '0) | release_valid | free_valid);
+  assign free_after_frees = ALL_CELLS - held + COUNT_BITS'(release_valid) + COUNT_BITS'(free_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,7 +216,7 @@ module fe_qm
       if (!link_enable) begin
         pending <= '0;
       end else if (!enable_seen) begin
-        pending <= ALL_CELLS - held_next;
+        pending <= alloc_take ? free_after_frees - 1'b1 : free_after_frees;
       end else begin
         pending <= pending + COUNT_BITS'(release_valid) + COUNT_BITS'(free_valid) - COUNT_BITS'(credit_next);
       end
@@ -221,6 +238,8 @@ module fe_qm
     else $error("free of free buffer %0d", free_buf);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) release_valid && free_valid |-> release_buf != free_buf)
     else $error("buffer %0d freed twice in one cycle", free_buf);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> free_map[alloc_buf])
+    else $error("offered buffer %0d is not free", alloc_buf);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) 32'(held) + $countones(free_map) == CELLS_PER_LINK)
     else $error("held %0d and free list disagree", held);
 

@@ -114,25 +114,30 @@ module fe_regs
   end
 
   // DECODE
+  logic [GROUPS-1:0] group_next;
   logic [GROUPS-1:0] group;
   logic [LINKS-1:0]  index;
   logic              index_ok;
 
   assign index_ok = address[3:0] < 4'(LINKS);
 
+  always_comb begin
+    group_next[ID] = address == 12'h000;
+    group_next[LINK_ENABLE] = address == 12'h001;
+    group_next[OUT_CREDIT_LIMIT] = address[11:4] == 8'h01 && index_ok;
+    group_next[OUT_IN_FLIGHT] = address[11:4] == 8'h02 && index_ok;
+    group_next[IN_HELD] = address[11:4] == 8'h03 && index_ok;
+    group_next[IN_ERROR_CAUSE] = address[11:4] == 8'h04 && index_ok;
+    group_next[IN_CELLS] = address[11:4] == 8'h10 && index_ok;
+    group_next[IN_ERRORS] = address[11:4] == 8'h11 && index_ok;
+    group_next[IN_DISCARDS] = address[11:4] == 8'h12 && index_ok;
+    group_next[IN_CRC_ERRORS] = address[11:4] == 8'h13 && index_ok && CRC_CHECK;
+    group_next[OUT_CELLS] = address[11:4] == 8'h20 && index_ok;
+    group_next[OUT_CREDIT_ERRORS] = address[11:4] == 8'h21 && index_ok;
+  end
+
   always_ff @(posedge clk) begin
-    group[ID] <= address == 12'h000;
-    group[LINK_ENABLE] <= address == 12'h001;
-    group[OUT_CREDIT_LIMIT] <= address[11:4] == 8'h01 && index_ok;
-    group[OUT_IN_FLIGHT] <= address[11:4] == 8'h02 && index_ok;
-    group[IN_HELD] <= address[11:4] == 8'h03 && index_ok;
-    group[IN_ERROR_CAUSE] <= address[11:4] == 8'h04 && index_ok;
-    group[IN_CELLS] <= address[11:4] == 8'h10 && index_ok;
-    group[IN_ERRORS] <= address[11:4] == 8'h11 && index_ok;
-    group[IN_DISCARDS] <= address[11:4] == 8'h12 && index_ok;
-    group[IN_CRC_ERRORS] <= address[11:4] == 8'h13 && index_ok && CRC_CHECK;
-    group[OUT_CELLS] <= address[11:4] == 8'h20 && index_ok;
-    group[OUT_CREDIT_ERRORS] <= address[11:4] == 8'h21 && index_ok;
+    group <= group_next;
     for (int n = 0; n < LINKS; n++) begin
       index[n] <= address[3:0] == 4'(n);
     end
@@ -192,10 +197,37 @@ module fe_regs
     end
   end
 
+  // COUNTER WRITES
+  // A counter write is decoded and its data incremented a cycle ahead, so that the counters
+  // see a registered load select and data. count_write[c] equals write_commit & group[c]
+  // outside a reset.
+  logic [COUNTERS-1:0]      count_write;
+  logic                     plus_clk;
+  logic [REG_DATA_BITS-1:0] wdata_plus;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      count_write[c] <= decode_step & write & ~rst & ~rst_handshake & group_next[c];
+    end
+  end
+
+  fe_clkgate u_plus_gate (
+    .clk         (clk),
+    .enable      (decode_step),
+    .test_enable (scan_en),
+    .gated_clk   (plus_clk)
+  );
+
+  always_ff @(posedge plus_clk) begin
+    wdata_plus <= wdata + 1'b1;
+  end
+
   // COUNTERS
+  // At most one counter is written at a time, so the written value, plus that counter's
+  // event of the same cycle, is formed once for each group of ten.
   logic [COUNTERS-1:0][LINKS-1:0]                     event_in;
+  logic [COUNTERS-1:0][LINKS-1:0]                     count_load;
   logic [COUNTERS-1:0][LINKS-1:0][REG_DATA_BITS-1:0]  count;
-  logic [REG_DATA_BITS-1:0]                           wdata_next;
 
   assign event_in[IN_CELLS] = ev_enqueue;
   assign event_in[IN_ERRORS] = ev_error;
@@ -203,17 +235,26 @@ module fe_regs
   assign event_in[IN_CRC_ERRORS] = ev_crc_error;
   assign event_in[OUT_CELLS] = ev_cell;
   assign event_in[OUT_CREDIT_ERRORS] = ev_credit_error;
-  assign wdata_next = wdata + 1'b1;
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      count_load[c] = {LINKS{count_write[c] & ~rst_handshake}} & index;
+    end
+  end
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     if (c != IN_CRC_ERRORS || CRC_CHECK) begin : g_used
+      logic [REG_DATA_BITS-1:0] write_value;
+
+      assign write_value = |(event_in[c] & index) ? wdata_plus : wdata;
+
       for (genvar n = 0; n < LINKS; n++) begin : g_link
         logic                     count_clk;
         logic [REG_DATA_BITS-1:0] value;
 
         fe_clkgate u_gate (
           .clk         (clk),
-          .enable      (rst | event_in[c][n] | strobe[c][n]),
+          .enable      (rst | event_in[c][n] | count_load[c][n]),
           .test_enable (scan_en),
           .gated_clk   (count_clk)
         );
@@ -223,8 +264,8 @@ module fe_regs
         always_ff @(posedge count_clk) begin
           if (rst) begin
             value <= '0;
-          end else if (strobe[c][n]) begin
-            value <= event_in[c][n] ? wdata_next : wdata;
+          end else if (count_load[c][n]) begin
+            value <= write_value;
           end else begin
             value <= value + 1'b1;
           end
@@ -271,5 +312,15 @@ module fe_regs
       core_rdata <= read_value;
     end
   end
+
+  // ASSERTIONS
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) count_load[c] == strobe[c])
+      else $error("counter group %0d: early write decode differs", c);
+  end
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) commit_step |-> wdata_plus == wdata + 1'b1)
+    else $error("incremented write data is stale");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(count_write) && $onehot0(index))
+    else $error("more than one counter written");
 
 endmodule

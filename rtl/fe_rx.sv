@@ -159,17 +159,33 @@ module fe_rx
   // SRAM WRITE SCHEDULE
   // An odd beat in an odd phase is written straight from the port register.
   // One in an even phase waits a cycle in the high half.
-  logic direct_write;
-  logic late_write;
-  logic late_pair;
+  // The delayed write is flagged twice: one flop for the request and address, and copies
+  // for the upper-half select, so that the address does not wait for 128 loads.
+  localparam int HIGH_GROUPS = 4;
+  localparam int GROUP_BITS = BEAT_BITS / HIGH_GROUPS;
+
+  logic                   direct_write;
+  logic                   late_write;
+  logic [HIGH_GROUPS-1:0] late_data;
+  logic                   late_pair;
+  logic [BEAT_BITS-1:0]   upper_half;
 
   assign direct_write = follow & next_index[0] & phase[0] & has_buf;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       late_write <= 1'b0;
+      late_data <= '0;
     end else begin
       late_write <= high_load & has_buf;
+      late_data <= {HIGH_GROUPS{high_load & has_buf}};
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < HIGH_GROUPS; g++) begin
+      upper_half[g * GROUP_BITS +: GROUP_BITS] = late_data[g] ? high_half[g * GROUP_BITS +: GROUP_BITS]
+                                                              : beat[g * GROUP_BITS +: GROUP_BITS];
     end
   end
 
@@ -181,7 +197,7 @@ module fe_rx
 
   assign wr_req = direct_write | late_write;
   assign wr_addr = {cell_buf, late_write ? late_pair : next_index[1]};
-  assign wr_data = {late_write ? high_half : beat, low_half};
+  assign wr_data = {upper_half, low_half};
 
   // CRC
   generate
@@ -241,5 +257,6 @@ module fe_rx
   // after its first two edges.
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(direct_write && late_write));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) wr_req |-> phase[0]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) late_data == {HIGH_GROUPS{late_write}});
 
 endmodule
