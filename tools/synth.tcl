@@ -51,7 +51,9 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # SLVT counts as this much larger than its twins, so it goes only where timing needs it.
-set_layout_estimate -figures [list leak_price [dict get $options -slvt_price]]
+# Paths are mapped against 90% of the period: left to the full period, the area recovery fills
+# every path to it and placement has nothing left to spend.
+set_layout_estimate -figures [list leak_price [dict get $options -slvt_price] aim 0.9]
 
 # CONSTRAINTS
 
