@@ -1,0 +1,90 @@
+# LAYOUT THROUGH PLACEMENT
+# Each stage reads the database of the one before and saves its own, and is
+# redone when the hash of its scripts, settings or netlist changes.
+
+FLOW_DESIGN  ?= yapok_fe
+FLOW_DIR     ?= $(or $(BUILD),build)/flow/$(FLOW_DESIGN)
+FLOW_NETLIST ?= $(or $(BUILD),build)/synth/$(FLOW_DESIGN)/synth.v
+FLOW_SDC     ?= constraints/yapok_fe.func.sdc
+FLOW_THREADS ?= $(or $(THREADS),4)
+OPENROAD     ?= openroad
+
+FLOW_FROZEN     ?=
+FLOW_DIE_WIDTH  ?=
+
+export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_FROZEN FLOW_DIE_WIDTH
+export FLOW_OUT = $(FLOW_DIR)
+
+FLOW_COMMON  = flow/settings.tcl flow/units.tcl flow/load_stage.tcl tools/pnr.mk
+FLOW_INPUTS_floorplan    = flow/setup.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_NETLIST) \
+                           $(FLOW_SDC) constraints/yapok_fe.common.sdc /opt/signoff/sdc.tcl $(FLOW_FROZEN)
+FLOW_INPUTS_pdn          = flow/pdn.tcl
+FLOW_INPUTS_scan_swap    = flow/scan_swap.tcl
+FLOW_INPUTS_global_place = flow/global_place.tcl
+FLOW_INPUTS_scan_stitch  = flow/scan_stitch.tcl
+FLOW_INPUTS_place        = flow/place.tcl
+FLOW_INPUTS_report_place = flow/report_place.tcl
+FLOW_INPUTS_picture      = flow/picture.tcl
+
+.PHONY: floorplan place check-floorplan early-def
+.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
+
+floorplan: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place_report.txt $(FLOW_DIR)/place.png
+early-def: $(FLOW_DIR)/placed.def
+
+$(FLOW_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "die width '$(FLOW_DIE_WIDTH)', frozen floorplan '$(FLOW_FROZEN)'"; \
+	   sha256sum $(FLOW_COMMON) $(FLOW_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# STAGES
+define flow_stage
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256 $(2)
+	@echo "flow: $(1)"
+	@$(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; }
+	@grep -h '$(PNR_TIMES)' $(FLOW_DIR)/$(1).log | sed 's/^/  /' || true
+endef
+
+$(eval $(call flow_stage,floorplan,| $(FLOW_NETLIST)))
+$(eval $(call flow_stage,pdn,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call flow_stage,scan_swap,$(FLOW_DIR)/pdn.odb))
+$(eval $(call flow_stage,global_place,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call flow_stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
+$(eval $(call flow_stage,place,$(FLOW_DIR)/scan_stitch.odb))
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/place.odb
+	@test -s $@ || { echo "flow: place wrote no $@"; exit 1; }
+	@touch $@
+
+# REPORTS
+$(FLOW_DIR)/place_report.txt: $(FLOW_DIR)/report_place.sha256 $(FLOW_DIR)/place.odb
+	@echo "flow: report_place"
+	@$(PNR) $(PNR_FLAGS) flow/report_place.tcl > $(FLOW_DIR)/report_place.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/report_place.log; echo "flow: report_place failed"; exit 1; }
+	@grep '$(PNR_OVERFLOW)' $(FLOW_DIR)/report_place.log | tail -n 2 >> $@ \
+	  || { echo "flow: no overflow summary in $(FLOW_DIR)/report_place.log"; exit 1; }
+	@cat $@
+
+# The router draws no pictures, so OpenROAD's viewer renders the placed DEF offscreen.
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.sha256 $(FLOW_DIR)/placed.def
+	@FLOW_PICTURE_DEF=$(FLOW_DIR)/placed.def FLOW_PICTURE=$@ FLOW_CONGESTION_PICTURE=$(FLOW_DIR)/place_congestion.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+	@test -s $@ && test -s $(FLOW_DIR)/place_congestion.png
+
+# CHECK
+check-floorplan: $(FLOW_DIR)/placed.def
+	@FLOW_CHECK_DEF=$< $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO ODB' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# FINAL REVISION
+# Laid out on the base revision's floorplan record: same die, regions and SRAM places.
+FLOW_BASE_RECORD = $(or $(BUILD),build)/flow/yapok_fe/floorplan_record.tcl
+
+.PHONY: place-crc
+place-crc:
+	$(MAKE) floorplan FLOW_DESIGN=yapok_fe
+	$(MAKE) place check-floorplan FLOW_DESIGN=yapok_fe_crc FLOW_FROZEN=$(FLOW_BASE_RECORD)

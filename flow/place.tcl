@@ -1,0 +1,17 @@
+set previous_stage scan_stitch
+source [file join [file dirname [info script]] load_stage.tcl]
+
+# DESIGN REPAIR
+# Slew, load and fanout first, which also builds the scan enable tree.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/place.odb
+write_def $out_dir/placed.def
