@@ -55,11 +55,13 @@ module fe_rx
     beat <= im_data;
   end
 
+  // A credit already on its way is dropped when the link is disabled, because the input
+  // module clears its count at the link reset and would otherwise hold one too many.
   always_ff @(posedge clk) begin
     if (rst) begin
       im_credit <= 1'b0;
     end else begin
-      im_credit <= credit;
+      im_credit <= credit & link_enable;
     end
   end
 

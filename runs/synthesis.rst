@@ -81,12 +81,7 @@ Worst paths
 
 By the layout estimate both revisions just meet 1,111 ps:
 
-.. code-block:: text
-
-   yapok_fe      [FLOW-040] 60036 cells, 14634 of them registers, area 23767.2; the clock of
-                 1111 ps is met with 42 ps to spare
-   yapok_fe_crc  [FLOW-040] 65880 cells, 15045 of them registers, area 24809.1; the clock of
-                 1111 ps is met with 0 ps to spare
+The synthesis log lines are kept in ``tools/logs/synthesis-first.txt``.
 
 The plain timing report (ideal clocks, wires by fan-out, high-fan-out nets not yet
 buffered) is more pessimistic, and it names the paths to watch:
@@ -122,7 +117,7 @@ None of these misses by far, but none has margin for layout, where we expect to 
 Equivalence
 -----------
 
-``make equiv`` proved the base netlist equal to its RTL (eqcheck exit 0, 38 s), and the
+``make equiv`` proved the base netlist equal to its RTL (exit 0, 38 s), and the
 same job on the final revision also passed (44 s). Both ran in mode ``replace`` with the
 stages as hints and ``control_rule: off``, so clock-domain crossings and glitches are not
 covered by the proof. A netlist with one AND2 changed to an OR2 in ``g_link[0].u_tx``
