@@ -59,8 +59,13 @@ set east_in [get_ports {om_credit[*]}]
 set east_out [get_ports {om_valid[*] om_sop[*] om_data[*]}]
 set south_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set south_out [get_ports {reg_ack reg_rdata[*]}]
-set scan_in [get_ports {scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+# Chain 12 holds the register-port flops alone (the layout's scan settings), so its ends are
+# timed against clk_reg and the other chains' against clk_core.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 13 14 15}
+set scan_in [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
+set reg_scan_in [get_ports {scan_in[12]}]
+set reg_scan_out [get_ports {scan_out[12]}]
 set test_in [get_ports {scan_en scan_mode}]
 set resets [get_ports {rst_core_n rst_reg_n}]
 
@@ -78,6 +83,10 @@ if {$yapok_fe_mode eq "shift"} {
   set_input_delay {*}$reg -min 0 $south_in
   set_output_delay {*}$reg -max 4000 $south_out
   set_output_delay {*}$reg -min 0 $south_out
+  set_input_delay {*}$reg -max 4000 $reg_scan_in
+  set_input_delay {*}$reg -min 0 $reg_scan_in
+  set_output_delay {*}$reg -max 4000 $reg_scan_out
+  set_output_delay {*}$reg -min 0 $reg_scan_out
   set_input_delay {*}$core -max 0 [get_ports rst_core_n]
   set_input_delay {*}$core -min 0 [get_ports rst_core_n]
   set_input_delay {*}$reg -max 0 [get_ports rst_reg_n]
@@ -108,6 +117,10 @@ if {$yapok_fe_mode eq "shift"} {
   }
   set_output_delay {*}$core -max 500 $scan_out
   set_output_delay {*}$core -min 0 $scan_out
+  set_input_delay {*}$reg -max 4000 $reg_scan_in
+  set_input_delay {*}$reg -min 0 $reg_scan_in
+  set_output_delay {*}$reg -max 4000 $reg_scan_out
+  set_output_delay {*}$reg -min 0 $reg_scan_out
 
   # resets
   set_input_delay {*}$core -max 0 [get_ports rst_core_n]

@@ -37,6 +37,20 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The scan ports carry the chains' ends. In functional mode they are held to the link budget
+# of their clock, and in shift to the tester's 4 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 
 # The platform ships only an empty stub of this SRAM, so the model is the project's own.
