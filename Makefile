@@ -8,7 +8,7 @@ THREADS ?= 4
 RTL_FILES := rtl/yapok_fe_pkg.sv $(filter-out rtl/yapok_fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all help test ci lint model cases bench synth synth-crc floorplan place check-floorplan early signoff signoff-crc clean
+.PHONY: all help test ci lint signoff signoff-crc early check-place equiv-place clean
 
 all: bench synth place
 
@@ -45,6 +45,30 @@ lint:
 -include model/model.mk
 -include flow/flow.mk
 
+# CI LAYOUT CHECKS
+# The placed design against its constraints, macros and supplies. A constraint that matches
+# nothing is only a warning when the SDC is read, so the log is searched for one.
+CHECK_STAGE ?= place
+check-place: $(BUILD)/flow/$(or $(FLOW_DESIGN),yapok_fe)/$(CHECK_STAGE).odb
+	@mkdir -p $(BUILD)/ci
+	@FLOW_CHECK_STAGE=$(CHECK_STAGE) FLOW_DESIGN=$(or $(FLOW_DESIGN),yapok_fe) \
+	  FLOW_OUT=$(BUILD)/flow/$(or $(FLOW_DESIGN),yapok_fe) \
+	  $(PNR) $(PNR_FLAGS) flow/check_global_place.tcl > $(BUILD)/ci/check_place.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|global placement check)' $(BUILD)/ci/check_place.log; \
+	  if grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD)/ci/check_place.log; then \
+	    echo "FAIL a constraint matches nothing"; exit 1; fi; \
+	  exit $$status
+
+$(BUILD)/flow/yapok_fe/place.v: $(BUILD)/flow/yapok_fe/place.odb flow/write_netlist.tcl
+	@FLOW_NETLIST_STAGE=place FLOW_DESIGN=yapok_fe FLOW_OUT=$(BUILD)/flow/yapok_fe \
+	  $(PNR) $(PNR_FLAGS) flow/write_netlist.tcl > $(BUILD)/flow/yapok_fe/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/flow/yapok_fe/write_netlist.log; exit 1; }
+
+# The placed netlist carries the scan chains, which the RTL does not: they are proved in
+# functional mode with scan_en and scan_mode held low, and scan_out is left out.
+equiv-place: $(BUILD)/flow/yapok_fe/place.v
+	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS="scan_en: 0, scan_mode: 0"
+
 # SIGN-OFF
 signoff:
 	signoff run signoff/yapok_fe.toml
@@ -55,8 +79,19 @@ signoff-crc:
 early: $(BUILD)/flow/yapok_fe/placed.def
 	signoff run signoff/yapok_fe.toml --early $<
 
+# CI
+# Each sign-off run gets its own folder, since a run empties the folder it writes.
 test ci:
-	bash tools/ci.sh
+	$(MAKE) lint
+	signoff run signoff/yapok_fe.toml --only lock,design,bench --out $(BUILD)/ci/yapok_fe
+	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(BUILD)/ci/yapok_fe_crc
+	$(MAKE) synth synth-crc
+	$(MAKE) place
+	$(MAKE) check-place
+	$(MAKE) equiv-place
+	$(MAKE) check-floorplan
+	signoff run signoff/yapok_fe.toml --early $(BUILD)/flow/yapok_fe/placed.def --out $(BUILD)/ci/early-yapok_fe
+	signoff run signoff/yapok_fe_crc.toml --early $(BUILD)/synth/yapok_fe_crc/synth.v --out $(BUILD)/ci/early-yapok_fe_crc
 
 clean:
 	rm -rf $(BUILD)/stamps
