@@ -123,7 +123,10 @@ set x [expr {[dict get $column_x a] + $sram_width + $sram_halo}]
 dict set region_box channel_ab [list $x [set x [expr {$x + [dict get $region_width channel_ab]}]]]
 set x [expr {$x + $sram_halo}]
 dict set column_x b [snap $x $site_width $core_x0]
-dict set column_x c [expr {[dict get $column_x b] + ceil($sram_width / $site_width) * $site_width}]
+# Columns b and c stand back to back, with a gap between their obstructions
+# that the router accepts. On the next site, 14 nm apart, and one site later,
+# 68 nm apart, it left a spacing marker on M4 along each pair.
+dict set column_x c [expr {[dict get $column_x b] + ceil(($sram_width + $sram_pair_gap) / $site_width) * $site_width}]
 set x [expr {[dict get $column_x c] + $sram_width + $sram_halo}]
 dict set region_box middle [list $x [set x [expr {$x + [dict get $region_width middle]}]]]
 dict set region_box east [list $x [expr {$core_x0 + $core_width}]]

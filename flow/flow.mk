@@ -1,4 +1,4 @@
-# LAYOUT THROUGH PLACEMENT
+# LAYOUT
 # Each stage reads the database of the one before and saves its own, and is
 # redone when the hash of its scripts, settings or netlist changes.
 
@@ -25,8 +25,14 @@ FLOW_INPUTS_scan_stitch  = flow/scan_stitch.tcl
 FLOW_INPUTS_place        = flow/place.tcl
 FLOW_INPUTS_report_place = flow/report_place.tcl
 FLOW_INPUTS_picture      = flow/picture.tcl
+FLOW_LATE    = flow/settings_route.tcl flow/load_corners.tcl
+FLOW_INPUTS_cts          = flow/cts.tcl $(FLOW_LATE)
+FLOW_INPUTS_grt          = flow/grt.tcl $(FLOW_LATE)
+FLOW_INPUTS_route        = flow/route.tcl $(FLOW_LATE)
+FLOW_INPUTS_final        = flow/final.tcl $(FLOW_LATE)
+FLOW_INPUTS_eco          = flow/eco.tcl $(FLOW_LATE)
 
-.PHONY: floorplan place check-floorplan early-def
+.PHONY: floorplan place check-floorplan early-def cts grt route final gds eco
 .PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
 
 floorplan: $(FLOW_DIR)/pdn.odb
@@ -54,6 +60,48 @@ $(eval $(call flow_stage,scan_swap,$(FLOW_DIR)/pdn.odb))
 $(eval $(call flow_stage,global_place,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call flow_stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb))
+$(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/grt.odb))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb))
+$(eval $(call flow_stage,eco,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final_report.txt))
+
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_report.txt $(FLOW_DIR)/clocks_final.txt
+eco: $(FLOW_DIR)/eco.gds $(FLOW_DIR)/eco_report.txt $(FLOW_DIR)/clocks_eco.txt
+gds: $(FLOW_DIR)/final.gds
+
+# ROUTED REPORTS
+# Timing, limits and area from an extraction of the routed wires, and the
+# clock arrivals of each corner against the sign-off window.
+$(FLOW_DIR)/%_report.txt: $(FLOW_DIR)/%.odb flow/report_route.tcl $(FLOW_LATE)
+	@echo "flow: report $*"
+	@FLOW_REPORT_STAGE=$* $(PNR) $(PNR_FLAGS) flow/report_route.tcl > $(FLOW_DIR)/report_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/report_$*.log; echo "flow: report of $* failed"; exit 1; }
+	@cat $@
+
+$(FLOW_DIR)/clocks_%.txt: $(FLOW_DIR)/%.odb flow/report_clocks.tcl $(FLOW_LATE)
+	@echo "flow: clocks of $*"
+	@FLOW_REPORT_STAGE=$* $(PNR) $(PNR_FLAGS) flow/report_clocks.tcl > $(FLOW_DIR)/report_clocks_$*.log 2>&1 \
+	  || { tail -n 5 $(FLOW_DIR)/report_clocks_$*.log; cat $@; echo "flow: clocks of $* outside the window"; exit 1; }
+	@cat $@
+
+# GDS
+# The SRAM has no layout in the platform and stays a black box.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_GDS_ARGS = --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+  --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,--lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+    --gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --lef $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef --black-box '^fakeram7_'
+
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/merge_gds.py
+	@echo "flow: gds of $*"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(FLOW_DIR)/$*.def $(FLOW_GDS_ARGS) --out $@ > $(FLOW_DIR)/gds_$*.log 2>&1 \
+	  || { grep -v '^Warning: DEF UNITS' $(FLOW_DIR)/gds_$*.log | tail -n 5; rm -f $@; exit 1; }
+	@grep -v '^Warning: DEF UNITS' $(FLOW_DIR)/gds_$*.log
 
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/place.odb
 	@test -s $@ || { echo "flow: place wrote no $@"; exit 1; }

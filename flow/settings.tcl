@@ -65,6 +65,7 @@ set sram_columns {
 set sram_width    33.250
 set sram_height   46.800
 set sram_halo     2.0       ;# rows are cut this far around each SRAM
+set sram_pair_gap 0.2       ;# between the back-to-back columns b and c
 set region_density 0.62     ;# density that the input strip is sized for
 
 # PINS

@@ -2,10 +2,14 @@ include = "signoff/yapok_fe.limits.toml"
 design = "design.json"
 patience = 3
 
+# The routed layout (final) or the same after the ECO stage (signoff run ... -D layout=eco).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/yapok_fe/synth.v"
-def = "build/flow/yapok_fe/final.def"
-gds = "build/flow/yapok_fe/final.gds"
+def = "build/flow/yapok_fe/$layout.def"
+gds = "build/flow/yapok_fe/$layout.gds"
 
 # MODES
 

@@ -1,0 +1,54 @@
+# CORNERS
+# The fast corner has the same cell families and dates as the slow one. The
+# SRAM has only its typical view, which serves both.
+set fast_libs {}
+foreach lib $slow_libs {
+  if {[string match *$sram_master* $lib]} {
+    lappend fast_libs $lib
+    continue
+  }
+  set fast [string map {_SS_ _FF_} $lib]
+  if {![file exists $fast]} {
+    error "no fast-corner view beside $lib"
+  }
+  lappend fast_libs $fast
+}
+
+# CLOCK TREE
+# SLVT buffers and M5 wire values keep insertion short, which matters here
+# because the 5% derates turn a tenth of the insertion into hold to repair at
+# every port input. The estimate for clock wires otherwise takes the
+# platform's 51 ohm/um, where M5 has 19.
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer  M5
+set clock_max_skew    20        ;# ps, below the 30 ps port window
+set clock_max_slew    50        ;# ps at SS, for 60 ps at the typical corner
+set sram_clock_pin    clk
+set reg_clock_buffer  BUFx4_ASAP7_75t_SL
+
+# TIMING REPAIR
+# Hold is padded past zero for what extraction moves against the estimate.
+# The hold buffers (HB) are barred with the other small cells for synthesis
+# and placement, and freed for hold repair, since each port input needs
+# 40 to 70 ps of delay.
+set hold_margin       12        ;# ps
+set hold_cells        {HB*xp67_ASAP7_75t_*}
+set hold_buffer_pct   40
+set port_hold_cell    HB4xp67_ASAP7_75t_R
+set port_hold_rounds  6
+set route_setup_margin 0
+
+# ECO
+# Hold at the routed stage meets sign-off without margin, so the ECO pads only
+# what misses.
+set eco_hold_margin   0
+set eco_slew_margin   15        ;# percent
+set port_buffer       BUFx2_ASAP7_75t_R
+
+# GLOBAL AND DETAILED ROUTE
+set route_adjustment  0.25
+set clock_layers      M4-M7
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
