@@ -9,8 +9,9 @@ reported only with a failing case. A further general review of the same plan fou
 fault and added the two test points noted under R1 and R4. The plan was then corrected, and
 the block specification and the interface note follow the corrected plan.
 
-Nothing below has been run yet, so every cover is planned. The bench runs are those listed
-in the block specification's verification plan.
+A cover marked "covered" was run and passes; "planned" means it has not been run yet. The
+bench runs are named as in ``tb/README.rst``, and the figures come from the runs in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +31,9 @@ in the block specification's verification plan.
        both iterations and outputs grant it first in the second. The model then gave 94.9%
        (93.0% at 24 buffers), and ``CELLS_PER_LINK`` is chosen only among values that reach
        93%.
-     - Planned: the reference model's slot-use run and the workload bench run
-       (``slot_use_pct`` of at least 93). The margin is about one point, so the workload
-       run states its far-end credit limit and round trip.
+     - Covered: the reference model's slot-use run (93.55% at 24 buffers, limit 32,
+       credits back 8 cycles after the last beat) and the workload bench run
+       (``slot_use_pct`` 93.56 with the same far end). The margin is about half a point.
    * - R2
      - Match at edge M, selects loaded at M+1, beats 2 and 3 crossing at M+5 and M+6, and
        the next match reloading the selects at M+5. Every cell followed by a different match
@@ -40,8 +41,8 @@ in the block specification's verification plan.
      - high
      - The match is staged at ``4S+5``. Selects, ``om_valid`` and ``om_sop`` load from the
        staging register at beat 0 (``4S+8``) and hold for four cycles.
-     - Planned: the single-cell queues run (consecutive different matches) and the model
-       traces run, beat by beat.
+     - Covered: the ``queues`` run (consecutive different matches) and the ``trace`` run,
+       which replays the model's ``consecutive_matches`` case beat by beat.
    * - R3
      - Link 3 holds 27 cells and its input module 5 credits. A core reset empties the
        buffers and 32 credits are announced, so the input module holds 37 for 32 buffers and
@@ -50,8 +51,8 @@ in the block specification's verification plan.
      - Link enables reset to 0. A disable is a link reset in which the input module clears
        its credits. An enable announces ``CELLS_PER_LINK`` less the buffers held. A cell
        that finds no buffer is dropped and counted without a credit.
-     - Planned: the core reset and link enable runs with the credit sum asserted, and the
-       message Murphi model.
+     - Covered: the ``core_reset`` and ``link_enable`` runs with the credit sum asserted,
+       and the credit-loop Murphi model.
    * - R4
      - ``reg_req`` rises at 0 ns, the core acknowledges at 4 ns and ``rst_core_n`` falls at
        10.5 ns. ``reg_ack`` is still high from 30 to 40 ns, the core repeats the access
@@ -59,7 +60,7 @@ in the block specification's verification plan.
      - high
      - The core side of the handshake is reset by ``rst_reg_n`` synchronised into
        ``clk_core``. A core reset only holds off a new access, which is made once after it.
-     - Planned: the core reset run in each handshake phase, including one to three core
+     - Covered: the ``core_reset`` run in each handshake phase, including one to three core
        cycles after the acknowledge rises, with an access in the first cycle after the
        reset and one acknowledge a request.
    * - R5
@@ -70,7 +71,7 @@ in the block specification's verification plan.
      - Each output counts cells in flight and compares the count with its limit. A limit
        write never loads the count. A credit with nothing in flight is counted as an error
        and ignored.
-     - Planned: the credit limits run, with a far end that fails on overflow.
+     - Covered: the ``limits`` run, with a far end that fails on overflow.
    * - R6
      - In a 174 by 218 um core the western 116 um held three SRAM columns (99.75 um) and
        left 16.5 um for the input strip and three channels, against about 47 um needed
@@ -80,16 +81,17 @@ in the block specification's verification plan.
        link, channels of 12 to 16 um). Queue managers move to the middle with the arbiter,
        column positions follow the region areas, and the crossbar's vertical spread runs on
        M5 and M7 over the SRAMs.
-     - Planned: the first placement and global route, with region densities and the
-       congestion map in the run record.
+     - Covered: the placement runs, with region densities and the congestion map
+       (``runs/place-runs.rst``), and the routed layout with no overflow and no router
+       marker (``runs/route-runs.rst``).
    * - R7
      - With the base at 44.5%, the 48% ceiling allows 7.9% more cell area. The
        specification's "about 8%" gives 48.06% and a 4,000-cell check 48.4%.
      - high
      - The CRC check is sized against 7.9% (about 787 um2 at the estimate), and both
        revisions are synthesized and placed on the proposed outline before it is frozen.
-     - Planned: the floorplan check's utilization on both revisions before RTL freeze and on
-       the routed layouts.
+     - Covered before freeze: 7.6% more cell area at synthesis (``runs/synthesis.rst``) and
+       both revisions placed on one outline. Planned: both routed layouts at freeze.
    * - R8
      - A queue count that falls only at the second read leaves a one-cell queue matched in
        slot n showing 1 at the next capture, and the empty queue is matched again. A
@@ -97,29 +99,29 @@ in the block specification's verification plan.
      - medium
      - The dequeue lands in the status by ``4S+7``, before the capture at ``4S+8``. On a
        one-cell queue the head takes the enqueued cell.
-     - Planned: the pipeline Murphi model and the single-cell queues run with enqueues at
-       every slot phase.
+     - Covered: the pipeline Murphi model, which fails with the subtraction or the bypass
+       taken out, the ``queues`` run and the model's ``single_cell_queues`` case.
    * - R9
      - Start-up credits from the far end on top of a limit of 32 let 64 cells go toward 32
        buffers. A limit of 4 with a six-slot far-end loop filled 65% of slots.
      - medium
      - The far end sends no start-up credits and the limit is a cap. The specification
        states the minimum limit for line rate.
-     - Planned: the message Murphi model and the credit limits run at the minimum limit.
+     - Covered: the credit-loop Murphi model and the ``limits`` run at the minimum limit.
    * - R10
      - With 24 buffers, inputs 1 to 8 each keep a queue at four or more cells while input 0
        holds three cells in each of eight queues, all low priority. Strict priority grants
        never reached input 0, and outputs 8 and 9 idled.
      - medium
      - First-iteration grants are plain round-robin (R1) and reach every request in turn.
-     - Planned: the hot flows run, in which the input with short queues must progress.
+     - Covered: the ``hot_flows`` run, in which the input with short queues must progress.
    * - R11
      - A bad-destination drop, a cut-short drop and a read-out free each owed a credit in
        one cycle. ORed onto ``im_credit``, two were lost.
      - medium
      - A pending-credit count a link takes every free and sends one credit a cycle. In this
        design the receiver frees at most one buffer a cycle, so at most two frees meet.
-     - Planned: the protocol errors run, with two frees in one cycle while a third credit is
+     - Covered: the ``protocol`` run, with two frees in one cycle while a third credit is
        pending.
    * - R12
      - With no via stack over the SRAMs, each SRAM (4.76 mA at 3 mW and 0.63 V) was fed
@@ -136,5 +138,5 @@ in the block specification's verification plan.
      - medium
      - The bound applies to back-to-back beats, and each idle cycle inside a cell adds one
        to it. This design's 17 to 20 becomes 17 + i to 20 + i.
-     - Planned: the latency run (``latency_cycles``) and the idle beats run, which checks
+     - Covered: the ``latency`` run (``latency_cycles`` 20) and the ``idle_beats`` run, which checks
        the latency with idle cycles.
