@@ -8,7 +8,7 @@ THREADS ?= 4
 RTL_FILES := rtl/yapok_fe_pkg.sv $(filter-out rtl/yapok_fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all help test ci lint signoff signoff-crc early check-place equiv-place clean
+.PHONY: all help test ci ci-layout lint signoff signoff-crc early check-place equiv-place clean
 
 all: bench synth place
 
@@ -80,18 +80,30 @@ early: $(BUILD)/flow/yapok_fe/placed.def
 	signoff run signoff/yapok_fe.toml --early $<
 
 # CI
-# Each sign-off run gets its own folder, since a run empties the folder it writes.
+# The function checks of both revisions run beside the layout steps. Each sign-off run gets
+# its own folder, since a run empties the folder it writes.
+CI_DIR = $(BUILD)/ci
 test ci:
+	@mkdir -p $(CI_DIR)
 	$(MAKE) lint
-	signoff run signoff/yapok_fe.toml --only lock,design,bench --out $(BUILD)/ci/yapok_fe
-	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(BUILD)/ci/yapok_fe_crc
+	signoff run signoff/yapok_fe.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe \
+	  > $(CI_DIR)/function-yapok_fe.log 2>&1 & base=$$!; \
+	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc \
+	  > $(CI_DIR)/function-yapok_fe_crc.log 2>&1 & crc=$$!; \
+	$(MAKE) ci-layout; layout=$$?; \
+	wait $$base; base=$$?; wait $$crc; crc=$$?; \
+	cat $(CI_DIR)/function-yapok_fe.log $(CI_DIR)/function-yapok_fe_crc.log; \
+	echo "function checks: yapok_fe exit $$base, yapok_fe_crc exit $$crc; layout exit $$layout"; \
+	test $$base = 0 && test $$crc = 0 && test $$layout = 0
+
+ci-layout:
 	$(MAKE) synth synth-crc
 	$(MAKE) place
 	$(MAKE) check-place
 	$(MAKE) equiv-place
 	$(MAKE) check-floorplan
-	signoff run signoff/yapok_fe.toml --early $(BUILD)/flow/yapok_fe/placed.def --out $(BUILD)/ci/early-yapok_fe
-	signoff run signoff/yapok_fe_crc.toml --early $(BUILD)/synth/yapok_fe_crc/synth.v --out $(BUILD)/ci/early-yapok_fe_crc
+	signoff run signoff/yapok_fe.toml --early $(BUILD)/flow/yapok_fe/placed.def --out $(CI_DIR)/early-yapok_fe
+	signoff run signoff/yapok_fe_crc.toml --early $(BUILD)/synth/yapok_fe_crc/synth.v --out $(CI_DIR)/early-yapok_fe_crc
 
 clean:
 	rm -rf $(BUILD)/stamps

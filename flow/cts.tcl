@@ -87,9 +87,9 @@ foreach pair $sram_clocks {
       set best_distance $distance
     }
   }
-  set name "clk_sram_[regsub -all {\D+} [plain_name [$inst getName]] {}]"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  set link [regsub -all {\D+} [plain_name [$inst getName]] {}]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clk_sram_buffer_$link"]
+  set net [odb::dbNet_create $block "clk_sram_$link"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net

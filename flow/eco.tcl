@@ -6,11 +6,17 @@ source [file join [file dirname [info script]] units.tcl]
 set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED WIRES
-# Read from the report stage's extraction: extracting in this session would
+# Read from an extraction made outside this session, which would otherwise
 # drop the router's patches from the database that is written at the end.
-# ASAP7 has one set of extraction rules, so both corners take the same file.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/final.spef
+# The sign-off extraction reads some slews 10% above the report stage's, so
+# it is taken when the make rule provides it.
+if {[info exists ::env(FLOW_ECO_SPEF_DIR)]} {
+  read_spef -corner slow $::env(FLOW_ECO_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(FLOW_ECO_SPEF_DIR)/FF.spef
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/final.spef
+  }
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -52,6 +58,52 @@ foreach port [all_inputs] {
 # Sign-off's own extraction reads some slews 10% above this one's, so the
 # repair keeps a margin under the Liberty limits.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# Drivers of the nets that the sign-off run of the routed layout reads over the
+# slew limit are upsized to at least twice their width, because this session's
+# timer reads several of them far under it.
+if {[info exists ::env(FLOW_ECO_SLEW_REPORT)]} {
+  set report [open $::env(FLOW_ECO_SLEW_REPORT)]
+  set upsized {}
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "" || [set inst [$driver getInst]] in $upsized} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^(.+x)[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family vt]} {
+      continue
+    }
+    set choice ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        if {[regexp "^[string map {. \\.} $family]\[0-9p\]+f?$vt\$" [$other getName]] &&
+            [$other getWidth] >= 2 * [$master getWidth] &&
+            ($choice eq "" || [$other getWidth] < [$choice getWidth])} {
+          set choice $other
+        }
+      }
+    }
+    if {$choice ne ""} {
+      $inst swapMaster $choice
+      lappend upsized $inst
+    }
+  }
+  close $report
+  puts "eco: [llength $upsized] drivers upsized from the sign-off slew report"
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_pct
 foreach inst $standing {

@@ -32,7 +32,8 @@ FLOW_INPUTS_route        = flow/route.tcl $(FLOW_LATE)
 FLOW_INPUTS_final        = flow/final.tcl $(FLOW_LATE)
 FLOW_INPUTS_eco          = flow/eco.tcl $(FLOW_LATE)
 
-.PHONY: floorplan place check-floorplan early-def cts grt route final gds eco
+# FORCE is phony, so a blanket .SECONDARY elsewhere cannot stop the stage hashes from being checked.
+.PHONY: floorplan place check-floorplan early-def cts grt route final gds eco FORCE
 .PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
 
 floorplan: $(FLOW_DIR)/pdn.odb
@@ -44,6 +45,12 @@ $(FLOW_DIR)/%.sha256: FORCE
 	@{ echo "die width '$(FLOW_DIE_WIDTH)', frozen floorplan '$(FLOW_FROZEN)'"; \
 	   sha256sum $(FLOW_COMMON) $(FLOW_INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# The ECO works from the sign-off tool's extraction and slew report of the routed layout.
+# That run fails while slews are over their limit, so only its report is required.
+FLOW_ECO_SIGNOFF = $(FLOW_DIR)/signoff_final
+export FLOW_ECO_SPEF_DIR = $(FLOW_ECO_SIGNOFF)/parasitics
+export FLOW_ECO_SLEW_REPORT = $(FLOW_ECO_SIGNOFF)/timing/func/SS/max_slew.rpt
 
 # STAGES
 define flow_stage
@@ -64,7 +71,14 @@ $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb))
 $(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/grt.odb))
 $(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb))
-$(eval $(call flow_stage,eco,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final_report.txt))
+$(eval $(call flow_stage,eco,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final_report.txt $(FLOW_ECO_SIGNOFF)/timing/func/SS/max_slew.rpt))
+
+$(FLOW_ECO_SIGNOFF)/timing/func/SS/max_slew.rpt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@echo "flow: sign-off extraction and electrical check of the routed layout"
+	@signoff run signoff/$(FLOW_DESIGN).toml -D layout=final --only electrical --out $(FLOW_ECO_SIGNOFF) \
+	  > $(FLOW_DIR)/signoff_final.log 2>&1 || true
+	@test -s $@ && test -s $(FLOW_ECO_SPEF_DIR)/SS.spef && test -s $(FLOW_ECO_SPEF_DIR)/FF.spef \
+	  || { tail -n 20 $(FLOW_DIR)/signoff_final.log; exit 1; }
 
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
@@ -132,7 +146,22 @@ check-floorplan: $(FLOW_DIR)/placed.def
 # Laid out on the base revision's floorplan record: same die, regions and SRAM places.
 FLOW_BASE_RECORD = $(or $(BUILD),build)/flow/yapok_fe/floorplan_record.tcl
 
-.PHONY: place-crc
+FLOW_CRC = FLOW_DESIGN=yapok_fe_crc FLOW_FROZEN=$(FLOW_BASE_RECORD)
+
+.PHONY: place-crc final-crc eco-crc compare-revisions
 place-crc:
 	$(MAKE) floorplan FLOW_DESIGN=yapok_fe
-	$(MAKE) place check-floorplan FLOW_DESIGN=yapok_fe_crc FLOW_FROZEN=$(FLOW_BASE_RECORD)
+	$(MAKE) place check-floorplan $(FLOW_CRC)
+
+# The later stages take the base's record as it stands and leave the base alone.
+final-crc:
+	$(MAKE) final $(FLOW_CRC)
+
+eco-crc:
+	$(MAKE) eco $(FLOW_CRC)
+
+# Both revisions must keep the same die, pins, SRAM places and power grid.
+COMPARE_LAYOUT ?= final
+compare-revisions:
+	python3 flow/compare_revisions.py --macro 'fakeram7_*' \
+	  $(or $(BUILD),build)/flow/yapok_fe/$(COMPARE_LAYOUT).def $(or $(BUILD),build)/flow/yapok_fe_crc/$(COMPARE_LAYOUT).def

@@ -22,6 +22,13 @@ run                             stage         WNS ns    TNS ns   hold ns       o
 4                               route         n/a       n/a      n/a           n/a         0      n/a
 4                               final         +0.183    0        -0.013 (FF)   0           0      10,673 (45.08%)
 4                               sign-off      pass      0        pass          n/a         n/a    n/a
+5 yapok_fe_crc, base floorplan  placement     +0.138    0        not run       4 tracks    n/a    10,759 (45.44%)
+5                               clock tree    +0.049    0        +0.012        n/a         n/a    not read
+5                               global route  +0.054    0        +0.012        0           n/a    not read
+5                               route         n/a       n/a      n/a           n/a         0      n/a
+5                               final         +0.180    0        -0.014 (FF)   0           0      11,639 (49.16%)
+5                               eco           +0.180    0        -0.014 (FF)   0           0      11,640 (49.16%)
+5                               sign-off      pass      0        pass          n/a         n/a    n/a
 ==============================  ============  ========  =======  ============  ==========  =====  =======================
 
 Run 1 is ``make place`` on the netlist with CELLS_PER_LINK at 24 and the later timing
@@ -34,5 +41,10 @@ timing run of ``signoff run --only slack,electrical,clocks`` on the run 4 layout
 and its repairs 50 s, the global route and its repairs 30 s, detailed routing 25 s,
 fill 1 s, the GDS merge 1 min, and the extraction and reports 2 min.
 
-Records: ``route-clock-tree.rst`` (runs 2 and 3), ``route-sram-gap.rst`` (runs 3 and 4)
-and ``signoff-route-timing.rst``.
+Run 5 is the final revision on the run 4 floorplan record, with its own netlist and the
+same flow. Its final layout is 1.16 points over the specification's 48% ceiling, and
+sign-off's slack passed while its electrical check failed on slew at one net
+(``route-crc.rst``).
+
+Records: ``route-clock-tree.rst`` (runs 2 and 3), ``route-sram-gap.rst`` (runs 3 and 4),
+``signoff-route-timing.rst`` and ``route-crc.rst`` (run 5).

@@ -2,10 +2,14 @@ include = "signoff/yapok_fe_crc.limits.toml"
 design = "designs/yapok_fe_crc.json"
 patience = 3
 
+# The routed layout (final) or the same after the ECO stage (signoff run ... -D layout=eco).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/yapok_fe_crc/synth.v"
-def = "build/flow/yapok_fe_crc/final.def"
-gds = "build/flow/yapok_fe_crc/final.gds"
+def = "build/flow/yapok_fe_crc/$layout.def"
+gds = "build/flow/yapok_fe_crc/$layout.gds"
 
 # MODES
 
