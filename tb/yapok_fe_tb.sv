@@ -724,7 +724,8 @@ module yapok_fe_tb;
   // The bench's input modules, far ends and scoreboard follow a core reset at once: the input
   // modules clear their credits, the far ends their buffers, and cells inside the block may be
   // lost. What is still in the block once the reset has acted must never come out.
-  task automatic core_reset(int cycles);
+  // With finish_cells set, the input modules finish the cells they have started.
+  task automatic core_reset(int cycles, bit finish_cells = 1'b0);
     tick();
     rst_core_n = 1'b0;
     core_fall_time = $realtime;
@@ -732,7 +733,8 @@ module yapok_fe_tb;
     core_in_reset = 1'b1;
     for (int l = 0; l < link_count; l++) begin
       tx_queue[index16(l)].delete();
-      tx_busy[l] = 1'b0;
+      if (!finish_cells)
+        tx_busy[l] = 1'b0;
       tx_auto[l] = 1'b0;
       credits[l] = 0;
       credit_ok[l] = 1'b0;
@@ -1230,6 +1232,15 @@ module yapok_fe_tb;
     logic [3:0] cause_sb[LINKS] = '{default: 4'b0};
     bring_up(32, 8, '1);
     calibrate();
+
+    // One bad destination on every link. The zero idle data behind it has a CRC remainder of
+    // zero, so a check stage that took an idle cycle for a last beat would count more errors.
+    for (int l = 0; l < link_count; l++) begin
+      send(l, make_cell(10 + l % 6));
+      errors_sb[l]++;
+      cause_sb[l][CAUSE_BAD_DEST] = 1'b1;
+    end
+    tick(60);
     idle_junk = 1'b1;
 
     // Bad destinations on link 1, each dropped with its credit returned.
@@ -1270,13 +1281,15 @@ module yapok_fe_tb;
     cause_sb[3][CAUSE_STRAY] = 1'b1;
     tick(300);
 
-    // Link 4 fills every buffer toward a blocked output, then breaks the protocol.
+    // Every link fills its buffers toward a blocked output, then breaks the protocol.
     write_limit(6, 0);
-    for (int k = 0; k < cpl; k++)
-      send(4, make_cell(6));
+    for (int l = 0; l < link_count; l++)
+      for (int k = 0; k < cpl; k++)
+        send(l, make_cell(6));
     tick(4 * cpl + 40);
-    reg_expect(IN_HELD + 12'd4, 32'(cpl), "with every buffer held");
-    begin
+    for (int l = 0; l < link_count; l++)
+      reg_expect(IN_HELD + 12'(l), 32'(cpl), "with every buffer held");
+    for (int l = 0; l < link_count; l++) begin
       cell_t extra = make_cell(6);
       cell_t cut = make_cell(6);
       extra.use_credit = 1'b0;
@@ -1284,18 +1297,19 @@ module yapok_fe_tb;
       cut.use_credit = 1'b0;
       cut.fate = DROP;
       cut.beats = 2;
-      send(4, extra);
-      send(4, cut);
+      send(l, extra);
+      send(l, cut);
       extra.tag = new_tag();
-      send(4, extra);
-      errors_sb[4] += 3;
-      cause_sb[4][CAUSE_NO_BUFFER] = 1'b1;
-      cause_sb[4][CAUSE_CUT_SHORT] = 1'b1;
+      send(l, extra);
+      errors_sb[l] += 3;
+      cause_sb[l][CAUSE_NO_BUFFER] = 1'b1;
+      cause_sb[l][CAUSE_CUT_SHORT] = 1'b1;
     end
     tick(40);
-    reg_expect(IN_HELD + 12'd4, 32'(cpl), "after cells with no free buffer");
+    for (int l = 0; l < link_count; l++)
+      reg_expect(IN_HELD + 12'(l), 32'(cpl), "after cells with no free buffer");
     write_limit(6, 32);
-    tick(4 * cpl + 100);
+    tick(4 * cpl * LINKS + 300);
 
     // Three credits due close together on link 6: a buffer freed by read control, a
     // bad-destination drop and a cut-short drop, swept over the cycles around each other.
@@ -1333,7 +1347,7 @@ module yapok_fe_tb;
       reg_expect(OUT_CELLS + 12'(n), 32'(out_cells_sb[n]), "OUT_CELLS");
     end
     reg_write(IN_ERROR_CAUSE + 12'd4, 32'(1 << CAUSE_NO_BUFFER));
-    reg_expect(IN_ERROR_CAUSE + 12'd4, 32'(1 << CAUSE_CUT_SHORT), "after clearing bit 3");
+    reg_expect(IN_ERROR_CAUSE + 12'd4, 32'(cause_sb[4] & ~(4'b1 << CAUSE_NO_BUFFER)), "after clearing bit 3");
   endtask
 
   // RUN: CREDIT LIMITS
@@ -1492,8 +1506,52 @@ module yapok_fe_tb;
     traffic('1, '1);
     tick(600);
     drain();
+
+    // The first trial of each input leaves its accept pointer one past the four-cell queue's
+    // output, so the second puts the one-cell queue first in round-robin order.
+    for (int l = 0; l < link_count; l++) begin
+      four_cell_priority(l, (l + 5) % LINKS, (l + 1) % LINKS);
+      four_cell_priority(l, (l + 5) % LINKS, (l + 6) % LINKS);
+    end
+    drain();
     check_idle_registers();
     check_counters();
+  endtask
+
+  // Input source holds exactly four cells for output high_dest and one for output low_dest
+  // while both outputs wait for a credit. Blockers from two other inputs leave in one slot, so
+  // both outputs free up in the same cycle and grant the source together, which must accept
+  // the four-cell queue because it requests at high priority.
+  task automatic four_cell_priority(int source, int high_dest, int low_dest);
+    cell_t block_high = make_cell(high_dest);
+    cell_t block_low = make_cell(low_dest);
+    cell_t low = make_cell(low_dest);
+    cell_t high[4];
+    int old_delay = far_delay;
+    write_limit(high_dest, 1);
+    write_limit(low_dest, 1);
+    far_delay = 80;
+    block_high.at = next_phase(0, 8);
+    block_low.at = block_high.at;
+    send((source + 1) % LINKS, block_high);
+    send((source + 2) % LINKS, block_low);
+    wait_tag(block_high.tag, 200);
+    foreach (high[k]) begin
+      high[k] = make_cell(high_dest);
+      send(source, high[k]);
+    end
+    send(source, low);
+    wait_tag(low.tag, 1000);
+    wait_tag(high[0].tag, 1000);
+    if (arrival.exists(low.tag) && arrival.exists(high[0].tag) && arrival[low.tag] < arrival[high[0].tag])
+      fail($sformatf("input %0d sent its one cell for output %0d before its four-cell queue for output %0d",
+                     source, low_dest, high_dest));
+    foreach (high[k])
+      wait_tag(high[k].tag, 1000);
+    far_delay = old_delay;
+    tick(100);
+    write_limit(high_dest, 32);
+    write_limit(low_dest, 32);
   endtask
 
   // RUN: REGISTER MAP
@@ -1634,6 +1692,33 @@ module yapok_fe_tb;
     end
     drain();
     check_idle_registers();
+
+    // Core resets of one cycle around the last beat of a cell with a bad CRC on link 0, which
+    // the input module finishes sending. Whatever the reset catches, nothing is counted once
+    // it is over.
+    for (int offset = -4; offset <= 3; offset++) begin
+      cell_t item = make_cell(2);
+      bring_up(32, 8, 10'b1);
+      item.bad_crc = 1'b1;
+      item.fate = EITHER;
+      item.at = cyc + 8;
+      send(0, item);
+      while (cyc < item.at + 3 + offset)
+        tick();
+      core_reset(1, 1'b1);
+      tick(20);
+      reg_expect(IN_CRC_ERRORS, 0, $sformatf("after a one-cycle core reset at offset %0d", offset));
+    end
+
+    // In scan mode the core reset bypasses its synchroniser and still clears the block.
+    bring_up(32, 8, '1);
+    scan_mode = 1'b1;
+    core_reset(6);
+    tick(6);
+    scan_mode = 1'b0;
+    tick(10);
+    reg_expect(LINK_ENABLE, 0, "after a core reset in scan mode");
+    reg_expect(OUT_CREDIT_LIMIT + 12'd3, 0, "after a core reset in scan mode");
   endtask
 
   // RUN: MODEL TRACES
