@@ -80,13 +80,15 @@ early: $(BUILD)/flow/yapok_fe/placed.def
 	signoff run signoff/yapok_fe.toml --early $<
 
 # CI
-# The function checks of both revisions run beside the layout steps. Each sign-off run gets
+# The function checks of both revisions run beside the layout steps. Mutants take about seven
+# minutes a revision, so CI draws them in the base revision, which holds every unit but the
+# CRC check; make signoff-crc covers the final revision's. Each sign-off run gets
 # its own folder, since a run empties the folder it writes.
 CI_DIR = $(BUILD)/ci
 test ci:
 	@mkdir -p $(CI_DIR)
 	$(MAKE) lint
-	signoff run signoff/yapok_fe.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe \
+	signoff run signoff/yapok_fe.toml --only lock,design,bench,mutants --out $(CI_DIR)/yapok_fe \
 	  > $(CI_DIR)/function-yapok_fe.log 2>&1 & base=$$!; \
 	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc \
 	  > $(CI_DIR)/function-yapok_fe_crc.log 2>&1 & crc=$$!; \
@@ -96,14 +98,15 @@ test ci:
 	echo "function checks: yapok_fe exit $$base, yapok_fe_crc exit $$crc; layout exit $$layout"; \
 	test $$base = 0 && test $$crc = 0 && test $$layout = 0
 
+# The final revision's early run reads its netlist, so it starts once synthesis is done.
 ci-layout:
 	$(MAKE) synth synth-crc
-	$(MAKE) place
-	$(MAKE) check-place
-	$(MAKE) equiv-place
-	$(MAKE) check-floorplan
-	signoff run signoff/yapok_fe.toml --early $(BUILD)/flow/yapok_fe/placed.def --out $(CI_DIR)/early-yapok_fe
-	signoff run signoff/yapok_fe_crc.toml --early $(BUILD)/synth/yapok_fe_crc/synth.v --out $(CI_DIR)/early-yapok_fe_crc
+	signoff run signoff/yapok_fe_crc.toml --early $(BUILD)/synth/yapok_fe_crc/synth.v --out $(CI_DIR)/early-yapok_fe_crc \
+	  > $(CI_DIR)/early-yapok_fe_crc.log 2>&1 & crc=$$!; \
+	$(MAKE) place check-place equiv-place check-floorplan \
+	  && signoff run signoff/yapok_fe.toml --early $(BUILD)/flow/yapok_fe/placed.def --out $(CI_DIR)/early-yapok_fe; \
+	base=$$?; wait $$crc; crc=$$?; cat $(CI_DIR)/early-yapok_fe_crc.log; \
+	echo "layout: yapok_fe exit $$base, early yapok_fe_crc exit $$crc"; test $$base = 0 && test $$crc = 0
 
 clean:
 	rm -rf $(BUILD)/stamps

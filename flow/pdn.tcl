@@ -68,8 +68,10 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Stacked cuts on V6 and V8 need wider pitches than the via rules give.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Stacked cuts on V6 and V8 need wider pitches than the via rules give. A stack
+# under the full 1.6 um of an M8 strap leaves M6 pads taller than the 0.64 um
+# that M6 allows (M6.W.2), so each stack keeps three rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 3 -max_columns 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID

@@ -108,13 +108,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # The last QN reaches scan_out through a buffer of its own, which also
-  # replaces the constant that drove the port until now.
+  # replaces the constant that drove the port until now. The constant's
+  # buffer and its tie cell go, or the port's old net keeps a second driver.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   $out_port disconnect
   set out_net [$block findNet "scan_out\[$chain\]"]
-  if {$out_net eq "NULL" || [llength [$out_net getITerms]] > 0} {
-    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  if {$out_net ne "NULL"} {
+    foreach iterm [$out_net getITerms] {
+      set constant [$iterm getInst]
+      foreach input [$constant getITerms] {
+        set tie_net [$input getNet]
+        if {[$input isInputSignal] && $tie_net ne "NULL"} {
+          $input disconnect
+          if {[llength [$tie_net getITerms]] == 1} {
+            set tie [[lindex [$tie_net getITerms] 0] getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+          }
+        }
+      }
+      odb::dbInst_destroy $constant
+    }
+    odb::dbNet_destroy $out_net
   }
+  set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
   $out_port connect $out_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $net

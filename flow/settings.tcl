@@ -38,12 +38,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 # FLOORPLAN
 # The outline holds the routed base revision at the target utilization. Its
 # cell area is the netlist's, plus the scan swap (measured by query), grown by
-# area_growth for what layout adds after that: placement repair (1.05 in the
-# first placement), the clock tree (1.01) and hold buffers on the SRAM inputs
-# (1.055, about three small hold buffers on each of the 2,640 inputs).
+# area_growth for what layout adds after that. The first estimate was 1.12:
+# placement repair 1.05, the clock tree 1.01 and hold buffers on the SRAM
+# inputs 1.055. The routed base came out at 45.09% with it, because the hold
+# chains on the input pins add 2,733 cells, so the factor is 1.12 x 45.09 / 44.5.
 set utilization_target 0.445
 set utilization_ceiling 0.48
-set area_growth   1.12
+set area_growth   1.135
 # Once the outline is frozen, the placed design must lie in this band, which
 # sits below the target by the tree and hold buffers still to come.
 set utilization_frozen 0

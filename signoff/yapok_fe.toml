@@ -87,9 +87,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop reset synchronisers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in scan mode the reset synchronisers pass the pins straight through, so the tester controls the resets"
