@@ -1,0 +1,29 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Setup is read at SS (0.63 V,
+100 C) with the functional SDC, 5% derates and 33 ps of uncertainty; hold at FF. Before
+the clock tree the clocks are ideal and hold is not judged. Area is standard-cell area
+without taps, fill and decap, and utilization is that area over the core less the SRAMs.
+The record named in the last column has the paths, the causes and what followed.
+
+==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
+run                         revision      stage         WNS ns    TNS ns   hold ns        overflow    DRC    area um2 (util.)       record
+==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
+first synthesis, 32         yapok_fe      synthesis     +0.042    n/a      n/a            n/a         n/a    8,593                  ``synthesis.rst``
+first synthesis, 32         yapok_fe_crc  synthesis     0.000     n/a      n/a            n/a         n/a    9,635 (+12.1%)         ``synthesis.rst``
+RTL fixes, 24, 90% aim      yapok_fe      synthesis     +0.113    n/a      n/a            n/a         n/a    8,382                  commit b353ce7, f6c32c7
+RTL fixes, 24, 90% aim      yapok_fe_crc  synthesis     +0.116    n/a      n/a            n/a         n/a    9,017 (+7.6%)          commit b353ce7, f6c32c7
+place 1 to 6                yapok_fe      placement     +0.061    0        n/a            1 track     n/a    10,932 (42.4%)         ``place-runs.rst``
+place, frozen outline       yapok_fe_crc  placement     +0.098    0        n/a            3 tracks    n/a    11,383 (44.1%)         ``place-crc-outline.rst``
+route 1, netlist at 24      yapok_fe      placement     +0.099    0        n/a            1 track     n/a    9,861 (41.7%)          ``route-runs.rst``
+route 3, SLVT tree          yapok_fe      global route  +0.051    0        +0.012         0           n/a    n/a                    ``route-clock-tree.rst``
+route 4, SRAM gap           yapok_fe      final         +0.183    0        -0.013         0           0      10,673 (45.08%)        ``route-sram-gap.rst``
+route 4 sign-off timing     yapok_fe      final         pass      0        pass           n/a         n/a    n/a                    ``signoff-route-timing.rst``
+route 5                     yapok_fe_crc  final         +0.180    0        -0.014         0           0      11,639 (49.16%)        ``route-crc.rst``
+route 6, report-driven ECO  yapok_fe      eco           +0.183    0        -0.006         0           0      10,677 (45.09%)        ``signoff-full.rst``
+==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
+
+Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
+``place-outline.rst``, ``place-input-strip.rst``, ``place-taps.rst``,
+``place-register-pins.rst``, ``check-floorplan-bad-inputs.rst``.
