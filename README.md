@@ -8,7 +8,7 @@ crossbar drains the matched cells to ten output-module links at the east edge. I
 flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisions:
 `yapok_fe` and `yapok_fe_crc`, which adds a CRC-8 check on every arriving cell.
 
-<img src="doc/images/yapok_fe_placed.png" width="240" alt="yapok_fe placed: three SRAM columns of 4, 3 and 3, the input strip on the west edge, the crossbar and transmitters in the east">
+<img src="doc/images/yapok_fe_routed.png" width="240" alt="yapok_fe routed: SRAM columns of 4, 3 and 3 in the west two thirds, the crossbar and transmitters in the east">
 
 **The block is not signed off.** Both revisions are routed on one outline with clean
 timing, and the first full sign-off run of the base passed every function, logic and
