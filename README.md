@@ -10,6 +10,8 @@ flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisio
 
 <img src="doc/images/yapok_fe_routed.png" width="240" alt="yapok_fe routed: SRAM columns of 4, 3 and 3 in the west two thirds, the crossbar and transmitters in the east">
 
+The routed base (route 7), drawn by `flow/picture.tcl` from `eco.def` and scaled down.
+
 **The block is not signed off.** Both revisions are routed on one outline with clean
 timing, and the first full sign-off run of the base passed every function, logic and
 timing check it finished. Still open: the final revision's utilization is over the 48%
