@@ -146,7 +146,9 @@ check-floorplan: $(FLOW_DIR)/placed.def
 # Laid out on the base revision's floorplan record: same die, regions and SRAM places.
 FLOW_BASE_RECORD = $(or $(BUILD),build)/flow/yapok_fe/floorplan_record.tcl
 
-FLOW_CRC = FLOW_DESIGN=yapok_fe_crc FLOW_FROZEN=$(FLOW_BASE_RECORD)
+# The netlist is named as well: a make that already runs for the base exports its own.
+FLOW_CRC = FLOW_DESIGN=yapok_fe_crc FLOW_FROZEN=$(FLOW_BASE_RECORD) \
+  FLOW_NETLIST=$(or $(BUILD),build)/synth/yapok_fe_crc/synth.v
 
 .PHONY: place-crc final-crc eco-crc compare-revisions
 place-crc:
