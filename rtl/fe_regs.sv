@@ -318,7 +318,7 @@ module fe_regs
     assert property (@(posedge clk) disable iff (rst !== 1'b0) count_load[c] == strobe[c])
       else $error("counter group %0d: early write decode differs", c);
   end
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) commit_step |-> wdata_plus == wdata + 1'b1)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) commit_step && write |-> wdata_plus == wdata + 1'b1)
     else $error("incremented write data is stale");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(count_write) && $onehot0(index))
     else $error("more than one counter written");

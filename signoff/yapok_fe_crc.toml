@@ -4,7 +4,7 @@ patience = 3
 
 # The routed layout (final) or the same after the ECO stage (signoff run ... -D layout=eco).
 [vars]
-layout = "final"
+layout = "eco"
 
 [files]
 synth = "build/synth/yapok_fe_crc/synth.v"
@@ -69,3 +69,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.port_req", "u_regs.core_ack"]
+reason = "the register port's request and acknowledge levels, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.port_we", "u_regport.port_addr", "u_regport.port_wdata", "u_regs.core_rdata"]
+reason = "held for the whole access: the core reads them only after its synchronised request is seen, and reg_rdata loads only when the synchronised acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop reset synchronisers"
