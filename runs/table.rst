@@ -22,7 +22,8 @@ route 4, SRAM gap           yapok_fe      final         +0.183    0        -0.01
 route 4 sign-off timing     yapok_fe      final         pass      0        pass           n/a         n/a    n/a                    ``signoff-route-timing.rst``
 route 5                     yapok_fe_crc  final         +0.180    0        -0.014         0           0      11,639 (49.16%)        ``route-crc.rst``
 route 6, report-driven ECO  yapok_fe      eco           +0.183    0        -0.006         0           0      10,677 (45.09%)        ``signoff-full.rst``
-route 7, outline 1.135      yapok_fe      eco           +0.115    0        -0.015         0           0      10,659 (44.37%)        ``signoff-full.rst``
+route 7, outline 1.135      yapok_fe      eco           +0.115    0        -0.015         0           0      10,659 (44.37%)        ``signoff-full2.rst``
+route 8, outline 1.135      yapok_fe_crc  eco           +0.169    0        -0.007         0           0      11,632 (48.42%)        ``signoff-full2.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),

@@ -1,0 +1,43 @@
+Second full sign-off: both revisions on the grown outline
+=========================================================
+
+After the fixes of the first full run (``signoff-full.rst``), the base was laid out again
+on the grown outline (route 7: die 181.818 x 227.340 um, 44.37%) and the final revision
+on the same floorplan record (route 8, 48.42%). We ran ``signoff run
+signoff/yapok_fe.toml`` in full on route 7 (commit 0693ad7 for the layout, out folder
+``build/signoff/yapok_fe-full2``), and the layout and timing groups of
+``signoff/yapok_fe_crc.toml`` on route 8.
+
+Base revision, every check that finished passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14      PASS  structure     6 of 6
+   PASS  placement     4 of 4       PASS  grid          7 of 7
+   PASS  bench        16 of 16      PASS  macros        7 of 7
+   PASS  coverage      3 of 3       PASS  crossings     5 of 5
+   PASS  equiv         6 of 6       PASS  lvs           7 of 7
+   PASS  parasitics    3 of 3       PASS  electrical   13 of 13
+   PASS  corners      11 of 11      PASS  slack        36 of 36
+   PASS  rtl           6 of 6       PASS  gatesim      24 of 24
+   PASS  power         4 of 4       PASS  drc           3 of 3
+   PASS  mutants       2 of 2       PASS  routing       6 of 6
+   PASS  ir            2 of 2
+
+The three faults of the first run are gone: the scan-out nets have one driver each, the
+grid's three-row via stacks leave no M6 or V7 marker, and the crossing entries all match.
+The static drop passes with the smaller stacks too.
+
+Final revision (``build/signoff/yapok_fe_crc-check``): lock, placement, structure, grid,
+macros, crossings, electrical and slack passed. The ECO stage found no slew over the limit
+in the sign-off tool's report of the routed layout, so the pending rows of the earlier
+final-revision layout were removed.
+
+Open after this run:
+
+* The final revision's utilization, 48.42% against 48% (``signoff/pending``,
+  ``utilization_final_drop``).
+* The ``clocks`` check spends most of the run in its audit of the timing exceptions at
+  SS (over 40 minutes in each mode); its result is given below when it came in.
+* Nothing was run for the final revision's function, logic, decks and power groups in
+  this round, beyond what CI runs (lock, design, bench).
