@@ -12,12 +12,13 @@ flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisio
 
 The routed base (route 7), drawn by `flow/picture.tcl` from `eco.def` and scaled down.
 
-**The block is not signed off.** Both revisions are routed on one outline with clean
-timing, and the first full sign-off run of the base passed every function, logic and
-timing check it finished. Still open: the final revision's utilization is over the 48%
-ceiling, the layout fixes from that run (scan-out drivers, grid via stacks) await the
-second full run, the clock check's result, and the RTL freeze. `signoff/pending` lists
-every open item.
+**The block is not signed off.** Both revisions are routed on one outline. The second
+full sign-off run of the base (commit 0693ad7's layout) passed every check that finished,
+DRC, LVS, IR drop, timing in both modes at SS, TT and FF, equivalence, gate-level
+simulation, mutants and coverage among them; its clock check was still running when these
+figures were written. The final revision passes timing and electrical on the same
+floorplan but is routed at 48.42% against the 48% ceiling. The RTL and the outline are
+not frozen yet. `signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -25,19 +26,20 @@ Figures name the run that made them; runs are listed in `runs/table.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | routed base: sign-off setup slack passes in both modes at SS, TT and FF; the flow's extraction reads +0.115 ns | `runs/signoff-full.rst`; route 7 in `runs/table.rst` |
-| hold at FF, 8 ps uncertainty | sign-off hold passes in both modes at every corner | `runs/signoff-full.rst` |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | sign-off setup slack passes in both modes at SS, TT and FF on both revisions; the flow's extraction reads +0.115 ns (base) and +0.169 ns (final) | `runs/signoff-full2.rst`; routes 7 and 8 in `runs/table.rst` |
+| hold at FF, 8 ps uncertainty | sign-off hold passes in both modes at every corner on both revisions | `runs/signoff-full2.rst` |
 | output slots carrying a cell, uniform full load: at least 93% | 93.56% in the bench (limit 32, far-end credit 8 cycles after the last beat); 93.55% in the model over 20,000 slots | `runs/model-slot-use.rst`, `tb/README.rst` |
 | latency, first beat in to first beat out: at most 24 cycles | 20 (17, 20, 19, 18 by arrival phase) | bench run `latency` |
-| about 50,000 cells (54,000 with the CRC check) | 58,747 and 63,619 at synthesis with `CELLS_PER_LINK` = 24; 73,111 placed cells in the routed base | `runs/synthesis.rst`, `runs/route-runs.rst` |
+| about 50,000 cells (54,000 with the CRC check) | 58,747 and 63,619 at synthesis with `CELLS_PER_LINK` = 24; 73,111 and 80,962 placed cells routed | `runs/synthesis.rst`, routes 7 and 8 |
 | utilization 44.5% with the base netlist | 44.37% routed | route 7 |
-| at most 48% with the final drop | **49.16% routed (open)**, on the previous outline | `runs/route-crc.rst` |
+| at most 48% with the final drop | **48.42% routed (open)** | route 8, `signoff/pending` |
 | outline 1.25 times taller than wide (1.245 to 1.255) | die 181.818 x 227.340 um, 1.2504 | floorplan check |
-| identical die, pins and SRAM places in both revisions | equal (2,739 pins, 10 SRAMs, every grid wire) | `flow/compare_revisions.py` |
+| identical die, pins, SRAM places and grid in both revisions | equal (2,739 pins, 10 SRAMs, 81,484 grid wires) | `make compare-revisions` |
 | SLVT at most 25% of cells | 0.06% at synthesis | `runs/synthesis.rst` |
-| pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | checked on the placed design | `flow/check_floorplan.tcl` |
-| static IR drop at most 3% per rail, 3 mW a SRAM | passes (first full run, full via stacks) | `runs/signoff-full.rst` |
-| equivalence, gate-level simulation, LVS, mutants, coverage | pass (29 of 30 and 20 of 20 mutants; 100% of lines, 99.3% of branches) | `runs/signoff-full.rst`, `runs/verification.rst` |
+| pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | checked on the placed design; sign-off routing passes with M8 and M9 for power only | `flow/check_floorplan.tcl` |
+| static IR drop at most 3% per rail, 3 mW a SRAM | passes | `runs/signoff-full2.rst` |
+| DRC and LVS | pass (base) | `runs/signoff-full2.rst` |
+| equivalence, gate-level simulation, mutants, coverage | pass (29 of 30 and 20 of 20 mutants; 100% of lines, 99.3% of branches) | `runs/signoff-full2.rst`, `runs/verification.rst` |
 
 ## Layout of the repository
 
@@ -77,9 +79,11 @@ OpenROAD-flow-scripts, and the sign-off command `signoff`, which it does not shi
 `signoff/pending` holds every sign-off item that fails, with its figure and cause.
 The project's own open points:
 
-* The final revision's routed utilization is 49.16% against the 48% ceiling (R7). One
+* The final revision's routed utilization is 48.42% against the 48% ceiling (R7). One
   shared CRC network brought the check from 12.1% to 7.6% of the base's area at
-  synthesis, but layout buffering adds more to the final revision than to the base.
+  synthesis, and growing the outline to hold the base at 44.5% took the final revision
+  from 49.16% to 48.42%; the check still adds 8.8% of the base's cell area, over the 7.9%
+  that the ceiling leaves.
 * The RTL is not frozen, so the outline above is not frozen either.
 * The survivor mutant `fe_regs.sv:76` shows only for a register-port reset shorter than
   one core cycle between two steps of a write; the interface leaves such a write's
