@@ -70,11 +70,20 @@ equiv-place: $(BUILD)/flow/yapok_fe/place.v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS="scan_en: 0, scan_mode: 0"
 
 # SIGN-OFF
-signoff:
-	signoff run signoff/yapok_fe.toml
+# Each revision is rebuilt to its ECO layout first, then the sign-off command and the
+# project's own checks run: floorplan, revision compare, scan shift and four-state.
+signoff: synth synth-crc
+	$(MAKE) eco
+	$(MAKE) eco-crc
+	$(MAKE) check-floorplan compare-revisions COMPARE_LAYOUT=eco
+	$(MAKE) -f tools/sim.mk scan-shift four-state
+	signoff run signoff/yapok_fe.toml --out $(BUILD)/signoff/yapok_fe
+	signoff run signoff/yapok_fe_crc.toml --out $(BUILD)/signoff/yapok_fe_crc
 
-signoff-crc:
-	signoff run signoff/yapok_fe_crc.toml
+signoff-crc: synth-crc
+	$(MAKE) eco
+	$(MAKE) eco-crc
+	signoff run signoff/yapok_fe_crc.toml --out $(BUILD)/signoff/yapok_fe_crc
 
 early: $(BUILD)/flow/yapok_fe/placed.def
 	signoff run signoff/yapok_fe.toml --early $<
