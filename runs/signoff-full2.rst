@@ -29,7 +29,10 @@ grid's three-row via stacks leave no M6 or V7 marker, and the crossing entries a
 The static drop passes with the smaller stacks too.
 
 Final revision (``build/signoff/yapok_fe_crc-check``): lock, placement, structure, grid,
-macros, crossings, electrical and slack passed. The ECO stage found no slew over the limit
+macros, crossings, slack, DRC and routing passed, and electrical passed every item of the
+layout; it failed only on its three pending rows from the earlier layout, which had
+nothing left under them (setup slack 0.136 ns and hold slack 0.011 ns by the sign-off
+figures). The ECO stage found no slew over the limit
 in the sign-off tool's report of the routed layout, so the pending rows of the earlier
 final-revision layout were removed.
 
