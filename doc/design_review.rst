@@ -90,8 +90,9 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
      - high
      - The CRC check is sized against 7.9% (about 787 um2 at the estimate), and both
        revisions are synthesized and placed on the proposed outline before it is frozen.
-     - Covered before freeze: 7.6% more cell area at synthesis (``runs/synthesis.rst``) and
-       both revisions placed on one outline. Planned: both routed layouts at freeze.
+     - Run, and still open: both revisions are routed on one outline, the base at 44.37%
+       and the final revision at 48.42%, over the ceiling (``runs/signoff-full2.rst``,
+       ``signoff/pending``).
    * - R8
      - A queue count that falls only at the second read leaves a one-cell queue matched in
        slot n showing 1 at the next capture, and the empty queue is matched again. A
@@ -131,7 +132,8 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
      - M5-to-M8 via stacks under every M8 strap, over the SRAMs too, and an M8 strap across
        every gap. M8 straps at a pitch of 20 um or less over the SRAMs keep the M5 share
        under 2.5 mV.
-     - Planned: the sign-off IR check at 3 mW a SRAM.
+     - Covered: the sign-off IR check at 3 mW a SRAM passes on the routed base
+       (``runs/signoff-full2.rst``).
    * - R13
      - Beats at cycles 0, 3, 6 and 9 add six cycles, which turned the plan's 15 to 19 into
        21 to 25 against 24.
