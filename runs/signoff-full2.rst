@@ -8,7 +8,7 @@ signoff/yapok_fe.toml`` in full on route 7 (commit 0693ad7 for the layout, out f
 ``build/signoff/yapok_fe-full2``), and the layout and timing groups of
 ``signoff/yapok_fe_crc.toml`` on route 8.
 
-Base revision, every check that finished passed:
+Base revision, every check passed but ``clocks`` and ``record``:
 
 .. code-block:: text
 
@@ -40,7 +40,22 @@ Open after this run:
 
 * The final revision's utilization, 48.42% against 48% (``signoff/pending``,
   ``utilization_final_drop``).
-* The ``clocks`` check spends most of the run in its audit of the timing exceptions at
-  SS (over 40 minutes in each mode); its result is given below when it came in.
-* Nothing was run for the final revision's function, logic, decks and power groups in
-  this round, beyond what CI runs (lock, design, bench).
+* The ``clocks`` check failed on clock-pin slew at TT: 67.4 ps against the 60 ps that
+  ASAP7 allows, on 103 of 14,251 sinks (worst ``g_link[9].u_rx.beat[89]``), in both
+  modes. The tree builder aims at 50 ps at SS (``flow/settings_route.tcl``), but after
+  routing the sign-off extraction reads more on these sinks, so the leaf buffering has to
+  be tightened.
+  The other 14 items of the check passed, so the port registers lie within the window of
+  the mean clock arrival.
+* ``record`` failed because ``runs/signoff.csv`` has no row yet; this run was made without
+  ``--record``.
+
+The run ended ``SIGNOFF FAIL``, 27 checks passed, with these figures::
+
+    bench_slot_use_pct=93.56 bench_latency_cycles=20 synth_cells=58737
+    die_area_um2=41335 core_area_um2=39586 cell_area_um2=10659
+    power_mw=81.767 setup_slack_ns=0.05976 hold_slack_ns=0.008882 outline_aspect=1.2504
+
+It took 56 minutes, most of it in the clocks check's audit of the timing exceptions at SS.
+Nothing was run for the final revision's function, logic, decks and power groups in this
+round, beyond what CI runs (lock, design, bench).

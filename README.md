@@ -13,12 +13,14 @@ flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisio
 The routed base (route 7), drawn by `flow/picture.tcl` from `eco.def` and scaled down.
 
 **The block is not signed off.** Both revisions are routed on one outline. The second
-full sign-off run of the base (commit 0693ad7's layout) passed every check that finished,
-DRC, LVS, IR drop, timing in both modes at SS, TT and FF, equivalence, gate-level
-simulation, mutants and coverage among them; its clock check was still running when these
-figures were written. The final revision passes timing and electrical on the same
-floorplan but is routed at 48.42% against the 48% ceiling. The RTL and the outline are
-not frozen yet. `signoff/pending` lists every open item.
+full sign-off run of the base (route 7, laid out from commit 0693ad7; run record
+`runs/signoff-full2.rst`) ended SIGNOFF FAIL with 27 checks passed, DRC, LVS, IR drop,
+timing in both modes at SS, TT and FF, equivalence, gate-level simulation, mutants and
+coverage among them. It failed on clock-pin slew at TT (67.4 ps against 60 ps on 103 of
+14,251 sinks) and on the missing `runs/signoff.csv`. The final revision passes timing,
+electrical, DRC and routing on the same floorplan but is routed at 48.42% against the 48%
+ceiling. The RTL and the outline are not frozen yet. `signoff/pending` lists every open
+item.
 
 ## Targets and results
 
@@ -38,7 +40,9 @@ Figures name the run that made them; runs are listed in `runs/table.rst`.
 | SLVT at most 25% of cells | 0.06% at synthesis | `runs/synthesis.rst` |
 | pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | checked on the placed design; sign-off routing passes with M8 and M9 for power only | `flow/check_floorplan.tcl` |
 | static IR drop at most 3% per rail, 3 mW a SRAM | passes | `runs/signoff-full2.rst` |
-| DRC and LVS | pass (base) | `runs/signoff-full2.rst` |
+| DRC and LVS | pass (base); DRC passes on the final revision | `runs/signoff-full2.rst` |
+| clock-pin slew at TT at most 60 ps (ASAP7) | **67.4 ps on 103 of 14,251 sinks (open)** | `runs/signoff-full2.rst` |
+| power of the workload (the bench's uniform full load) | 81.8 mW at TT | `runs/signoff-full2.rst` |
 | equivalence, gate-level simulation, mutants, coverage | pass (29 of 30 and 20 of 20 mutants; 100% of lines, 99.3% of branches) | `runs/signoff-full2.rst`, `runs/verification.rst` |
 
 ## Layout of the repository
@@ -84,7 +88,10 @@ The project's own open points:
   synthesis, and growing the outline to hold the base at 44.5% took the final revision
   from 49.16% to 48.42%; the check still adds 8.8% of the base's cell area, over the 7.9%
   that the ceiling leaves.
-* The RTL is not frozen, so the outline above is not frozen either.
+* The clock tree's leaves reach 67.4 ps of slew at TT on 103 sinks, against 60 ps.
+* `runs/signoff.csv` is not recorded yet.
+* The RTL is not frozen, so the outline above is not frozen either, and the hand-off views
+  (LEF, Liberty) are not built yet.
 * The survivor mutant `fe_regs.sv:76` shows only for a register-port reset shorter than
   one core cycle between two steps of a write; the interface leaves such a write's
   outcome open, so no port check can see it.
