@@ -47,8 +47,10 @@ Open after this run:
   be tightened.
   The other 14 items of the check passed, so the port registers lie within the window of
   the mean clock arrival.
-* ``record`` failed because ``runs/signoff.csv`` has no row yet; this run was made without
-  ``--record``.
+* ``record`` failed because ``runs/signoff.csv`` had no row yet; this run was made without
+  ``--record``. A later ``signoff run --only bench,placement,goals --record`` on the same
+  layout wrote the bench and placement figures; the timing and power figures wait for a
+  full run with ``--record``.
 
 The run ended ``SIGNOFF FAIL``, 27 checks passed, with these figures::
 

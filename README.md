@@ -17,7 +17,8 @@ full sign-off run of the base (route 7, laid out from commit 0693ad7; run record
 `runs/signoff-full2.rst`) ended SIGNOFF FAIL with 27 checks passed, DRC, LVS, IR drop,
 timing in both modes at SS, TT and FF, equivalence, gate-level simulation, mutants and
 coverage among them. It failed on clock-pin slew at TT (67.4 ps against 60 ps on 103 of
-14,251 sinks) and on the missing `runs/signoff.csv`. The final revision passes timing,
+14,251 sinks) and on the missing `runs/signoff.csv`, since written for the bench and
+placement figures. The final revision passes timing,
 electrical, DRC and routing on the same floorplan but is routed at 48.42% against the 48%
 ceiling. The RTL and the outline are not frozen yet. `signoff/pending` lists every open
 item.
@@ -89,7 +90,9 @@ The project's own open points:
   from 49.16% to 48.42%; the check still adds 8.8% of the base's cell area, over the 7.9%
   that the ceiling leaves.
 * The clock tree's leaves reach 67.4 ps of slew at TT on 103 sinks, against 60 ps.
-* `runs/signoff.csv` is not recorded yet.
+* `runs/signoff.csv` is written by the sign-off command's `--record` and holds the bench
+  and placement figures of route 7 only; the timing and power figures wait for a full run
+  with `--record` (about an hour).
 * The RTL is not frozen, so the outline above is not frozen either, and the hand-off views
   (LEF, Liberty) are not built yet.
 * The survivor mutant `fe_regs.sv:76` shows only for a register-port reset shorter than
