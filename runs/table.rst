@@ -5,7 +5,9 @@ One row for each run that decided something, newest last. Setup is read at SS (0
 100 C) with the functional SDC, 5% derates and 33 ps of uncertainty; hold at FF. Before
 the clock tree the clocks are ideal and hold is not judged. Area is standard-cell area
 without taps, fill and decap, and utilization is that area over the core less the SRAMs.
-The record named in the last column has the paths, the causes and what followed.
+The record named in the last column has the paths, the causes and what followed. In
+sign-off rows the DRC column counts the KLayout deck's markers, and slack is the sign-off
+figure at the worst corner.
 
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 run                         revision      stage         WNS ns    TNS ns   hold ns        overflow    DRC    area um2 (util.)       record
@@ -24,6 +26,9 @@ route 5                     yapok_fe_crc  final         +0.180    0        -0.01
 route 6, report-driven ECO  yapok_fe      eco           +0.183    0        -0.006         0           0      10,677 (45.09%)        ``signoff-full.rst``
 route 7, outline 1.135      yapok_fe      eco           +0.115    0        -0.015         0           0      10,659 (44.37%)        ``signoff-full2.rst``
 route 8, outline 1.135      yapok_fe_crc  eco           +0.169    0        -0.007         0           0      11,632 (48.42%)        ``signoff-full2.rst``
+full sign-off 1, route 6    yapok_fe      sign-off      pass      0        pass           n/a         340    10,677 (45.09%)        ``signoff-full.rst``
+full sign-off 2, route 7    yapok_fe      sign-off      +0.060    0        +0.009         n/a         0      10,659 (44.37%)        ``signoff-full2.rst``
+sign-off checks, route 8    yapok_fe_crc  sign-off      +0.136    0        +0.011         n/a         0      11,632 (48.42%)        ``signoff-full2.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
