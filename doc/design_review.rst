@@ -27,10 +27,10 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
        88.4% of output slots (60,000 slots, three seeds), against 93%. Priority grants in the
        first iteration all went to the same long queues.
      - high
-     - First-iteration grants are plain round-robin. Inputs accept high priority first in
-       both iterations and outputs grant it first in the second. The model then gave 94.9%
-       (93.0% at 24 buffers), and ``CELLS_PER_LINK`` is chosen only among values that reach
-       93%.
+     - First-iteration grants are plain round-robin and outputs grant high priority first in
+       the second. The model then gave 94.9% (93.0% at 24 buffers), and ``CELLS_PER_LINK``
+       is chosen only among values that reach 93%. Since R14, first-iteration accepts are
+       plain round-robin too, which gives 93.2% at 24 buffers.
      - Covered: the reference model's slot-use run (93.55% at 24 buffers, limit 32,
        credits back 8 cycles after the last beat) and the workload bench run
        (``slot_use_pct`` 93.56 with the same far end). The margin is about half a point.
@@ -142,3 +142,25 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
        to it. This design's 17 to 20 becomes 17 + i to 20 + i.
      - Covered: the ``latency`` run (``latency_cycles`` 20) and the ``idle_beats`` run, which checks
        the latency with idle cycles.
+   * - R14
+     - Input 0 holds eight cells for output 0, gets one more each slot, and one cell for
+       output 1, which inputs 1 and 2 load at full rate. Once output 1's pointer reaches
+       input 0, input 0 accepts output 0's high-priority grant in every slot, output 1's
+       pointer never moves, the single cell never leaves, and input 1 wins every
+       second-iteration grant over input 2. A uniform load does not show it.
+     - high
+     - First-iteration accepts are plain round-robin, and priority applies only to the
+       second iteration's grants and accepts. A standing first-iteration grant is then
+       accepted within ten slots. The reference model gives 93.2% slot use at 24 buffers.
+     - Covered: the ``starvation`` run.
+   * - R15
+     - An output's far end holds 8 cells when ``rst_core_n`` alone is asserted. The
+       in-flight count returns to 0 while the far end still holds the cells, so once
+       software restores the limit up to 8 more cells go into a full buffer, and the old
+       cells' credits are later taken for new ones.
+     - high
+     - Each output has an enable in ``OUT_ENABLE``, reset to 0. A disabled output is not
+       matched, holds its count at 0 and ignores ``om_credit`` without counting it.
+       Software enables the output once its far end is empty, which also brings an output
+       back in step after a reset of its far end alone.
+     - Covered: the ``out_enable`` run.

@@ -53,11 +53,14 @@ The clock must run during reset. All flip-flops have synchronous resets.
 
 ``rst_core_n`` alone resets the whole core domain except the core side of the register
 handshake: the queues and free lists are emptied, every counter is cleared, every link
-enable and credit limit returns to its reset value, the arbiter pointers return to 0, and
-every in-flight count is cleared. Because the link enables reset to 0, no credit is
+enable, output enable and credit limit returns to its reset value, the arbiter pointers
+return to 0, and every in-flight count is cleared. Because the link enables reset to 0, no credit is
 announced at the end of a core reset; credits are announced only when software enables a
-link. While the core is in reset, ``im_credit`` and ``om_valid`` are low, arriving beats
-and ``om_credit`` pulses are ignored, and no register access is acknowledged. A request
+link. The far ends of the output links are not reset with the core and may still hold
+cells, whose credits the block no longer counts, so outputs start disabled and software
+enables each one only once its far end is empty (see Output enable). While the core is in
+reset, ``im_credit`` and ``om_valid`` are low, arriving beats and ``om_credit`` pulses are
+ignored, and no register access is acknowledged. A request
 that is pending when the core reset ends is carried out afterwards, exactly once.
 
 ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port and, through its own
@@ -145,10 +148,21 @@ while ``om_valid`` is low.
 The far end returns one credit a cycle on ``om_credit`` as it frees a buffer, and sends no
 credits at start-up. Each output keeps a count of cells in flight, incremented when the
 arbiter matches a cell to the output and decremented by each ``om_credit`` pulse. An output
-is matched only while its count is below its ``OUT_CREDIT_LIMIT``. A pulse that arrives with
-nothing in flight is ignored and counted in ``OUT_CREDIT_ERRORS``. Writing a limit changes
+is matched only while it is enabled and its count is below its ``OUT_CREDIT_LIMIT``. A pulse
+that arrives with nothing in flight on an enabled output is ignored and counted in
+``OUT_CREDIT_ERRORS``. Writing a limit changes
 only the comparison: it never loads the count, so lowering a limit under the count stops
 new matches until enough credits return.
+
+Output enable. Each output link has an enable bit in ``OUT_ENABLE`` (reset 0).
+
+* While an output is disabled, it is not matched, its in-flight count is held at 0, and
+  ``om_credit`` pulses are ignored and not counted.
+* Disabling an output is an output link reset. The write stops matches from the next slot's
+  match on. Cells matched before that still leave, and their credits are not counted.
+* Software must enable an output only when its far end is empty and no credit is on its way
+  to ``om_credit``, because the count starts from 0. This holds after a core reset, and after
+  a reset of the far end alone, which is the way to bring the count back in step with it.
 
 Let ``d`` be the far end's round trip, in cycles from the last beat of a cell on the
 ``om_`` pins to its ``om_credit`` pulse. A credit is reused at best ``ceil((14+d)/4)`` slots
@@ -161,12 +175,18 @@ Switching and latency
 The block runs a free slot counter of four cycles from the end of the core reset. Once a
 slot, the arbiter matches inputs to outputs over the ten virtual output queues of every
 input, with two request-grant-accept iterations. A queue with four or more cells makes a
-high-priority request. In the first iteration each output grants in round-robin order,
-from its pointer, ignoring priority; in the second iteration each still unmatched output
-grants high-priority requests first. In both iterations each input accepts high-priority
-grants first, in round-robin order from its pointer. Pointers move to one past the granted
-or accepted link, and only on first-iteration accepts. Round-robin order is increasing link
-number from the pointer, wrapping from 9 to 0.
+high-priority request. In the first iteration each output grants and each input accepts in
+round-robin order from its pointer, ignoring priority. In the second iteration each still
+unmatched output grants high-priority requests first, and each still unmatched input accepts
+high-priority grants first, each in round-robin order from its pointer. Pointers move to one
+past the granted or accepted link, and only on first-iteration accepts. Round-robin order is
+increasing link number from the pointer, wrapping from 9 to 0.
+
+No request waits forever. An output's first-iteration grant stays on one input until that
+input accepts it, and while it stands, every first-iteration accept moves the input's pointer
+closer to that output, so the grant is accepted within ten slots. An input that also holds a
+high-priority queue for another output therefore cannot hold back a one-cell queue, or freeze
+the pointer that the second iteration uses.
 
 An output is matched at most once a slot, and an input at most once a slot, so each link
 moves one cell a slot.
@@ -205,6 +225,7 @@ address     name                   access  reset  function
 ==========  =====================  ======  =====  ===================================================================
 0x000       ``ID``                 RO      see    0x5946 in bits 31:16, ``CELLS_PER_LINK`` in bits 15:8, bit 0 set in the final revision
 0x001       ``LINK_ENABLE``        RW      0      bits 9:0, input link enables
+0x002       ``OUT_ENABLE``         RW      0      bits 9:0, output link enables
 0x010+n     ``OUT_CREDIT_LIMIT``   RW      0      bits 5:0, cells in flight allowed to output ``n``
 0x020+n     ``OUT_IN_FLIGHT``      RO      0      bits 5:0, cells in flight to output ``n``
 0x030+n     ``IN_HELD``            RO      0      bits 5:0, buffers held by input ``n``
@@ -219,8 +240,9 @@ address     name                   access  reset  function
 
 In ``IN_ERROR_CAUSE`` a bit that is set in the same cycle as a write of 1 to it stays set.
 A write to ``LINK_ENABLE`` takes effect in the core cycle of the access; announcing credits
-starts in the next cycle. A credit limit written while cells are in flight takes effect at
-the next slot's match.
+starts in the next cycle. A write to ``OUT_ENABLE`` clears or frees the in-flight count from
+the next core cycle, and changes matches from the next slot's match. A credit limit written
+while cells are in flight takes effect at the next slot's match.
 
 Meeting requests
 ----------------
@@ -241,6 +263,9 @@ Where requests meet on one resource, the outcome is fixed as follows.
 * A link enabled and disabled again before all announced credits are sent: the rest are
   cancelled.
 * ``om_credit`` in the same cycle as a match to that output: both apply.
+* ``om_credit`` on a disabled output: ignored and not counted. A pulse within two cycles of
+  the write that disables the output may still be taken, or counted in
+  ``OUT_CREDIT_ERRORS``, before the count is cleared.
 * A register access during a core reset: held until the reset ends, then made once.
 * A register access abandoned by a register port reset: as described under Resets.
 * Order between outputs, and between cells of different inputs to one output: free.

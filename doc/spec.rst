@@ -68,13 +68,21 @@ Arbiter, for slot ``S``:
 * At ``4S`` the arbiter registers the queue status (lengths saturated at 5) and the match
   of slot ``S-1`` is in its match register.
 * Cycle ``4S`` (phase 0): effective lengths are the status less the match of slot ``S-1``.
-  An input requests an output when the effective length is at least 1 and the output's
-  in-flight count is below its limit; the request is high priority when the effective
-  length is 4 or more. First-iteration grants.
-* Cycle ``4S+1``: first-iteration accepts and pointer updates.
-* Cycle ``4S+2``: second-iteration grants among unmatched inputs and outputs.
-* Cycle ``4S+3``: second-iteration accepts. The match is registered at ``4S+4``, and the
-  in-flight counts of matched outputs rise at ``4S+4``.
+  An input requests an output when the effective length is at least 1 and the output is
+  enabled with its in-flight count below its limit; the request is high priority when the
+  effective length is 4 or more. First-iteration grants, in plain round robin.
+* Cycle ``4S+1``: first-iteration accepts, also in plain round robin, and pointer updates.
+* Cycle ``4S+2``: second-iteration grants among unmatched inputs and outputs, high priority
+  first.
+* Cycle ``4S+3``: second-iteration accepts, high priority first. The match is registered at
+  ``4S+4``, and the in-flight counts of matched outputs rise at ``4S+4``.
+
+Priority enters only the second iteration. With priority accepts in the first iteration, an
+input holding a long queue for one output accepted that output in every slot, so another
+output whose pointer stood on the input never had its grant accepted, its pointer never
+moved, and its second-iteration grants always went to the same input. The reference model
+gives 93.2% slot use at 24 buffers with this rule, against 93.55% with priority accepts in
+both iterations.
 
 The capture at ``4S`` takes the status seen in cycle ``4S-1``, so a cell whose beat 3 is in the
 port register in cycle ``t`` can be matched in slot ``S`` when ``t <= 4S-4``. The in-flight
@@ -235,6 +243,11 @@ synchroniser is bypassed and the reset follows the pin, so the tester controls i
 * A core reset alone empties the queues and clears the core registers, counters, pointers
   and in-flight counts. All links are left disabled, so no credit is announced until
   software enables a link. A register request held during the reset is made once after it.
+* The far ends of the output links keep their cells through a core reset, and the credits
+  for them no longer match any in-flight count. Outputs are therefore left disabled too. A
+  disabled output is not matched, holds its count at 0 and ignores ``om_credit``, and
+  software enables it once its far end is empty. The same disable and enable brings an
+  output back in step after a reset of its far end alone.
 * A register port reset alone abandons the handshake on both sides and touches nothing
   else. The core side leaves this reset within three core cycles (3.3 ns) of the pin
   rising and the ``clk_reg`` side only after 20 to 30 ns, so a request raised in the first
@@ -419,8 +432,8 @@ one means a status of 2 or more, or 1 without the previous match, so the request
 a few gate levels before the round-robin pick. The second-iteration grant adds the
 high-priority level and the mask of unmatched inputs and outputs.
 
-Accept. In phases 1 and 3 each input picks one granting output, high priority first, and
-in phase 1 the pointers of accepted pairs move and the masks for the second iteration are
+Accept. In phases 1 and 3 each input picks one granting output, high priority first in
+phase 3, and in phase 1 the pointers of accepted pairs move and the masks for the second iteration are
 formed. The output pointer depends on the accept, so this is the longer of the two arbiter
 paths. The arbiter, the queue managers and the register file sit together in the middle
 region to keep these wires short.
@@ -710,6 +723,14 @@ runs, by purpose:
        the minimum limit for line rate, and ``om_credit`` with nothing in flight
    * - hot flows
      - eight inputs with long queues and one with only short ones, which must make progress
+   * - starvation
+     - an input with a long queue to one output and a single cell for a second output, which
+       two other inputs load with long queues. The single cell must leave within the bound
+       of the round-robin pointers, and both other inputs must share the second output
+   * - output enable
+     - a core reset alone while a far end holds a full limit of cells, outputs enabled only
+       after the far end has drained, an output disabled and enabled in mid-traffic, and a
+       far end reset alone brought back in step by disabling and enabling its output
    * - single-cell queues
      - enqueues at every slot phase onto queues of one cell, and consecutive different
        matches of each output, checked beat by beat

@@ -8,7 +8,7 @@ LINKS = 10
 SLOT = 4
 STATUS_MAX = 5
 HIGH_PRIORITY = 4
-RULES = ("plan", "priority", "plain")
+RULES = ("plan", "priority", "plain", "accept_both")
 
 # PIPELINE OFFSETS
 # Counted from the cycle in which beat 0 of a cell is on the im_ pins.
@@ -139,7 +139,8 @@ class Arbiter:
         requests = [[i for i in range(LINKS) if output_open[j] and effective[i][j] >= 1] for j in range(LINKS)]
         urgent_in = [{j for j in range(LINKS) if effective[i][j] >= HIGH_PRIORITY} for i in range(LINKS)]
         urgent_out = [{i for i in range(LINKS) if effective[i][j] >= HIGH_PRIORITY} for j in range(LINKS)]
-        priority_accept = self.rule != "plain"
+        priority_accept_1 = self.rule in ("priority", "accept_both")
+        priority_accept_2 = self.rule != "plain"
         priority_grant_1 = self.rule == "priority"
         priority_grant_2 = self.rule != "plain"
 
@@ -148,6 +149,7 @@ class Arbiter:
         for iteration in (1, 2):
             grants = {}
             priority_grant = priority_grant_1 if iteration == 1 else priority_grant_2
+            priority_accept = priority_accept_1 if iteration == 1 else priority_accept_2
             for j in range(LINKS):
                 if j in taken:
                     continue
@@ -196,9 +198,11 @@ class Events:
 
 class Block:
     def __init__(self, cells_per_link=32, limit=32, far_end_delay=8, enable=(1 << LINKS) - 1,
-                 rule="plan", crc_check=False, log_matches=False, calibrated=True):
+                 rule="plan", crc_check=False, log_matches=False, calibrated=True,
+                 out_enable=(1 << LINKS) - 1):
         self.cells_per_link = cells_per_link
         self.limits = [limit] * LINKS
+        self.out_enable = out_enable
         self.far_end_delay = far_end_delay
         self.enable = enable
         self.crc_check = crc_check
@@ -275,13 +279,17 @@ class Block:
 
         # in-flight counts seen in this cycle
         # A return is judged against the count before this cycle's match, then both apply.
+        # A disabled output holds its count at 0 and ignores credits without counting them.
         for output in self.in_flight_fall.take(n):
+            if not self.out_enable >> output & 1:
+                continue
             if self.in_flight[output] == 0:
                 self.counters["OUT_CREDIT_ERRORS"][output] += 1
             else:
                 self.in_flight[output] -= 1
         for output in self.in_flight_rise.take(n):
-            self.in_flight[output] += 1
+            if self.out_enable >> output & 1:
+                self.in_flight[output] += 1
 
         if n % SLOT == 0:
             self.arbitrate(n // SLOT)
@@ -374,7 +382,7 @@ class Block:
             effective[i][j] -= 1
             if effective[i][j] < 0:
                 raise ModelError(f"slot {slot}: status of {i}->{j} below the last match")
-        output_open = [self.in_flight[j] < self.limits[j] for j in range(LINKS)]
+        output_open = [bool(self.out_enable >> j & 1) and self.in_flight[j] < self.limits[j] for j in range(LINKS)]
         for j in range(LINKS):
             if not output_open[j] and any(effective[i][j] >= 1 for i in range(LINKS)):
                 self.limit_blocked += 1

@@ -6,6 +6,7 @@ module fe_arb
   input  logic                                         rst,
   input  logic                                         scan_en,
   input  logic [LINKS-1:0][LINKS-1:0][STATUS_BITS-1:0] voq_status,       // [input][output]
+  input  logic [LINKS-1:0]                             out_enable,       // [output]
   input  logic [LINKS-1:0][CREDIT_BITS-1:0]            credit_limit,     // [output]
   input  logic [LINKS-1:0]                             credit_return,    // [output]
   output logic [LINKS-1:0]                             match_valid,      // [input]
@@ -129,7 +130,7 @@ module fe_arb
 
   always_comb begin
     for (int j = 0; j < LINKS; j++) begin
-      credit_ok[j] = in_flight[j] < credit_limit[j];
+      credit_ok[j] = out_enable[j] & (in_flight[j] < credit_limit[j]);
     end
     for (int i = 0; i < LINKS; i++) begin
       for (int j = 0; j < LINKS; j++) begin
@@ -200,7 +201,19 @@ module fe_arb
 
   // ACCEPT
   // Phase 1 and phase 3 share the accept arbiters. In phase 3 only unmatched inputs hold grants.
+  // Phase 1 accepts in plain round robin. An input that took a high-priority grant there
+  // could leave another output's grant unaccepted in every slot, and that output's pointer,
+  // which moves only on first-iteration accepts, would then never move.
   link_set_t [LINKS-1:0] accept;             // [input][output]
+  link_set_t             accept_high;        // [input], phase[1]
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_high <= '0;
+    end else begin
+      accept_high <= {LINKS{phase[1] ^ phase[0]}};
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < LINKS; i++) begin
@@ -208,7 +221,7 @@ module fe_arb
       for (int j = 0; j < LINKS; j++) begin
         offers[j] = grant[j][i];
       end
-      accept[i] = pick(offers, high[i], accept_from[i]);
+      accept[i] = pick(offers, high[i] & {LINKS{accept_high[i]}}, accept_from[i]);
     end
   end
 
@@ -277,7 +290,8 @@ module fe_arb
 
   // IN-FLIGHT COUNTS
   // A credit that arrives while the count seen is 0 is dropped and reported, even when a match
-  // to the same output raises the count at the same edge.
+  // to the same output raises the count at the same edge. A disabled output holds its count at
+  // 0 and ignores credits without reporting them, because its far end is being emptied.
   link_set_t matched_output;
   link_set_t credit_taken;
 
@@ -294,15 +308,20 @@ module fe_arb
       ev_credit_error <= '0;
     end else begin
       for (int j = 0; j < LINKS; j++) begin
-        in_flight[j] <= in_flight[j] + CREDIT_BITS'(matched_output[j]) - CREDIT_BITS'(credit_taken[j]);
-        ev_credit_error[j] <= credit_return[j] & ~credit_taken[j];
+        if (out_enable[j]) begin
+          in_flight[j] <= in_flight[j] + CREDIT_BITS'(matched_output[j]) - CREDIT_BITS'(credit_taken[j]);
+        end else begin
+          in_flight[j] <= '0;
+        end
+        ev_credit_error[j] <= out_enable[j] & credit_return[j] & ~credit_taken[j];
       end
     end
   end
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   second_iteration == {LINKS{phase[1]}} && grant_load == {LINKS{~phase[0]}})
+                   second_iteration == {LINKS{phase[1]}} && accept_high == {LINKS{phase[1]}}
+                   && grant_load == {LINKS{~phase[0]}})
     else $error("phase copies differ from the phase");
 
   for (genvar k = 0; k < LINKS; k++) begin : g_check

@@ -17,6 +17,7 @@ module fe_regs
 
   // CONFIGURATION AND STATUS
   output logic [LINKS-1:0]                      link_enable,
+  output logic [LINKS-1:0]                      out_enable,
   output logic [LINKS-1:0][CREDIT_BITS-1:0]     credit_limit,
   input  logic [LINKS-1:0][CREDIT_BITS-1:0]     in_flight,
   input  logic [LINKS-1:0][COUNT_BITS-1:0]      held,
@@ -46,7 +47,8 @@ module fe_regs
   localparam int OUT_IN_FLIGHT     = 9;
   localparam int IN_HELD           = 10;
   localparam int IN_ERROR_CAUSE    = 11;
-  localparam int GROUPS            = 12;
+  localparam int OUT_ENABLE        = 12;
+  localparam int GROUPS            = 13;
 
   localparam logic [REG_DATA_BITS-1:0] ID_VALUE = {16'h5946, 8'(CELLS_PER_LINK), 7'd0, CRC_CHECK};
 
@@ -124,6 +126,7 @@ module fe_regs
   always_comb begin
     group_next[ID] = address == 12'h000;
     group_next[LINK_ENABLE] = address == 12'h001;
+    group_next[OUT_ENABLE] = address == 12'h002;
     group_next[OUT_CREDIT_LIMIT] = address[11:4] == 8'h01 && index_ok;
     group_next[OUT_IN_FLIGHT] = address[11:4] == 8'h02 && index_ok;
     group_next[IN_HELD] = address[11:4] == 8'h03 && index_ok;
@@ -161,6 +164,15 @@ module fe_regs
       link_enable <= '0;
     end else if (write_commit && group[LINK_ENABLE]) begin
       link_enable <= wdata[LINKS-1:0];
+    end
+  end
+
+  // OUTPUT ENABLE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_enable <= '0;
+    end else if (write_commit && group[OUT_ENABLE]) begin
+      out_enable <= wdata[LINKS-1:0];
     end
   end
 
@@ -284,6 +296,7 @@ module fe_regs
   always_comb begin
     read_value = ID_VALUE & {REG_DATA_BITS{group[ID]}};
     read_value |= REG_DATA_BITS'(link_enable) & {REG_DATA_BITS{group[LINK_ENABLE]}};
+    read_value |= REG_DATA_BITS'(out_enable) & {REG_DATA_BITS{group[OUT_ENABLE]}};
     for (int n = 0; n < LINKS; n++) begin
       for (int c = 0; c < COUNTERS; c++) begin
         read_value |= count[c][n] & {REG_DATA_BITS{group[c] & index[n]}};

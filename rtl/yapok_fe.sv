@@ -65,6 +65,7 @@ module yapok_fe
 
   // UNIT CONNECTIONS
   logic [LINKS-1:0]                               link_enable;
+  logic [LINKS-1:0]                               out_enable;
   logic [LINKS-1:0][CREDIT_BITS-1:0]              credit_limit;
   logic [LINKS-1:0][CREDIT_BITS-1:0]              in_flight;
   logic [LINKS-1:0][COUNT_BITS-1:0]               held;
@@ -205,6 +206,7 @@ module yapok_fe
     .rst             (rst),
     .scan_en         (scan_en),
     .voq_status      (voq_status),
+    .out_enable      (out_enable),
     .credit_limit    (credit_limit),
     .credit_return   (credit_return),
     .match_valid     (match_valid),
@@ -248,6 +250,7 @@ module yapok_fe
     .core_ack        (core_ack),
     .core_rdata      (core_rdata),
     .link_enable     (link_enable),
+    .out_enable      (out_enable),
     .credit_limit    (credit_limit),
     .in_flight       (in_flight),
     .held            (held),

@@ -94,6 +94,7 @@ module yapok_fe_tb;
   longint      latency[int];
   longint      sop_total = 0;
   longint      sop_from[LINKS] = '{default: 0};  // cells seen at the outputs, by source link
+  int          flow_cells[LINKS][LINKS] = '{default: '{default: 0}};  // [input][output]
   int          in_cells_sb[LINKS] = '{default: 0};
   bit          in_cells_exact[LINKS] = '{default: 0};
   int          out_cells_sb[LINKS] = '{default: 0};
@@ -113,6 +114,10 @@ module yapok_fe_tb;
   int     cap_bound[LINKS] = '{default: 0};
   bit     cap_window[LINKS] = '{default: 0};
   int     limit_sw[LINKS] = '{default: 0};
+  bit     far_hold[LINKS] = '{default: 0};    // far end keeps its cells and returns no credit
+  int     far_free[LINKS] = '{default: 0};    // credits a holding far end may still return
+  logic [LINKS-1:0] out_enable_sw = '0;
+  longint closed_after[LINKS] = '{default: 0};  // last om_sop allowed on a disabled output, -1 when enabled
 
   // CORE RESET WINDOW
   bit     core_in_reset = 0;
@@ -127,6 +132,7 @@ module yapok_fe_tb;
   logic [31:0] port_wdata = '0;
   logic [31:0] port_rdata = '0;
   bit          port_acked = 0;
+  longint      ack_cycle = 0;     // core cycle in which the last reg_ack was seen
   int          port_posted = 0;
   int          port_served = 0;
 
@@ -338,6 +344,8 @@ module yapok_fe_tb;
     index = -1;
 
     out_cells_sb[o]++;
+    if (closed_after[o] >= 0 && first > closed_after[o])
+      fail($sformatf("cell on output %0d, which software has disabled", o));
     far_count[o]++;
     if (far_count[o] > far_cap(o))
       fail($sformatf("far end of output %0d overflows: %0d cells against a limit of %0d", o,
@@ -356,6 +364,7 @@ module yapok_fe_tb;
       return;
     end
     sop_from[link]++;
+    flow_cells[link][o]++;
 
     if (trace_mode) begin
       if (expect_cycle[index16(o)].size() == 0)
@@ -420,7 +429,9 @@ module yapok_fe_tb;
   endfunction
 
   function automatic bit far_end(int o, longint c);
-    if (far_due[index16(o)].size() > 0 && far_due[index16(o)][0] <= c) begin
+    if (far_due[index16(o)].size() > 0 && far_due[index16(o)][0] <= c && (!far_hold[o] || far_free[o] > 0)) begin
+      if (far_hold[o])
+        far_free[o]--;
       void'(far_due[index16(o)].pop_front());
       far_count[o]--;
       if (!cap_window[o] && cap_bound[o] > 0)
@@ -591,6 +602,7 @@ module yapok_fe_tb;
     end
     rdata = reg_rdata;
     acked = 1'b1;
+    ack_cycle = cyc;
     @(negedge clk_reg);
     if (reg_abandon) begin
       return;
@@ -679,6 +691,57 @@ module yapok_fe_tb;
     limit_sw[o] = value;
   endtask
 
+  // An output may be enabled only with its far end empty. A disabling write lands before its
+  // reg_ack and stops matches from the next slot on, and a cell matched before it has its om_sop
+  // less than 20 cycles after the match, so no om_sop may follow the acknowledge by more than 20.
+  task automatic write_out_enable(logic [LINKS-1:0] mask);
+    logic [LINKS-1:0] opening = mask & ~out_enable_sw;
+    logic [LINKS-1:0] closing = out_enable_sw & ~mask;
+    for (int o = 0; o < link_count; o++)
+      if (opening[o]) begin
+        if (!far_empty(o))
+          fail($sformatf("output %0d enabled with %0d cells at its far end", o, far_count[o]));
+        closed_after[o] = -1;
+      end
+    reg_write(OUT_ENABLE, 32'(mask));
+    for (int o = 0; o < link_count; o++)
+      if (closing[o])
+        closed_after[o] = ack_cycle + 20;
+    out_enable_sw = mask;
+  endtask
+
+  function automatic bit far_empty(int o);
+    return far_count[o] == 0 && far_due[index16(o)].size() == 0;
+  endfunction
+
+  // The last credit is still in the pin register and the block's input stage when the far end
+  // empties, so a few cycles are added.
+  task automatic wait_far_empty(logic [LINKS-1:0] outputs, int timeout = 2000);
+    int waited;
+    waited = 0;
+    for (int o = 0; o < link_count; o++)
+      while (outputs[o] && !far_empty(o)) begin
+        tick();
+        if (++waited > timeout) begin
+          fail($sformatf("far end of output %0d does not empty (%0d cells)", o, far_count[o]));
+          return;
+        end
+      end
+    tick(4);
+  endtask
+
+  task automatic wait_far_count(int o, int count, int timeout = 2000);
+    int waited;
+    waited = 0;
+    while (far_count[o] < count) begin
+      tick();
+      if (++waited > timeout) begin
+        fail($sformatf("far end of output %0d holds %0d cells, not %0d", o, far_count[o], count));
+        return;
+      end
+    end
+  endtask
+
   // REGISTER PORT MONITOR
   bit mon_req = 0;
   bit mon_ack = 0;
@@ -721,9 +784,10 @@ module yapok_fe_tb;
   end
 
   // RESETS
-  // The bench's input modules, far ends and scoreboard follow a core reset at once: the input
-  // modules clear their credits, the far ends their buffers, and cells inside the block may be
-  // lost. What is still in the block once the reset has acted must never come out.
+  // The bench's input modules and scoreboard follow a core reset at once: the input modules
+  // clear their credits, and cells inside the block may be lost. What is still in the block
+  // once the reset has acted must never come out. The far ends are not reset with the core and
+  // keep returning the credits of the cells they hold.
   // With finish_cells set, the input modules finish the cells they have started.
   task automatic core_reset(int cycles, bit finish_cells = 1'b0);
     tick();
@@ -741,15 +805,15 @@ module yapok_fe_tb;
       mark_either(l, 0);
     end
     for (int o = 0; o < link_count; o++) begin
-      far_due[index16(o)].delete();
-      far_count[o] = 0;
       far_extra[o] = 0;
       cap_limit[o] = 0;
       cap_bound[o] = 0;
       cap_window[o] = 1'b0;
       limit_sw[o] = 0;
+      closed_after[o] = cyc;
     end
     enable_sw = '0;
+    out_enable_sw = '0;
     phase_known = 1'b0;
     tick(cycles);
     rst_core_n = 1'b1;
@@ -774,6 +838,14 @@ module yapok_fe_tb;
     end
   endfunction
 
+  // A reset of one far end alone drops the cells it holds and the credits on their way back.
+  function automatic void far_end_reset(int o);
+    far_due[index16(o)].delete();
+    far_count[o] = 0;
+    far_hold[o] = 1'b0;
+    far_free[o] = 0;
+  endfunction
+
   task automatic reg_reset(real low_ns);
     rst_reg_n = 1'b0;
     reg_abandon = 1'b1;
@@ -784,7 +856,7 @@ module yapok_fe_tb;
   endtask
 
   // BRING-UP AND DRAIN
-  task automatic bring_up(int limit, int delay, logic [LINKS-1:0] mask);
+  task automatic bring_up(int limit, int delay, logic [LINKS-1:0] mask, logic [LINKS-1:0] outputs = '1);
     int waited;
     waited = 0;
     far_delay = delay;
@@ -794,6 +866,8 @@ module yapok_fe_tb;
       cap_bound[o] = 0;
       limit_sw[o] = limit;
     end
+    wait_far_empty(outputs & ~out_enable_sw);
+    write_out_enable(out_enable_sw | outputs);
     write_enable(mask);
     while (!credits_full(mask)) begin
       tick();
@@ -827,8 +901,8 @@ module yapok_fe_tb;
   // in phase 1.
   task automatic calibrate();
     cell_t item = make_cell(0);
-    if (!enable_sw[0] || limit_sw[0] == 0)
-      fail("calibration needs link 0 enabled and a credit limit on output 0");
+    if (!enable_sw[0] || !out_enable_sw[0] || limit_sw[0] == 0)
+      fail("calibration needs link 0 and output 0 enabled and a credit limit on output 0");
     send(0, item);
     wait_tag(item.tag, 400);
     phase_base = arrival[item.tag] - 1;
@@ -1069,8 +1143,12 @@ module yapok_fe_tb;
           fail($sformatf("scenario %0d: the access around the core reset was not acknowledged", scenario));
       end
 
-      // Access in the first clk_reg cycle after the reset, or after the pending access.
+      // Access in the first clk_reg cycle after the reset, or after the pending access. Stray
+      // credits count only on an enabled output, so output 9 is enabled once its far end is empty.
       reg_write(OUT_CREDIT_ERRORS + 12'd9, 32'd1000);
+      reg_expect(OUT_ENABLE, 0, "after core reset");
+      wait_far_empty(10'h200);
+      write_out_enable(10'h200);
       far_extra[9] = 5;
       tick(30);
       reg_expect(OUT_CREDIT_ERRORS + 12'd9, 32'd1005, "after writing 1000 and five stray credits");
@@ -1507,27 +1585,38 @@ module yapok_fe_tb;
     tick(600);
     drain();
 
-    // The first trial of each input leaves its accept pointer one past the four-cell queue's
-    // output, so the second puts the one-cell queue first in round-robin order.
+    // Each input holds a four-cell and a one-cell queue, with its accept pointer placed first
+    // before the four-cell queue's output and then before the one-cell queue's output.
     for (int l = 0; l < link_count; l++) begin
-      four_cell_priority(l, (l + 5) % LINKS, (l + 1) % LINKS);
-      four_cell_priority(l, (l + 5) % LINKS, (l + 6) % LINKS);
+      accept_order(l, (l + 5) % LINKS, (l + 1) % LINKS, (l + 4) % LINKS);
+      accept_order(l, (l + 5) % LINKS, (l + 6) % LINKS, (l + 5) % LINKS);
     end
     drain();
     check_idle_registers();
     check_counters();
   endtask
 
-  // Input source holds exactly four cells for output high_dest and one for output low_dest
-  // while both outputs wait for a credit. Blockers from two other inputs leave in one slot, so
-  // both outputs free up in the same cycle and grant the source together, which must accept
-  // the four-cell queue because it requests at high priority.
-  task automatic four_cell_priority(int source, int high_dest, int low_dest);
+  // A lone cell from source to output pointer_dest is matched in the first iteration and
+  // leaves the source's accept pointer at pointer_dest + 1. Then source holds exactly four
+  // cells for high_dest and one for low_dest while both outputs wait for a credit. Blockers
+  // from two other inputs leave in one slot, so both outputs free up in the same cycle and
+  // grant the source together in the first iteration. The source accepts in plain round robin,
+  // whatever the priority, and the other output is matched in the next slot.
+  task automatic accept_order(int source, int high_dest, int low_dest, int pointer_dest);
+    cell_t marker = make_cell(pointer_dest);
     cell_t block_high = make_cell(high_dest);
     cell_t block_low = make_cell(low_dest);
     cell_t low = make_cell(low_dest);
     cell_t high[4];
     int old_delay = far_delay;
+    int pointer = (pointer_dest + 1) % LINKS;
+    bit high_first = (high_dest - pointer + LINKS) % LINKS < (low_dest - pointer + LINKS) % LINKS;
+    int first_tag;
+    int second_tag;
+
+    send(source, marker);
+    wait_tag(marker.tag, 200);
+    tick(20);
     write_limit(high_dest, 1);
     write_limit(low_dest, 1);
     far_delay = 80;
@@ -1543,9 +1632,14 @@ module yapok_fe_tb;
     send(source, low);
     wait_tag(low.tag, 1000);
     wait_tag(high[0].tag, 1000);
-    if (arrival.exists(low.tag) && arrival.exists(high[0].tag) && arrival[low.tag] < arrival[high[0].tag])
-      fail($sformatf("input %0d sent its one cell for output %0d before its four-cell queue for output %0d",
-                     source, low_dest, high_dest));
+
+    first_tag = high_first ? high[0].tag : low.tag;
+    second_tag = high_first ? low.tag : high[0].tag;
+    if (arrival.exists(first_tag) && arrival.exists(second_tag)
+        && arrival[second_tag] - arrival[first_tag] != 4)
+      fail($sformatf("input %0d, accept pointer %0d: output %0d at %0d and output %0d at %0d, expected %0d first and the other one slot later",
+                     source, pointer, high_dest, arrival[high[0].tag], low_dest, arrival[low.tag],
+                     high_first ? high_dest : low_dest));
     foreach (high[k])
       wait_tag(high[k].tag, 1000);
     far_delay = old_delay;
@@ -1556,7 +1650,7 @@ module yapok_fe_tb;
 
   // RUN: REGISTER MAP
   task automatic run_registers();
-    logic [11:0] unmapped[24] = '{12'h002, 12'h00F, 12'h01A, 12'h01F, 12'h02A, 12'h03A, 12'h04A, 12'h050,
+    logic [11:0] unmapped[23] = '{12'h00F, 12'h01A, 12'h01F, 12'h02A, 12'h03A, 12'h04A, 12'h050,
                                 12'h0FF, 12'h10A, 12'h11A, 12'h12A, 12'h13A, 12'h140, 12'h1FF, 12'h20A,
                                 12'h21A, 12'h220, 12'h300, 12'h401, 12'h410, 12'h801, 12'h900, 12'hFFF};
     logic [11:0] counters[6] = '{IN_CELLS, IN_ERRORS, IN_DISCARDS, IN_CRC_ERRORS, OUT_CELLS, OUT_CREDIT_ERRORS};
@@ -1564,6 +1658,7 @@ module yapok_fe_tb;
 
     // Reset values.
     reg_expect(LINK_ENABLE, 0, "reset value");
+    reg_expect(OUT_ENABLE, 0, "reset value");
     for (int n = 0; n < link_count; n++) begin
       reg_expect(OUT_CREDIT_LIMIT + 12'(n), 0, "reset value");
       reg_expect(OUT_IN_FLIGHT + 12'(n), 0, "reset value");
@@ -1579,6 +1674,7 @@ module yapok_fe_tb;
       reg_expect(unmapped[i], 0, "unmapped");
     end
     reg_expect(LINK_ENABLE, 0, "after writes to unmapped addresses");
+    reg_expect(OUT_ENABLE, 0, "after writes to unmapped addresses");
     reg_expect(OUT_CREDIT_LIMIT, 0, "after writes to unmapped addresses");
     reg_expect(OUT_CREDIT_LIMIT + 12'd1, 0, "after writes to unmapped addresses");
 
@@ -1617,6 +1713,14 @@ module yapok_fe_tb;
     reg_write(LINK_ENABLE, 32'hFFFF_FC00 | 32'h3FF);
     reg_expect(LINK_ENABLE, 32'h3FF, "bits 9:0");
     write_enable(10'h000);
+
+    // Output enables: bits 9:0 only. No cell is queued, so the bench's outputs stay closed.
+    reg_write(OUT_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(OUT_ENABLE, 32'h3FF, "bits 9:0");
+    reg_write(OUT_ENABLE, 32'hFFFF_FC00 | 32'h155);
+    reg_expect(OUT_ENABLE, 32'h155, "bits 9:0");
+    reg_write(OUT_ENABLE, 32'h0);
+    reg_expect(OUT_ENABLE, 0, "after writing 0");
     bring_up(32, 8, '1);
 
     // Counter write with events around it, and a counter wrapping.
@@ -1718,7 +1822,207 @@ module yapok_fe_tb;
     scan_mode = 1'b0;
     tick(10);
     reg_expect(LINK_ENABLE, 0, "after a core reset in scan mode");
+    reg_expect(OUT_ENABLE, 0, "after a core reset in scan mode");
     reg_expect(OUT_CREDIT_LIMIT + 12'd3, 0, "after a core reset in scan mode");
+  endtask
+
+  // RUN: STARVATION
+  // Once output 1's first-iteration grant reaches input 0 it must be accepted, so input 0's
+  // one-cell queue leaves while its queue for output 0 stays at high priority.
+  task automatic run_starvation();
+    int window = 2000;
+    int bound = 20 + 4 * 12;
+    int worst = 0;
+    int singles = 0;
+    int from_1;
+    int from_2;
+    int from_0;
+    int carried;
+    longint opened;
+    longint resend = 0;
+    bit single_done = 1'b0;
+    cell_t single;
+
+    // Queues filled while outputs 0 and 1 are closed
+    bring_up(32, 8, '1, 10'h3FC);
+    for (int k = 0; k < 8; k++) begin
+      send(0, make_cell(0));
+      send(1, make_cell(1));
+      send(2, make_cell(1));
+    end
+    single = make_cell(1);
+    send(0, single);
+    tick(80);
+    reg_expect(IN_HELD, 9, "before outputs 0 and 1 open");
+    reg_expect(IN_HELD + 12'd1, 8, "before outputs 0 and 1 open");
+    reg_expect(IN_HELD + 12'd2, 8, "before outputs 0 and 1 open");
+
+    // Open both outputs with every link at full rate
+    for (int l = 0; l < 3; l++) begin
+      tx_auto[l] = 1'b1;
+      auto_dests[l] = l == 0 ? 10'b01 : 10'b10;
+    end
+    write_out_enable('1);
+    opened = ack_cycle;
+    wait_tag(single.tag, 400);
+    if (arrival.exists(single.tag)) begin
+      worst = int'(arrival[single.tag] - opened);
+      if (worst > bound)
+        fail($sformatf("one-cell queue of input 0 left %0d cycles after output 1 opened, bound %0d", worst,
+                       bound));
+    end
+    tick(200);
+
+    // Window: a new one-cell queue on input 0 some slots after the last one left
+    from_0 = flow_cells[0][1];
+    from_1 = flow_cells[1][1];
+    from_2 = flow_cells[2][1];
+    carried = out_cells_sb[1];
+    single = make_cell(1);
+    send(0, single);
+    singles++;
+    for (int t = 0; t < 4 * window; t++) begin
+      tick();
+      if (!single_done && arrival.exists(single.tag)) begin
+        single_done = 1'b1;
+        resend = cyc + 4 * (10 + rand_below(30));
+        if (latency[single.tag] > worst)
+          worst = int'(latency[single.tag]);
+        if (latency[single.tag] > bound)
+          fail($sformatf("one-cell queue of input 0 took %0d cycles to output 1, bound %0d",
+                         latency[single.tag], bound));
+      end
+      if (single_done && cyc >= resend) begin
+        single = make_cell(1);
+        send(0, single);
+        singles++;
+        single_done = 1'b0;
+      end
+    end
+    from_0 = flow_cells[0][1] - from_0;
+    from_1 = flow_cells[1][1] - from_1;
+    from_2 = flow_cells[2][1] - from_2;
+    carried = out_cells_sb[1] - carried;
+    $display("BENCH starvation: output 1 carried %0d cells in %0d slots, %0d from input 0, %0d from input 1, %0d from input 2",
+             carried, window, from_0, from_1, from_2);
+    $display("BENCH starvation: %0d one-cell queues, longest %0d cycles from beat 0 to om_sop, bound %0d",
+             singles, worst, bound);
+    if (carried < window - 1)
+      fail($sformatf("output 1 carried %0d cells in %0d slots with requests in every slot", carried, window));
+    if (from_1 * 100 < 45 * (from_1 + from_2) || from_2 * 100 < 45 * (from_1 + from_2))
+      fail($sformatf("inputs 1 and 2 share output 1 as %0d to %0d, outside 45 to 55 percent", from_1, from_2));
+    wait_tag(single.tag, bound);
+    drain();
+    check_idle_registers();
+    check_counters();
+  endtask
+
+  // RUN: OUTPUT ENABLE
+  task automatic run_out_enable();
+    int sent;
+    bring_up(32, 8, '1);
+    traffic('1, '1);
+    tick(300);
+
+    // Core reset with output 4's far end holding its limit of 8 cells
+    write_limit(4, 8);
+    tick(300);
+    far_hold[4] = 1'b1;
+    wait_far_count(4, 8);
+    tick(40);
+    reg_expect(OUT_IN_FLIGHT + 12'd4, 8, "with the far end holding the limit");
+    core_reset(20);
+    tick(10);
+    if (far_count[4] != 8)
+      fail($sformatf("far end of output 4 holds %0d cells after the core reset, not 8", far_count[4]));
+    reg_expect(OUT_ENABLE, 0, "after a core reset");
+    for (int n = 0; n < link_count; n++)
+      reg_expect(OUT_IN_FLIGHT + 12'(n), 0, "after a core reset");
+
+    // Links and other outputs back, cells for output 4 queue
+    bring_up(32, 8, '1, ~10'h010);
+    write_limit(4, 8);
+    traffic('1, ~10'h010);
+    for (int k = 0; k < 12; k++)
+      send(k % LINKS, make_cell(4));
+    tick(400);
+    if (out_cells_sb[4] != 0)
+      fail($sformatf("%0d cells left on output 4 while it was disabled", out_cells_sb[4]));
+    reg_expect(OUT_CELLS + 12'd4, 0, "while output 4 is disabled");
+
+    // The far end frees its old cells one at a time
+    for (int k = 0; k < 8; k++) begin
+      far_free[4] = 1;
+      tick(8);
+      reg_expect(OUT_IN_FLIGHT + 12'd4, 0, "while the far end returns old credits");
+    end
+    far_hold[4] = 1'b0;
+    wait_far_empty(10'h010);
+    reg_expect(OUT_IN_FLIGHT + 12'd4, 0, "after the far end returned 8 old credits");
+    reg_expect(OUT_CREDIT_ERRORS + 12'd4, 0, "after the far end returned 8 old credits");
+
+    // Enabled: the far end fills to exactly the limit while it holds, then traffic flows
+    far_hold[4] = 1'b1;
+    write_out_enable('1);
+    wait_far_count(4, 8);
+    tick(100);
+    if (far_count[4] != 8)
+      fail($sformatf("far end of output 4 holds %0d cells against a limit of 8", far_count[4]));
+    reg_expect(OUT_IN_FLIGHT + 12'd4, 8, "with the far end holding the limit");
+    far_hold[4] = 1'b0;
+    traffic('1, '1);
+    tick(400);
+
+    // Output 6 disabled under load. The far end holds its credits around the write, so that
+    // none arrives in the cycles where it may still be taken or counted.
+    far_hold[6] = 1'b1;
+    reg_expect(OUT_CREDIT_ERRORS + 12'd6, 0, "before output 6 is disabled");
+    write_out_enable(~10'h040);
+    reg_expect(OUT_IN_FLIGHT + 12'd6, 0, "after output 6 is disabled");
+    tick(40);
+    sent = out_cells_sb[6];
+    far_extra[6] = 3;
+    far_hold[6] = 1'b0;
+    wait_far_empty(10'h040);
+    tick(200);
+    reg_expect(OUT_IN_FLIGHT + 12'd6, 0, "after its far end drained");
+    reg_expect(OUT_CREDIT_ERRORS + 12'd6, 0, "after credits and three stray pulses on a disabled output");
+    if (out_cells_sb[6] != sent)
+      fail($sformatf("%0d cells left on output 6 while it was disabled", out_cells_sb[6] - sent));
+    write_out_enable('1);
+    tick(200);
+    if (out_cells_sb[6] == sent)
+      fail("no cell on output 6 after it was enabled again");
+
+    // Far end of output 8 reset alone with 8 cells in it: the output stalls at its limit until
+    // software disables and enables it
+    write_limit(8, 8);
+    tick(300);
+    far_hold[8] = 1'b1;
+    wait_far_count(8, 8);
+    tick(40);
+    far_end_reset(8);
+    far_hold[8] = 1'b1;
+    tick(100);
+    if (far_count[8] != 0)
+      fail($sformatf("output 8 sent %0d cells with its count at the limit", far_count[8]));
+    reg_expect(OUT_IN_FLIGHT + 12'd8, 8, "after a far-end reset");
+    write_out_enable(~10'h100);
+    reg_expect(OUT_IN_FLIGHT + 12'd8, 0, "after output 8 is disabled");
+    tick(40);
+    wait_far_empty(10'h100);
+    write_out_enable('1);
+    wait_far_count(8, 8);
+    tick(100);
+    if (far_count[8] != 8)
+      fail($sformatf("far end of output 8 holds %0d cells after its reset, not the limit of 8", far_count[8]));
+    reg_expect(OUT_IN_FLIGHT + 12'd8, 8, "after output 8 is enabled again");
+    far_hold[8] = 1'b0;
+    tick(300);
+
+    drain();
+    check_idle_registers();
+    check_counters();
   endtask
 
   // RUN: MODEL TRACES
@@ -1831,8 +2135,8 @@ module yapok_fe_tb;
   // (0 to 9, 9 to 0, 9 to 9) bring every pointer back to 0, the state that the model starts in.
   task automatic restore_pointers();
     int pairs[3][2] = '{'{0, 9}, '{9, 0}, '{9, 9}};
-    if (!enable_sw[9] || limit_sw[9] == 0) begin
-      fail("pointer restore needs link 9 enabled and a limit on output 9");
+    if (!enable_sw[9] || !out_enable_sw[9] || limit_sw[9] == 0) begin
+      fail("pointer restore needs link 9 and output 9 enabled and a limit on output 9");
       return;
     end
     foreach (pairs[i]) begin
@@ -1968,6 +2272,8 @@ module yapok_fe_tb;
       "queues":      run_queues();
       "registers":   run_registers();
       "trace":       run_trace();
+      "starvation":  run_starvation();
+      "out_enable":  run_out_enable();
       default:       fail({"unknown test ", test_name});
     endcase
 

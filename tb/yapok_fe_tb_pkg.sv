@@ -9,6 +9,7 @@ package yapok_fe_tb_pkg;
   // REGISTER MAP
   localparam logic [11:0] ID                = 12'h000;
   localparam logic [11:0] LINK_ENABLE       = 12'h001;
+  localparam logic [11:0] OUT_ENABLE        = 12'h002;
   localparam logic [11:0] OUT_CREDIT_LIMIT  = 12'h010;
   localparam logic [11:0] OUT_IN_FLIGHT     = 12'h020;
   localparam logic [11:0] IN_HELD           = 12'h030;
