@@ -603,6 +603,14 @@ give 48.06%, and a check of 4,000 cells on the base's 46,000 would give 48.4%. T
 therefore sized against 7.9%, and both revisions are synthesized and placed on the proposed
 outline before it is frozen.
 
+The check's network is most of its area. Each of the eight remainder bits is the parity of
+about half of a beat's 128 bits, which as eight separate trees takes about 500 two-input
+XORs a link. We split the remainder into two halves of four bits. Within a half, every beat
+bit has a 4-bit pattern (the remainder bits that it enters), the bits of each of the 15
+patterns are added first, and each remainder bit is the parity of the eight pattern sums
+that contain it. That takes about 280 XORs a link, and brought the final revision's
+overhead at synthesis from 8.4% to 6.6% of the base's cell area.
+
 Power grid and IR drop
 ----------------------
 

@@ -73,7 +73,8 @@ def main():
           f"limit {args.limit}, far-end delay {args.far_end_delay} cycles, {elapsed:.0f} s")
     print()
     width = 14
-    rule_names = {"plan": "plan's rule", "priority": "priority both", "plain": "no priority"}
+    rule_names = {"plan": "plan's rule", "priority": "priority both", "plain": "no priority",
+                  "accept_both": "accept both"}
     line = "=" * 15 + "  " + "  ".join("=" * width for _ in rules)
     print(line)
     print(f"{'CELLS_PER_LINK':15}  " + "  ".join(f"{rule_names.get(r, r):{width}}" for r in rules))

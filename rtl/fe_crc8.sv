@@ -24,7 +24,7 @@ module fe_crc8
   endfunction
 
   // The CRC is linear, so each result bit is the parity of a fixed set of beat
-  // bits. The sets are found here once and built as balanced parity trees.
+  // bits, found here once from the bit-serial definition.
   typedef logic [7:0][BEAT_BITS-1:0] masks_t;
 
   function automatic masks_t data_masks();
@@ -41,8 +41,32 @@ module fe_crc8
 
   localparam masks_t MASKS = data_masks();
 
+  // Each half of the result gives every beat bit a 4-bit pattern, the result
+  // bits of that half that it enters. Bits of one pattern are added first, and
+  // each result bit is then the parity of the eight pattern sums that contain
+  // it. This takes about half the gates of eight separate parity trees.
+  typedef logic [1:0][15:1][BEAT_BITS-1:0] groups_t;
+
+  function automatic groups_t pattern_groups();
+    groups_t    groups;
+    logic [3:0] pattern;
+    groups = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int p = 0; p < BEAT_BITS; p++) begin
+        pattern = {MASKS[4 * h + 3][p], MASKS[4 * h + 2][p], MASKS[4 * h + 1][p], MASKS[4 * h][p]};
+        if (pattern != 4'd0) begin
+          groups[h][pattern][p] = 1'b1;
+        end
+      end
+    end
+    return groups;
+  endfunction
+
+  localparam groups_t GROUPS = pattern_groups();
+
   logic [7:0]           partial;     // CRC of beats 0 to 2
   logic [BEAT_BITS-1:0] folded;
+  logic [1:0][15:1]     group_sum;
   logic [7:0]           beat_crc;
 
   // ONE NETWORK FOR EVERY BEAT
@@ -53,8 +77,18 @@ module fe_crc8
   assign folded = {beat[BEAT_BITS-1:8], beat[7:0] ^ (beat_index == 2'd0 ? 8'h00 : partial)};
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      beat_crc[j] = ^(folded & MASKS[j]);
+    for (int h = 0; h < 2; h++) begin
+      for (int v = 1; v < 16; v++) begin
+        group_sum[h][v] = ^(folded & GROUPS[h][v]);
+      end
+      for (int b = 0; b < 4; b++) begin
+        beat_crc[4 * h + b] = 1'b0;
+        for (int v = 1; v < 16; v++) begin
+          if (v[b]) begin
+            beat_crc[4 * h + b] ^= group_sum[h][v];
+          end
+        end
+      end
     end
   end
 
