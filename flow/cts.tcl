@@ -20,7 +20,8 @@ foreach inst [sram_insts $block] {
 # TREES
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -max_sink_slew $clock_max_sink_slew -sink_clustering_size $clock_cluster_size
 
 # A clock of few registers can be left without a tree, which sign-off refuses.
 set reg_port [$block findBTerm clk_reg]

@@ -51,7 +51,13 @@ set utilization_frozen 0
 set utilization_band  {0.405 0.455}
 set die_aspect    1.25
 set core_margin   2.16      ;# eight rows, forty sites
-set die_width_um  [expr {[info exists ::env(FLOW_DIE_WIDTH)] ? $::env(FLOW_DIE_WIDTH) : ""}]  ;# frozen at RTL freeze, derived until then
+# The outline is frozen at RTL freeze: die 181.818 x 227.340 um, core
+# 177.498 x 223.020 um. FLOW_DIE_WIDTH overrides the width, and "derive" sizes
+# the outline from the netlist's area, as before the freeze.
+set die_width_um  181.818
+if {[info exists ::env(FLOW_DIE_WIDTH)] && $::env(FLOW_DIE_WIDTH) ne ""} {
+  set die_width_um [expr {$::env(FLOW_DIE_WIDTH) eq "derive" ? "" : $::env(FLOW_DIE_WIDTH)}]
+}
 # A floorplan record of another run (outline, regions, SRAM places) to lay this
 # netlist out on, as the final revision is on the base revision's floorplan.
 set frozen_floorplan [expr {[info exists ::env(FLOW_FROZEN)] ? $::env(FLOW_FROZEN) : ""}]

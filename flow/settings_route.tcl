@@ -23,7 +23,14 @@ set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_S
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer  M5
 set clock_max_skew    20        ;# ps, below the 30 ps port window
-set clock_max_slew    50        ;# ps at SS, for 60 ps at the typical corner
+set clock_max_slew    50        ;# ps at SS, aim of the trunk
+
+# Leaves of 46 to 53 registers in the dense receiver rows read up to 67 ps at
+# the typical corner after routing, against the 60 ps allowed at clock pins.
+# The limit at the register pins is set at SS, where slews run about a third
+# above TT, and clusters are kept to 32 sinks.
+set clock_max_sink_slew 75      ;# ps at SS
+set clock_cluster_size  32
 set sram_clock_pin    clk
 set reg_clock_buffer  BUFx4_ASAP7_75t_SL
 
