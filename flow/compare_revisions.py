@@ -200,28 +200,86 @@ def compare(base, other, names):
     return results
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Compare the outline, pins, macros and power grid of two routed DEFs.")
-    parser.add_argument("base", help="DEF of the base revision")
-    parser.add_argument("other", help="DEF of the revision laid out on the same floorplan")
-    parser.add_argument("--macro", action="append", required=True, help="master name or glob of a macro")
-    args = parser.parse_args()
+# PIN ORDER FILES
+# Each line holds a pin, its edge and layer and its centre in um, in order
+# along the edges. The final revision must repeat the base's file line for line.
+def read_pin_order(path):
+    pins = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 5:
+                raise DefError(f"{path}:{number}: expected pin, edge, layer, x and y, got '{line.strip()}'")
+            try:
+                x, y = float(words[3]), float(words[4])
+            except ValueError as error:
+                raise DefError(f"{path}:{number}: cannot read the centre in '{line.strip()}'") from error
+            pins.append((number, (words[0], words[1], words[2], x, y)))
+    if not pins:
+        raise DefError(f"{path}: no pins")
+    return pins
 
-    layouts = []
-    for path in (args.base, args.other):
-        try:
-            layouts.append(read_def(path, args.macro))
-        except (OSError, DefError, IndexError, ValueError) as error:
-            print(f"FAIL read: {error}")
-            print("compare_revisions: could not read both layouts")
-            return 1
+
+def compare_pin_order(base, other, names):
+    problems = []
+    for (base_line, a), (other_line, b) in zip(base, other):
+        if a != b:
+            problems.append(f"line {base_line} of {names[0]} has {' '.join(map(str, a))}, "
+                            f"line {other_line} of {names[1]} has {' '.join(map(str, b))}")
+    if len(base) != len(other):
+        problems.append(f"{len(base)} pins in {names[0]}, {len(other)} in {names[1]}")
+    detail = f"{len(base)} pins, {len(problems)} differences" + (f", first {problems[0]}" if problems else "")
+    return not problems, "pin_order", detail
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the outline, pins, macros and power grid of two routed DEFs, "
+                                                 "and the pin order files of two revisions.")
+    parser.add_argument("base", nargs="?", help="DEF of the base revision")
+    parser.add_argument("other", nargs="?", help="DEF of the revision laid out on the same floorplan")
+    parser.add_argument("--macro", action="append", default=[], help="master name or glob of a macro")
+    parser.add_argument("--pins", nargs=2, metavar=("BASE", "OTHER"), help="pin order files of the two revisions")
+    args = parser.parse_args()
+    if (args.base is None) != (args.other is None):
+        parser.error("give both DEFs or neither")
+    if args.base is None and args.pins is None:
+        parser.error("give two DEFs, two pin order files, or both")
+    if args.base is not None and not args.macro:
+        parser.error("--macro is required with DEFs")
 
     names = ("base", "other")
+    results = []
+    compared = []
+    if args.base is not None:
+        layouts = []
+        for path in (args.base, args.other):
+            try:
+                layouts.append(read_def(path, args.macro))
+            except (OSError, DefError, IndexError, ValueError) as error:
+                print(f"FAIL read: {error}")
+                print("compare_revisions: could not read both layouts")
+                return 1
+        results.extend(compare(layouts[0], layouts[1], names))
+        compared.append(f"{args.base} against {args.other}")
+    if args.pins is not None:
+        orders = []
+        for path in args.pins:
+            try:
+                orders.append(read_pin_order(path))
+            except (OSError, DefError, UnicodeDecodeError) as error:
+                print(f"FAIL read: {error}")
+                print("compare_revisions: could not read both pin order files")
+                return 1
+        results.append(compare_pin_order(orders[0], orders[1], names))
+        compared.append(f"{args.pins[0]} against {args.pins[1]}")
+
     failed = 0
-    for ok, name, detail in compare(layouts[0], layouts[1], names):
+    for ok, name, detail in results:
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         failed += not ok
-    print(f"compare_revisions: {failed} failed ({args.base} against {args.other})")
+    print(f"compare_revisions: {failed} failed ({', '.join(compared)})")
     return 1 if failed else 0
 
 

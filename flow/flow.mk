@@ -167,3 +167,69 @@ COMPARE_LAYOUT ?= final
 compare-revisions:
 	python3 flow/compare_revisions.py --macro 'fakeram7_*' \
 	  $(or $(BUILD),build)/flow/yapok_fe/$(COMPARE_LAYOUT).def $(or $(BUILD),build)/flow/yapok_fe_crc/$(COMPARE_LAYOUT).def
+
+# TARGETS AND HAND-OFF
+# These read the database of the ECO stage, and rebuild it first when it is out of date.
+FLOW_HANDOFF = $(FLOW_DIR)/handoff
+FLOW_HANDOFF_CORNERS = slow fast
+FLOW_HANDOFF_VIEWS = $(FLOW_DESIGN).lef $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FLOW_DESIGN).pins \
+  $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_DESIGN).$(corner).spef $(FLOW_DESIGN).$(corner).lib \
+    $(FLOW_DESIGN).func.$(corner).sdc) \
+  $(notdir $(wildcard constraints/*.sdc))
+
+.PHONY: targets targets-crc pins pins-crc compare-pins handoff handoff-crc
+
+# Utilization, threshold mix, outline and pin edges, against the specification.
+targets: $(FLOW_DIR)/eco.odb
+	@echo "flow: targets of $(FLOW_DESIGN)"
+	@mkdir -p $(FLOW_DIR) && rm -f $(FLOW_DIR)/targets.txt
+	@status=0; FLOW_REPORT_STAGE=eco $(PNR) $(PNR_FLAGS) flow/report_targets.tcl > $(FLOW_DIR)/targets.log 2>&1 \
+	  || status=$$?; \
+	  if ! grep -q '^report_targets: ' $(FLOW_DIR)/targets.txt 2>/dev/null; then \
+	    tail -n 20 $(FLOW_DIR)/targets.log; echo "flow: no complete report in $(FLOW_DIR)/targets.txt"; exit 1; fi; \
+	  cat $(FLOW_DIR)/targets.txt; exit $$status
+
+targets-crc:
+	$(MAKE) targets $(FLOW_CRC)
+
+# Pin order, one line a pin along each edge.
+pins: $(FLOW_DIR)/eco.odb
+	@echo "flow: pin order of $(FLOW_DESIGN)"
+	@mkdir -p $(FLOW_DIR) && rm -f $(FLOW_DIR)/$(FLOW_DESIGN).pins
+	@FLOW_REPORT_STAGE=eco $(PNR) $(PNR_FLAGS) flow/write_pins.tcl > $(FLOW_DIR)/pins.log 2>&1 \
+	  || { tail -n 5 $(FLOW_DIR)/pins.log; echo "flow: pin order of $(FLOW_DESIGN) failed"; exit 1; }
+	@test -s $(FLOW_DIR)/$(FLOW_DESIGN).pins || { echo "flow: no $(FLOW_DIR)/$(FLOW_DESIGN).pins"; exit 1; }
+	@tail -n 1 $(FLOW_DIR)/pins.log
+
+pins-crc:
+	$(MAKE) pins $(FLOW_CRC)
+
+# The final revision must keep the base's pin order line for line.
+compare-pins:
+	$(MAKE) pins FLOW_DESIGN=yapok_fe
+	$(MAKE) pins $(FLOW_CRC)
+	python3 flow/compare_revisions.py --pins $(or $(BUILD),build)/flow/yapok_fe/yapok_fe.pins \
+	  $(or $(BUILD),build)/flow/yapok_fe_crc/yapok_fe_crc.pins
+
+# Abstract, layout, netlist, pin order, and each corner's parasitics and timing
+# view, which are written in separate runs with one corner loaded at a time.
+handoff: pins $(FLOW_DIR)/eco.gds $(FLOW_DIR)/eco_report.txt
+	@echo "flow: hand-off views of $(FLOW_DESIGN)"
+	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
+	@FLOW_REPORT_STAGE=eco $(PNR) $(PNR_FLAGS) flow/write_abstract.tcl > $(FLOW_DIR)/handoff_abstract.log 2>&1 \
+	  || { tail -n 5 $(FLOW_DIR)/handoff_abstract.log; echo "flow: abstract of $(FLOW_DESIGN) failed"; exit 1; }
+	@for corner in $(FLOW_HANDOFF_CORNERS); do \
+	  FLOW_REPORT_STAGE=eco FLOW_HANDOFF_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/write_corner_views.tcl \
+	    > $(FLOW_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -n 5 $(FLOW_DIR)/handoff_$$corner.log; echo "flow: $$corner views of $(FLOW_DESIGN) failed"; exit 1; }; \
+	done
+	@cp $(FLOW_DIR)/eco.gds $(FLOW_HANDOFF)/$(FLOW_DESIGN).gds
+	@cp $(FLOW_DIR)/eco.v $(FLOW_HANDOFF)/$(FLOW_DESIGN).v
+	@cp $(FLOW_DIR)/$(FLOW_DESIGN).pins constraints/*.sdc $(FLOW_HANDOFF)/
+	@for view in $(FLOW_HANDOFF_VIEWS); do \
+	  test -s $(FLOW_HANDOFF)/$$view || { echo "flow: hand-off view $(FLOW_HANDOFF)/$$view is missing or empty"; exit 1; }; \
+	done
+	@echo "flow: $(words $(FLOW_HANDOFF_VIEWS)) views in $(FLOW_HANDOFF)"
+
+handoff-crc:
+	$(MAKE) handoff $(FLOW_CRC)

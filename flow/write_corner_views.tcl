@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+set_thread_count $threads
+
+set stage [expr {[info exists ::env(FLOW_REPORT_STAGE)] ? $::env(FLOW_REPORT_STAGE) : "eco"}]
+set corner $::env(FLOW_HANDOFF_CORNER)
+set handoff_dir $out_dir/handoff
+file mkdir $handoff_dir
+
+# ONE CORNER
+# Each corner's view is written in a session of its own with only that corner
+# loaded. With both corners loaded, the fast view took the slow corner's
+# clock-to-output, which hides hold misses at the top.
+switch -- $corner {
+  slow { set libs $slow_libs }
+  fast { set libs $fast_libs }
+  default { error "FLOW_HANDOFF_CORNER must be slow or fast, not '$corner'" }
+}
+define_corners $corner
+foreach lib $libs {
+  read_liberty -corner $corner $lib
+}
+set database $out_dir/$stage.odb
+if {![file isfile $database] || [file size $database] == 0} {
+  error "no database at $database"
+}
+read_db $database
+
+# MODEL CONSTRAINTS
+# The mode files drive every input with a BUFx2, clock ports included
+# (set_driving_cell on all_inputs in yapok_fe.common.sdc). A driver on a clock
+# port can be counted into every arc of the model, and the top then adds its
+# own clock driver again. The SDC files are copied with set_driving_cell
+# limited to all_inputs -no_clocks, and data inputs keep the buffer. Any
+# other set_driving_cell line stops the run, because it may name a clock port.
+set sdc_dir $out_dir/handoff_sdc
+file mkdir $sdc_dir
+set rewritten 0
+foreach source_sdc [glob [file dirname $sdc_func]/*.sdc] {
+  set stream [open $source_sdc]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set copy {}
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      if {![regsub {\[all_inputs\]\s*$} $line {[all_inputs -no_clocks]} line]} {
+        error "$source_sdc: set_driving_cell on ports other than \[all_inputs\]: $line"
+      }
+      incr rewritten
+    }
+    lappend copy $line
+  }
+  set stream [open $sdc_dir/[file tail $source_sdc] w]
+  puts -nonewline $stream [join $copy "\n"]
+  close $stream
+}
+puts "handoff: $rewritten set_driving_cell lines limited to data inputs in $sdc_dir"
+set ::clock_tree_built 1
+read_sdc $sdc_dir/[file tail $sdc_func]
+
+# The mode files place port budgets with procedures of the sign-off setup, so
+# the integration team also gets the resolved constraints of each corner.
+write_sdc -no_timestamp $handoff_dir/$design.func.$corner.sdc
+
+# PARASITICS
+# The extraction rules hold one model, so both corners take the same
+# extraction, as in the routed reports.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $handoff_dir/$design.$corner.spef
+write_spef $spef
+read_spef -corner $corner $spef
+
+# TIMING VIEW
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set liberty $handoff_dir/$design.$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $top $liberty
+foreach view [list $spef $liberty $handoff_dir/$design.func.$corner.sdc] {
+  if {![file isfile $view] || [file size $view] == 0} {
+    error "$view is missing or empty"
+  }
+}
