@@ -161,6 +161,7 @@ module fourstate_tb;
 
     for (int l = 0; l < LINKS; l++)
       reg_access(1'b1, OUT_CREDIT_LIMIT + 12'(l), 32'd8, value);
+    reg_access(1'b1, OUT_ENABLE, 32'h3ff, value);
     reg_access(1'b1, LINK_ENABLE, 32'h3ff, value);
     repeat (100) @(posedge clk_core);
     for (int l = 0; l < LINKS; l++)
