@@ -67,9 +67,7 @@
    "+test=hot_flows +seed=1",
    "+test=queues +seed=1",
    "+test=registers +seed=1",
-   "+test=trace +seed=1",
-   "+test=starvation +seed=1",
-   "+test=out_enable +seed=1"
+   "+test=trace +seed=1"
   ]
  },
  "spec": "doc/spec.rst",

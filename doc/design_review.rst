@@ -152,7 +152,7 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
      - First-iteration accepts are plain round-robin, and priority applies only to the
        second iteration's grants and accepts. A standing first-iteration grant is then
        accepted within ten slots. The reference model gives 93.2% slot use at 24 buffers.
-     - Covered: the ``starvation`` run.
+     - Covered: the ``hot_flows`` run, second part (starvation).
    * - R15
      - An output's far end holds 8 cells when ``rst_core_n`` alone is asserted. The
        in-flight count returns to 0 while the far end still holds the cells, so once
@@ -163,4 +163,4 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
        matched, holds its count at 0 and ignores ``om_credit`` without counting it.
        Software enables the output once its far end is empty, which also brings an output
        back in step after a reset of its far end alone.
-     - Covered: the ``out_enable`` run.
+     - Covered: the ``limits`` run, second part (output enable).

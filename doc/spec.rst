@@ -731,11 +731,11 @@ runs, by purpose:
        the minimum limit for line rate, and ``om_credit`` with nothing in flight
    * - hot flows
      - eight inputs with long queues and one with only short ones, which must make progress
-   * - starvation
+   * - starvation (second part of hot flows)
      - an input with a long queue to one output and a single cell for a second output, which
        two other inputs load with long queues. The single cell must leave within the bound
        of the round-robin pointers, and both other inputs must share the second output
-   * - output enable
+   * - output enable (second part of credit limits)
      - a core reset alone while a far end holds a full limit of cells, outputs enabled only
        after the far end has drained, an output disabled and enabled in mid-traffic, and a
        far end reset alone brought back in step by disabling and enabling its output

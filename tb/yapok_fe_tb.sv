@@ -2267,13 +2267,21 @@ module yapok_fe_tb;
       "reg_reset":   run_reg_reset();
       "link_enable": run_link_enable();
       "protocol":    run_protocol();
-      "limits":      run_limits();
-      "hot_flows":   run_hot_flows();
+      "limits": begin
+        run_limits();
+        core_reset(20);
+        tick(20);
+        run_out_enable();
+      end
+      "hot_flows": begin
+        run_hot_flows();
+        core_reset(20);
+        tick(20);
+        run_starvation();
+      end
       "queues":      run_queues();
       "registers":   run_registers();
       "trace":       run_trace();
-      "starvation":  run_starvation();
-      "out_enable":  run_out_enable();
       default:       fail({"unknown test ", test_name});
     endcase
 
