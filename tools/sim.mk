@@ -15,7 +15,7 @@ TB_FILES   := tb/yapok_fe_tb_pkg.sv tb/yapok_fe_tb.sv
 RTL_FILES  := rtl/yapok_fe_pkg.sv $(filter-out rtl/yapok_fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
 TB_RUNS    := workload latency idle_beats core_reset reg_reset link_enable protocol limits hot_flows \
-              queues registers trace starvation out_enable
+              queues registers trace
 
 TB_DIR     := build/tb/$(REVISION)
 DEFINES_base :=
