@@ -233,3 +233,15 @@ handoff: pins $(FLOW_DIR)/eco.gds $(FLOW_DIR)/eco_report.txt
 
 handoff-crc:
 	$(MAKE) handoff $(FLOW_CRC)
+
+# README PICTURE
+# The routed base, drawn from the ECO stage's DEF and scaled down for the README.
+FLOW_README_PICTURE = doc/images/yapok_fe_routed.png
+
+.PHONY: readme-picture
+readme-picture: $(FLOW_DIR)/eco.odb
+	@FLOW_PICTURE_DEF=$(FLOW_DIR)/eco.def FLOW_PICTURE=$(FLOW_DIR)/eco.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture_eco.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/picture_eco.log; exit 1; }
+	convert $(FLOW_DIR)/eco.png -resize 320x400 -colors 256 $(FLOW_README_PICTURE)
+	@test -s $(FLOW_README_PICTURE)
