@@ -39,6 +39,26 @@ over its ceiling, so ``make targets-crc`` fails:
    FAIL utilization: 48.42% (11632.3 um2 of cells in 24024.6 um2 of core less SRAMs), ceiling 48.0%
    report_targets: 1 failed
 
+After the RTL changes of the second session, ``make targets`` and ``make targets-crc`` on
+the ECO databases of routes 9 and 10 (layout from commit 61a0846) gave:
+
+====================  ===========================  ===========================
+target                yapok_fe (route 9)           yapok_fe_crc (route 10)
+====================  ===========================  ===========================
+cells                 73,929                       79,075
+cell area             10,701.0 um2                 11,418.5 um2
+utilization           44.54% (target 44.5%)        47.53% (at most 48%)
+SLVT (at most 25%)    2.77% (2,051)                3.83% (3,030)
+LVT                   2.13% (1,574)                4.89% (3,865)
+RVT                   95.10% (70,304)              91.28% (72,180)
+aspect                1.2504                       1.2504
+pins on their edges   2,737                        2,737
+====================  ===========================  ===========================
+
+``make compare-pins`` gave ``PASS pin_order: 2737 pins, 0 differences`` on routes 9 and
+10, and ``make handoff`` and ``make handoff-crc`` wrote 13 views each, now with the
+resolved functional SDC of each corner.
+
 Pins are counted by group and layer. The west and east edges each hold 660 pins on M4 and
 650 on M6, the register port 79 pins on M5, and the clocks, resets and scan ports 38 on M7.
 The pin order files of the two revisions are the same line for line
