@@ -29,8 +29,15 @@ route 8, outline 1.135      yapok_fe_crc  eco           +0.169    0        -0.00
 full sign-off 1, route 6    yapok_fe      sign-off      pass      0        pass           n/a         340    10,677 (45.09%)        ``signoff-full.rst``
 full sign-off 2, route 7    yapok_fe      sign-off      +0.060    0        +0.009         n/a         0      10,659 (44.37%)        ``signoff-full2.rst``
 sign-off checks, route 8    yapok_fe_crc  sign-off      +0.136    0        +0.011         n/a         0      11,632 (48.42%)        ``signoff-full2.rst``
+RTL 960fd4c, shared CRC     yapok_fe      synthesis     +0.114    n/a      n/a            n/a         n/a    8,381                  ``route-9-10.rst``
+RTL 960fd4c, shared CRC     yapok_fe_crc  synthesis     +0.079    n/a      n/a            n/a         n/a    8,933 (+6.6%)          ``route-9-10.rst``
+route 9, leaf slew 75 ps    yapok_fe      eco           +0.100    0        -0.011         4 edges     0      10,701 (44.54%)        ``route-9-10.rst``
+route 10, leaf slew 75 ps   yapok_fe_crc  eco           +0.171    0        -0.001         16 edges    0      11,419 (47.53%)        ``route-9-10.rst``
+full sign-off 3, route 9    yapok_fe      sign-off      +0.043    0        +0.011         n/a         0      10,701 (44.54%)        ``signoff-full3.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
 ``place-outline.rst``, ``place-input-strip.rst``, ``place-taps.rst``,
-``place-register-pins.rst``, ``check-floorplan-bad-inputs.rst``.
+``place-register-pins.rst``, ``check-floorplan-bad-inputs.rst``, ``targets-bad-inputs.rst``.
+The overflow of routes 9 and 10 is over the adjusted capacity only, with free tracks on
+every edge (``route-9-10.rst``).
