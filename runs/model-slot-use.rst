@@ -82,3 +82,27 @@ Assumptions and limits
   stayed between 91.4% and 94.8%, so the 1,000 slots of warm-up are ample.
 * Nothing else was varied: the far-end delay, non-uniform traffic and bursty arrivals were
   not run.
+
+Plain first-iteration accepts
+-----------------------------
+
+The rule changed after a review case in which priority accepts in the first iteration froze
+an output's pointer (design review R14). First-iteration accepts are now plain
+round-robin, and priority is used only in the second iteration. We ran
+``python3 model/slot_use.py --sizes 24-32 --rules plan,accept_both,plain --low-limits ""
+--jobs 12 --seeds 4 --slots 40000``, with the new rule as ``plan`` and the earlier one as
+``accept_both``, on four seeds of 40,000 slots each after 1,000 of warm-up:
+
+==============  ============  =============  ===========
+CELLS_PER_LINK  plan (new)    accept_both    no priority
+==============  ============  =============  ===========
+24              93.22         93.55          92.24
+25              93.35         93.72          92.37
+26              93.62         94.02          92.78
+28              93.89         94.32          93.11
+32              94.46         95.05          93.83
+==============  ============  =============  ===========
+
+The largest 95% half-width from 1,000-slot batch means was 0.10 points, and seeds spread
+by 0.30 at most. The new rule costs about a third of a point and still meets 93% at 24
+buffers, with about 0.2 points to spare. The bench's workload run reads 93.12% with it.
