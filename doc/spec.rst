@@ -507,6 +507,21 @@ freeze, when the outline is fixed and joins the limits. The ratio is held on the
 margins from core to die are 1.25 times larger at top and bottom than at the sides, so die
 and core have the same ratio.
 
+RTL freeze. The RTL is frozen at commit 960fd4c, and the outline is fixed in the flow's
+settings:
+
+============  ===================  ==========
+outline       width x height um    area um2
+============  ===================  ==========
+die           181.818 x 227.340    41,334.5
+core          177.498 x 223.020    39,585.6
+============  ===================  ==========
+
+The die is 1.2504 times taller than wide. Measured on the routed ECO databases of route 9
+(base) and route 10 (final revision), utilization is 44.54% for the base and 47.53% for the
+final revision. From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, given in its commit message.
+
 SRAMs. Each macro has all signal pins on one vertical edge on M4 (read data at the bottom,
 write data in the middle, address and clock at the top) and blocks M1 to M4. Macros are
 placed in R0 or MY only, with the pin edge facing the channel of their links.
