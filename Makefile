@@ -71,14 +71,18 @@ equiv-place: $(BUILD)/flow/yapok_fe/place.v
 
 # SIGN-OFF
 # Each revision is rebuilt to its ECO layout first, then the sign-off command and the
-# project's own checks run: floorplan, revision compare, scan shift and four-state.
+# project's own checks run: floorplan, revision compare, targets, pin order, scan shift and
+# four-state. The hand-off views are written last.
 signoff: synth synth-crc
 	$(MAKE) eco
 	$(MAKE) eco-crc
 	$(MAKE) check-floorplan compare-revisions COMPARE_LAYOUT=eco
+	$(MAKE) targets targets-crc compare-pins
 	$(MAKE) -f tools/sim.mk scan-shift four-state
+	$(MAKE) -f tools/sim.mk scan-shift four-state SCAN_DESIGN=yapok_fe_crc REVISION=crc
 	signoff run signoff/yapok_fe.toml --out $(BUILD)/signoff/yapok_fe
 	signoff run signoff/yapok_fe_crc.toml --out $(BUILD)/signoff/yapok_fe_crc
+	$(MAKE) handoff handoff-crc
 
 signoff-crc: synth-crc
 	$(MAKE) eco
