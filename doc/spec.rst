@@ -775,6 +775,13 @@ Gate level. The bench runs are repeated on the synthesized and routed netlists b
 sign-off command. Our own scripts add a four-state simulation in which no control output is
 unknown after reset, and the shift simulation through each chain.
 
+Own target checks. ``make targets`` reports what the sign-off command does not measure:
+utilization against 44.5% and 48%, the SLVT share against 25%, the outline's aspect, and the
+edge and layer of every pin. ``make compare-pins`` checks that both revisions keep one pin
+order, and the clock report of each routed stage gives insertion delay and skew of each
+clock at SS and FF. The block is implemented flat, in one level, so there is no timing
+across levels to check and no flat-timing script.
+
 Sign-off. CI runs ``signoff run --only lock,design,bench`` on both configurations, the flow
 through global placement, the equivalence proof, the early sign-off and the floorplan check
 (utilization of both revisions, keep-outs, pin sides, macro orientation, chains and routing
