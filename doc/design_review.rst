@@ -90,9 +90,11 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
      - high
      - The CRC check is sized against 7.9% (about 787 um2 at the estimate), and both
        revisions are synthesized and placed on the proposed outline before it is frozen.
-     - Run, and still open: both revisions are routed on one outline, the base at 44.37%
-       and the final revision at 48.42%, over the ceiling (``runs/signoff-full2.rst``,
-       ``signoff/pending``).
+     - Covered: routes 9 and 10 on the frozen outline, the base at 44.54% and the final
+       revision at 47.53% (``runs/route-9-10.rst``, ``make targets-crc``). Three steps led
+       there: one CRC network shared by the four beats, the outline grown to hold the base
+       at 44.5%, and the network's parity trees shared by bit pattern (6.6% over the base
+       at synthesis).
    * - R8
      - A queue count that falls only at the second read leaves a one-cell queue matched in
        slot n showing 1 at the next capture, and the empty queue is matched again. A
