@@ -1591,6 +1591,12 @@ module yapok_fe_tb;
       accept_order(l, (l + 5) % LINKS, (l + 1) % LINKS, (l + 4) % LINKS);
       accept_order(l, (l + 5) % LINKS, (l + 6) % LINKS, (l + 5) % LINKS);
     end
+
+    // Second-iteration grants and accepts
+    for (int l = 0; l < link_count; l++) begin
+      second_iteration_grant(l, (l + 5) % LINKS, (l + 2) % LINKS);
+      effective_priority(l, (l + 3) % LINKS, (l + 6) % LINKS);
+    end
     drain();
     check_idle_registers();
     check_counters();
@@ -1646,6 +1652,118 @@ module yapok_fe_tb;
     tick(100);
     write_limit(high_dest, 32);
     write_limit(low_dest, 32);
+  endtask
+
+  // A lone cell from source to high_dest leaves the source's accept pointer above high_dest and
+  // the output's grant pointer at the next input (other). Then other holds a cell for high_dest
+  // and one for other_dest, the input after it (rival) one cell for high_dest, and the source
+  // exactly four cells for high_dest, while both outputs wait for a credit that returns in the
+  // same cycle. high_dest grants other first, which takes other_dest because a marker has put
+  // its pointer there. In the second iteration high_dest grants the source's high-priority
+  // queue ahead of rival, which round robin would prefer, and the source takes this only grant
+  // although it lies below its pointer. Both cells therefore leave in the same slot.
+  task automatic second_iteration_grant(int source, int high_dest, int other_dest);
+    int other = (source + 1) % LINKS;
+    cell_t marker = make_cell((other_dest + LINKS - 1) % LINKS);
+    cell_t block_high = make_cell(high_dest);
+    cell_t block_other = make_cell(other_dest);
+    cell_t other_high = make_cell(high_dest);
+    cell_t other_low = make_cell(other_dest);
+    cell_t rival = make_cell(high_dest);
+    cell_t high[4];
+    int old_delay = far_delay;
+
+    send(other, marker);
+    wait_tag(marker.tag, 200);
+    tick(20);
+    write_limit(high_dest, 1);
+    write_limit(other_dest, 1);
+    far_delay = 80;
+    block_high.at = next_phase(0, 8);
+    block_other.at = block_high.at;
+    send(source, block_high);
+    send((source + 3) % LINKS, block_other);
+    wait_tag(block_high.tag, 200);
+    foreach (high[k]) begin
+      high[k] = make_cell(high_dest);
+      send(source, high[k]);
+    end
+    send(other, other_high);
+    send(other, other_low);
+    send((source + 2) % LINKS, rival);
+    wait_tag(high[0].tag, 1000);
+    wait_tag(other_low.tag, 1000);
+
+    if (arrival.exists(high[0].tag) && arrival.exists(other_low.tag)
+        && arrival[high[0].tag] != arrival[other_low.tag])
+      fail($sformatf("input %0d, accept pointer %0d: four-cell queue for output %0d at %0d, expected with output %0d at %0d",
+                     source, (high_dest + 1) % LINKS, high_dest, arrival[high[0].tag], other_dest,
+                     arrival[other_low.tag]));
+    foreach (high[k])
+      wait_tag(high[k].tag, 1000);
+    wait_tag(other_high.tag, 1000);
+    wait_tag(rival.tag, 1000);
+    far_delay = old_delay;
+    tick(100);
+    write_limit(high_dest, 32);
+    write_limit(other_dest, 32);
+  endtask
+
+  // The source holds exactly four cells for dest and is matched to it in the first iteration,
+  // which leaves three and puts dest's grant pointer on the next input. In the slot after, that
+  // input takes other_dest, where a marker has put its pointer, and dest grants again in the
+  // second iteration between the source and the input after it, which holds one cell. Both
+  // queues are below four cells, so round robin gives that input the slot. Credit returns one
+  // slot apart on dest (limit 2) and one on other_dest (limit 1) time the two slots.
+  task automatic effective_priority(int source, int dest, int other_dest);
+    int next = (source + 1) % LINKS;
+    int after = (source + 2) % LINKS;
+    cell_t marker = make_cell((other_dest + LINKS - 1) % LINKS);
+    cell_t block_early = make_cell(dest);
+    cell_t block_late = make_cell(dest);
+    cell_t block_other = make_cell(other_dest);
+    cell_t next_dest = make_cell(dest);
+    cell_t next_other = make_cell(other_dest);
+    cell_t single = make_cell(dest);
+    cell_t queued[4];
+    int old_delay = far_delay;
+
+    send(next, marker);
+    wait_tag(marker.tag, 200);
+    tick(20);
+    write_limit(dest, 2);
+    write_limit(other_dest, 1);
+    far_delay = 80;
+    block_early.at = next_phase(0, 8);
+    block_late.at = block_early.at + 4;
+    block_other.at = block_late.at;
+    send((source + 3) % LINKS, block_early);
+    send((source + LINKS - 1) % LINKS, block_late);
+    send((source + 4) % LINKS, block_other);
+    wait_tag(block_late.tag, 200);
+    foreach (queued[k]) begin
+      queued[k] = make_cell(dest);
+      send(source, queued[k]);
+    end
+    send(next, next_dest);
+    send(next, next_other);
+    send(after, single);
+    wait_tag(queued[0].tag, 1000);
+    wait_tag(single.tag, 1000);
+    wait_tag(next_other.tag, 1000);
+
+    if (arrival.exists(queued[0].tag) && arrival.exists(single.tag) && arrival.exists(next_other.tag)
+        && (arrival[single.tag] - arrival[queued[0].tag] != 4 || arrival[next_other.tag] != arrival[single.tag]))
+      fail($sformatf("input %0d, output %0d: four-cell queue at %0d, one-cell queue of input %0d at %0d and output %0d at %0d, expected both one slot after the first",
+                     source, dest, arrival[queued[0].tag], after, arrival[single.tag], other_dest,
+                     arrival[next_other.tag]));
+    foreach (queued[k])
+      wait_tag(queued[k].tag, 1000);
+    wait_tag(next_dest.tag, 1000);
+    far_delay = old_delay;
+    tick(100);
+    write_limit(dest, 32);
+    write_limit(other_dest, 32);
   endtask
 
   // RUN: REGISTER MAP
