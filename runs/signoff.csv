@@ -15,3 +15,19 @@ yapok_fe,setup_slack_ns,0.043026
 yapok_fe,synth_cells,58869
 yapok_fe,timed_endpoints,65289
 yapok_fe,wire_length_um,755626
+yapok_fe_crc,bench_latency_cycles,20
+yapok_fe_crc,bench_slot_use_pct,93.12
+yapok_fe_crc,cell_area_um2,11418.5
+yapok_fe_crc,core_area_um2,39585.6
+yapok_fe_crc,die_area_um2,41334.5
+yapok_fe_crc,excepted_endpoints,324
+yapok_fe_crc,exceptions,9
+yapok_fe_crc,hold_slack_ns,0.010711
+yapok_fe_crc,max_delays_ns,1.111
+yapok_fe_crc,outline_aspect,1.25037
+yapok_fe_crc,period_ns,1.111
+yapok_fe_crc,power_mw,83.2177
+yapok_fe_crc,setup_slack_ns,0.09344
+yapok_fe_crc,synth_cells,62561
+yapok_fe_crc,timed_endpoints,66957
+yapok_fe_crc,wire_length_um,803224

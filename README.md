@@ -10,18 +10,16 @@ flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisio
 
 <img src="doc/images/yapok_fe_routed.png" width="240" alt="yapok_fe routed: SRAM columns of 4, 3 and 3 in the west two thirds, the crossbar and transmitters in the east">
 
-The routed base (route 7), drawn by `flow/picture.tcl` from `eco.def` and scaled down.
+The routed base (route 9), drawn by `make readme-picture` from `eco.def` and scaled down.
 
-**The block is not signed off.** Both revisions are routed on one outline. The second
-full sign-off run of the base (route 7, laid out from commit 0693ad7; run record
-`runs/signoff-full2.rst`) ended SIGNOFF FAIL with 27 checks passed, DRC, LVS, IR drop,
-timing in both modes at SS, TT and FF, equivalence, gate-level simulation, mutants and
-coverage among them. It failed on clock-pin slew at TT (67.4 ps against 60 ps on 103 of
-14,251 sinks) and on the missing `runs/signoff.csv`, since written for the bench and
-placement figures. The final revision passes timing,
-electrical, DRC and routing on the same floorplan but is routed at 48.42% against the 48%
-ceiling. The RTL and the outline are not frozen yet. `signoff/pending` lists every open
-item.
+**Sign-off state.** The RTL is frozen at commit 960fd4c and the outline with it (die
+181.818 x 227.340 um, core 177.498 x 223.020 um). Both revisions are routed on that outline:
+route 9 (base, 44.54%) and route 10 (final revision, 47.53%), laid out from commit 61a0846.
+The third full sign-off of the base (`runs/signoff-full3.rst`) passed every check of the
+design, clock-pin slew at TT included, and ended SIGNOFF FAIL only on two rows of
+`signoff/pending` that had nothing left under them when it ran; the rows are removed and
+`signoff/pending` is empty. The final revision's full run on route 10 ended
+**SIGNOFF PASS** with 28 checks passed (`runs/signoff-crc-full1.rst`).
 
 ## Targets and results
 
@@ -29,22 +27,23 @@ Figures name the run that made them; runs are listed in `runs/table.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | sign-off setup slack passes in both modes at SS, TT and FF on both revisions; the flow's extraction reads +0.115 ns (base) and +0.169 ns (final) | `runs/signoff-full2.rst`; routes 7 and 8 in `runs/table.rst` |
-| hold at FF, 8 ps uncertainty | sign-off hold passes in both modes at every corner on both revisions | `runs/signoff-full2.rst` |
-| output slots carrying a cell, uniform full load: at least 93% | 93.56% in the bench (limit 32, far-end credit 8 cycles after the last beat); 93.55% in the model over 20,000 slots | `runs/model-slot-use.rst`, `tb/README.rst` |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | setup slack +0.043 ns (func, SS) and positive in both modes at SS, TT and FF | full sign-off 3, route 9 |
+| hold at FF, 8 ps uncertainty | +0.011 ns, positive in both modes at every corner | full sign-off 3 |
+| output slots carrying a cell, uniform full load: at least 93% | 93.12% in the bench (limit 32, far-end credit 8 cycles after the last beat); 93.22% in the model over 4 x 40,000 slots | `runs/model-slot-use.rst`, bench run `workload` |
 | latency, first beat in to first beat out: at most 24 cycles | 20 (17, 20, 19, 18 by arrival phase) | bench run `latency` |
-| about 50,000 cells (54,000 with the CRC check) | 58,747 and 63,619 at synthesis with `CELLS_PER_LINK` = 24; 73,111 and 80,962 placed cells routed | `runs/synthesis.rst`, routes 7 and 8 |
-| utilization 44.5% with the base netlist | 44.37% routed | route 7 |
-| at most 48% with the final drop | **48.42% routed (open)** | route 8, `signoff/pending` |
-| outline 1.25 times taller than wide (1.245 to 1.255) | die 181.818 x 227.340 um, 1.2504 | floorplan check |
-| identical die, pins, SRAM places and grid in both revisions | equal (2,739 pins, 10 SRAMs, 81,484 grid wires) | `make compare-revisions` |
-| SLVT at most 25% of cells | 0.06% at synthesis | `runs/synthesis.rst` |
-| pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | checked on the placed design; sign-off routing passes with M8 and M9 for power only | `flow/check_floorplan.tcl` |
-| static IR drop at most 3% per rail, 3 mW a SRAM | passes | `runs/signoff-full2.rst` |
-| DRC and LVS | pass (base); DRC passes on the final revision | `runs/signoff-full2.rst` |
-| clock-pin slew at TT at most 60 ps (ASAP7) | **67.4 ps on 103 of 14,251 sinks (open)** | `runs/signoff-full2.rst` |
-| power of the workload (the bench's uniform full load) | 81.8 mW at TT | `runs/signoff-full2.rst` |
-| equivalence, gate-level simulation, mutants, coverage | pass (29 of 30 and 20 of 20 mutants; 100% of lines, 99.3% of branches) | `runs/signoff-full2.rst`, `runs/verification.rst` |
+| about 50,000 cells (54,000 with the CRC check) | 58,879 and 62,571 at synthesis with `CELLS_PER_LINK` = 24; 73,929 and 79,075 routed | `runs/route-9-10.rst` |
+| utilization 44.5% with the base netlist | 44.54% | route 9, `make targets` |
+| at most 48% with the final drop | 47.53% | route 10, `make targets-crc` |
+| outline 1.25 times taller than wide (1.245 to 1.255) | die 181.818 x 227.340 um, 1.2504 | `make targets`, sign-off goals |
+| identical die, pins, SRAM places and grid in both revisions | equal (2,739 pins, 10 SRAMs, 81,484 grid wires; pin order file equal line for line) | `make compare-revisions COMPARE_LAYOUT=eco`, `make compare-pins` |
+| SLVT at most 25% of cells | 2.77% (base), 3.83% (final) | `make targets`, `make targets-crc` |
+| pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | 2,737 pins on their edges and layers; sign-off routing passes with M8 and M9 for power only | `make targets`, full sign-off 3 |
+| static IR drop at most 3% per rail, 3 mW a SRAM | 0.81% (VDD), 0.78% (VSS) | full sign-off 3 |
+| DRC and LVS | pass | full sign-off 3 |
+| clock-pin slew at TT at most 60 ps (ASAP7) | 54.4 ps, 0 of 14,272 pins over | full sign-off 3 |
+| clock insertion and skew (own report, SS and FF) | clk_core mean 180 ps at SS and 112 ps at FF, port registers within 28.8 ps of the mean | `runs/route-9-10.rst` (`clocks_eco.txt`) |
+| power of the workload (the bench's uniform full load) | 82.0 mW at TT | full sign-off 3 |
+| equivalence, gate-level simulation, mutants, coverage | pass; mutants 27 of 30 and 20 of 20; 100% of lines, 99.3% of branches | full sign-off 3 |
 
 ## Layout of the repository
 
@@ -77,24 +76,22 @@ OpenROAD-flow-scripts, and the sign-off command `signoff`, which it does not shi
 | `make place-crc`, `make eco-crc`, `make compare-revisions` | the final revision on the base floorplan, and the check that both share die, pins and SRAM places |
 | `make -f tools/sim.mk tb`, `scan-shift`, `four-state` | the bench in the simulator, the scan-shift and four-state benches |
 | `make -f model/model.mk model` | the Murphi models (outside CI) |
-| `make signoff`, `make signoff-crc` | the full sign-off of each revision |
+| `make signoff`, `make signoff-crc` | the full sign-off of each revision, with the project's own checks |
+| `make targets`, `make targets-crc`, `make compare-pins` | utilization, SLVT share, outline and pin edges against the specification; the pin order of both revisions |
+| `make handoff`, `make handoff-crc` | hand-off views in `build/flow/NAME/handoff/`: LEF, GDS, netlist, pin order, and SPEF, Liberty and resolved SDC for each corner |
 
 ## Open items
 
-`signoff/pending` holds every sign-off item that fails, with its figure and cause.
-The project's own open points:
+`signoff/pending` holds every sign-off item that fails, with its figure and cause; it is
+empty now. The project's own open points:
 
-* The final revision's routed utilization is 48.42% against the 48% ceiling (R7). One
-  shared CRC network brought the check from 12.1% to 7.6% of the base's area at
-  synthesis, and growing the outline to hold the base at 44.5% took the final revision
-  from 49.16% to 48.42%; the check still adds 8.8% of the base's cell area, over the 7.9%
-  that the ceiling leaves.
-* The clock tree's leaves reach 67.4 ps of slew at TT on 103 sinks, against 60 ps.
-* `runs/signoff.csv` is written by the sign-off command's `--record` and holds the bench
-  and placement figures of route 7 only; the timing and power figures wait for a full run
-  with `--record` (about an hour).
-* The RTL is not frozen, so the outline above is not frozen either, and the hand-off views
-  (LEF, Liberty) are not built yet.
-* The survivor mutant `fe_regs.sv:76` shows only for a register-port reset shorter than
-  one core cycle between two steps of a write; the interface leaves such a write's
-  outcome open, so no port check can see it.
+* The base revision has no SIGNOFF PASS verdict yet (see the sign-off state above).
+* Global routing of routes 9 and 10 ends with 4 and 16 gcell edges one track over the
+  adjusted capacity, each with free tracks; detailed routing is clean
+  (`runs/route-9-10.rst`).
+* Mutants: three survivors in the base revision. Two are in the arbiter and came with the
+  plain first-iteration accepts (`runs/signoff-full3.rst`); `fe_regs.sv:78` shows only for a
+  register-port reset shorter than one core cycle between two steps of a write, whose
+  outcome the interface leaves open, so no port check can see it.
+* The hand-off Liberty views are written for the slow and fast corners in the functional
+  mode only, and no top-level run has read them back.
