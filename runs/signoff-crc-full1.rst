@@ -41,3 +41,8 @@ tree drives 412 more registers on the same outline. The recorded line of
 The mutants were drawn with the bench of commit 960fd4c, and the same three survivors as in
 the base were left (``signoff-full3.rst``). The bench's second-iteration checks that kill
 two of them came after this run.
+
+With that bench (commit of the second-iteration checks), ``signoff run
+signoff/yapok_fe_crc.toml --only design,bench,coverage,mutants,gatesim`` passed all five
+checks on the same RTL and layout (out folder ``build/signoff/yapok_fe_crc-function2``).
+Only ``rtl/fe_regs.sv:78`` survived the mutants.

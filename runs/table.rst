@@ -35,6 +35,7 @@ route 9, leaf slew 75 ps    yapok_fe      eco           +0.100    0        -0.01
 route 10, leaf slew 75 ps   yapok_fe_crc  eco           +0.171    0        -0.001         16 edges    0      11,419 (47.53%)        ``route-9-10.rst``
 full sign-off 3, route 9    yapok_fe      sign-off      +0.043    0        +0.011         n/a         0      10,701 (44.54%)        ``signoff-full3.rst``
 full sign-off 1, route 10   yapok_fe_crc  sign-off      +0.093    0        +0.011         n/a         0      11,419 (47.53%)        ``signoff-crc-full1.rst``
+full sign-off 4, route 9    yapok_fe      sign-off      +0.043    0        +0.011         n/a         0      10,701 (44.54%)        ``signoff-full4.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),

@@ -12,14 +12,13 @@ flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisio
 
 The routed base (route 9), drawn by `make readme-picture` from `eco.def` and scaled down.
 
-**Sign-off state.** The RTL is frozen at commit 960fd4c and the outline with it (die
-181.818 x 227.340 um, core 177.498 x 223.020 um). Both revisions are routed on that outline:
-route 9 (base, 44.54%) and route 10 (final revision, 47.53%), laid out from commit 61a0846.
-The third full sign-off of the base (`runs/signoff-full3.rst`) passed every check of the
-design, clock-pin slew at TT included, and ended SIGNOFF FAIL only on two rows of
-`signoff/pending` that had nothing left under them when it ran; the rows are removed and
-`signoff/pending` is empty. The final revision's full run on route 10 ended
-**SIGNOFF PASS** with 28 checks passed (`runs/signoff-crc-full1.rst`).
+**Both revisions are signed off.** The RTL is frozen at commit 960fd4c and the outline with
+it (die 181.818 x 227.340 um, core 177.498 x 223.020 um). Both revisions are routed on that
+outline from commit 61a0846: route 9 (base, 44.54%) and route 10 (final revision, 47.53%).
+The full sign-off of each ended **SIGNOFF PASS** with 28 checks passed and
+`signoff/pending` empty: the base in its fourth full run (`runs/signoff-full4.rst`) and the
+final revision in its first (`runs/signoff-crc-full1.rst`). The base's third run, on the
+same layout, had failed only on two stale pending rows (`runs/signoff-full3.rst`).
 
 ## Targets and results
 
@@ -27,8 +26,8 @@ Figures name the run that made them; runs are listed in `runs/table.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | setup slack +0.043 ns (func, SS) and positive in both modes at SS, TT and FF | full sign-off 3, route 9 |
-| hold at FF, 8 ps uncertainty | +0.011 ns, positive in both modes at every corner | full sign-off 3 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | setup slack +0.043 ns (base) and +0.093 ns (final), func at SS; positive in both modes at SS, TT and FF | full sign-off 4 (base), full sign-off 1 (final) |
+| hold at FF, 8 ps uncertainty | +0.011 ns in both revisions, positive in both modes at every corner | full sign-offs 4 and 1 |
 | output slots carrying a cell, uniform full load: at least 93% | 93.12% in the bench (limit 32, far-end credit 8 cycles after the last beat); 93.22% in the model over 4 x 40,000 slots | `runs/model-slot-use.rst`, bench run `workload` |
 | latency, first beat in to first beat out: at most 24 cycles | 20 (17, 20, 19, 18 by arrival phase) | bench run `latency` |
 | about 50,000 cells (54,000 with the CRC check) | 58,879 and 62,571 at synthesis with `CELLS_PER_LINK` = 24; 73,929 and 79,075 routed | `runs/route-9-10.rst` |
@@ -37,13 +36,13 @@ Figures name the run that made them; runs are listed in `runs/table.rst`.
 | outline 1.25 times taller than wide (1.245 to 1.255) | die 181.818 x 227.340 um, 1.2504 | `make targets`, sign-off goals |
 | identical die, pins, SRAM places and grid in both revisions | equal (2,739 pins, 10 SRAMs, 81,484 grid wires; pin order file equal line for line) | `make compare-revisions COMPARE_LAYOUT=eco`, `make compare-pins` |
 | SLVT at most 25% of cells | 2.77% (base), 3.83% (final) | `make targets`, `make targets-crc` |
-| pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | 2,737 pins on their edges and layers; sign-off routing passes with M8 and M9 for power only | `make targets`, full sign-off 3 |
-| static IR drop at most 3% per rail, 3 mW a SRAM | 0.81% (VDD), 0.78% (VSS) | full sign-off 3 |
-| DRC and LVS | pass | full sign-off 3 |
-| clock-pin slew at TT at most 60 ps (ASAP7) | 54.4 ps, 0 of 14,272 pins over | full sign-off 3 |
+| pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | 2,737 pins on their edges and layers; sign-off routing passes with M8 and M9 for power only | `make targets`, full sign-offs 4 and 1 |
+| static IR drop at most 3% per rail, 3 mW a SRAM | 0.81% and 0.78% (base), 1.00% and 0.89% (final), VDD and VSS | full sign-offs 4 and 1 |
+| DRC and LVS | pass in both revisions | full sign-offs 4 and 1 |
+| clock-pin slew at TT at most 60 ps (ASAP7) | 54.4 ps (base), 58.5 ps (final), no pin over | full sign-offs 4 and 1 |
 | clock insertion and skew (own report, SS and FF) | clk_core mean 180 ps at SS and 112 ps at FF, port registers within 28.8 ps of the mean | `runs/route-9-10.rst` (`clocks_eco.txt`) |
-| power of the workload (the bench's uniform full load) | 82.0 mW at TT | full sign-off 3 |
-| equivalence, gate-level simulation, mutants, coverage | pass; mutants 27 of 30 and 20 of 20; 100% of lines, 99.3% of branches | full sign-off 3 |
+| power of the workload (the bench's uniform full load) | 82.0 mW (base), 83.2 mW (final) at TT | full sign-offs 4 and 1 |
+| equivalence, gate-level simulation, mutants, coverage | pass; mutants 29 of 30 and 20 of 20 in both revisions; 100% of lines, 99.3% of branches | full sign-off 4, `runs/signoff-crc-full1.rst` |
 
 ## Layout of the repository
 
@@ -78,20 +77,20 @@ OpenROAD-flow-scripts, and the sign-off command `signoff`, which it does not shi
 | `make -f model/model.mk model` | the Murphi models (outside CI) |
 | `make signoff`, `make signoff-crc` | the full sign-off of each revision, with the project's own checks |
 | `make targets`, `make targets-crc`, `make compare-pins` | utilization, SLVT share, outline and pin edges against the specification; the pin order of both revisions |
+| `make readme-picture` | the layout picture above, from the routed base |
 | `make handoff`, `make handoff-crc` | hand-off views in `build/flow/NAME/handoff/`: LEF, GDS, netlist, pin order, and SPEF, Liberty and resolved SDC for each corner |
 
 ## Open items
 
 `signoff/pending` holds every sign-off item that fails, with its figure and cause; it is
-empty now. The project's own open points:
+empty. The project's own open points:
 
-* The base revision has no SIGNOFF PASS verdict yet (see the sign-off state above).
 * Global routing of routes 9 and 10 ends with 4 and 16 gcell edges one track over the
   adjusted capacity, each with free tracks; detailed routing is clean
   (`runs/route-9-10.rst`).
-* Mutants: three survivors in the base revision. Two are in the arbiter and came with the
-  plain first-iteration accepts (`runs/signoff-full3.rst`); `fe_regs.sv:78` shows only for a
-  register-port reset shorter than one core cycle between two steps of a write, whose
-  outcome the interface leaves open, so no port check can see it.
+* One mutant survives in each revision, `fe_regs.sv:78`. It changes the outcome only for a
+  register-port reset pulse of under about three core cycles during a write, which the
+  interface's synchroniser ranges leave free, so no port check can see it.
+* The bench slot-use figure, 93.12%, has little margin over 93% (0.2 points in the model).
 * The hand-off Liberty views are written for the slow and fast corners in the functional
   mode only, and no top-level run has read them back.
