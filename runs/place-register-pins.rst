@@ -1,12 +1,9 @@
 Placement 5 and 6: register port pins moved east of the SRAMs
 ==============================================================
 
-The global route after run 5 left 5 tracks of overflow, all along the south edge:
-
-::
-
-   [INFO GRT-9038] Overflow: 5 tracks on 5 gcell edges, 5 edges short of tracks.
-   [INFO GRT-9011] Tightest area (122.0, 4.6) (124.3, 6.8) um: 117% of what detailed routing can fill; 0.5% of the die is above 100%.
+The global route after run 5 left 5 tracks of overflow on 5 gcell edges, all along the south
+edge, with the tightest spot at 117% of what detailed routing can fill (the router's lines
+are in ``tools/logs/place-register-pins.txt``).
 
 The congestion map showed a hot band under the bottom SRAMs of columns b and c. The
 register port pins (0.58 to 0.86 of the south edge) stood partly under those SRAMs, and

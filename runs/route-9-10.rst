@@ -73,8 +73,8 @@ Global route
 ------------
 
 Global routing ended with 4 gcell edges (base) and 16 (final revision) one track over the
-adjusted capacity on M6, every one with free tracks (GRT-9010), and no edge short of
-tracks. Routes 7 and 8 ended at zero. The tightest spot is in the east region, by the
+adjusted capacity on M6, every one with free tracks, and no edge short of tracks
+(``tools/logs/route-9-10.txt``). Routes 7 and 8 ended at zero. The tightest spot is in the east region, by the
 crossbar (161.9, 104.9 um in the base). Detailed routing finished without violations in
 both revisions.
 

@@ -5,11 +5,9 @@ The first tree used LVT buffers (BUFx4, BUFx8, BUFx12f, with BUFx16f at the root
 wire values, with the SRAM clock pins taken off before the tree and each hung on its
 nearest leaf net after it. Its insertion was 342 to 377 ps at SS by the tree builder's
 estimate. Hold repair then stopped at its buffer limit with 13,591 buffers in and the
-worst endpoint almost where it began::
-
-    [INFO CTS-0901]  Latency 341.7 - 376.6 ps, skew 34.9 ps, largest slew at a register 106.1 ps
-        final |     403 |   13591 |            0 |    +4.4% | -98.595 | -84742.757 | g_link\[4\].u_rx.beat\[11\]$_DFF_P_/D
-    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+worst endpoint almost where it began: insertion 341.7 to 376.6 ps, skew 34.9 ps, 13,591
+hold buffers, and the worst hold endpoint still at -98.6 ps on ``g_link[4].u_rx.beat[11]``
+(the tool's lines are in ``tools/logs/route-clock-tree.txt``).
 
 The worst endpoints were all input registers fed straight from a pin. An input arrives at
 the mean clock arrival with a minimum delay of 0, so such a register misses hold by the
