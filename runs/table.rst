@@ -33,13 +33,20 @@ RTL 960fd4c, shared CRC     yapok_fe      synthesis     +0.114    n/a      n/a  
 RTL 960fd4c, shared CRC     yapok_fe_crc  synthesis     +0.079    n/a      n/a            n/a         n/a    8,933 (+6.6%)          ``route-9-10.rst``
 route 9, leaf slew 75 ps    yapok_fe      eco           +0.100    0        -0.011         4 edges     0      10,701 (44.54%)        ``route-9-10.rst``
 route 10, leaf slew 75 ps   yapok_fe_crc  eco           +0.171    0        -0.001         16 edges    0      11,419 (47.53%)        ``route-9-10.rst``
+grt trial, M6 at 0.15       yapok_fe      global route  n/a       n/a      n/a            2 edges     n/a    n/a                    ``route-9-10.rst``
+grt trial, all at 0.2       yapok_fe      global route  n/a       n/a      n/a            1 edge      n/a    n/a                    ``route-9-10.rst``
 full sign-off 3, route 9    yapok_fe      sign-off      +0.043    0        +0.011         n/a         0      10,701 (44.54%)        ``signoff-full3.rst``
+sign-off 1a, route 10       yapok_fe_crc  sign-off      killed    n/a      n/a            n/a         n/a    n/a                    ``signoff-crc-full1.rst``
 full sign-off 1, route 10   yapok_fe_crc  sign-off      +0.093    0        +0.011         n/a         0      11,419 (47.53%)        ``signoff-crc-full1.rst``
 full sign-off 4, route 9    yapok_fe      sign-off      +0.043    0        +0.011         n/a         0      10,701 (44.54%)        ``signoff-full4.rst``
+function checks 2, rte 10   yapok_fe_crc  sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``signoff-crc-full1.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
 ``place-outline.rst``, ``place-input-strip.rst``, ``place-taps.rst``,
 ``place-register-pins.rst``, ``check-floorplan-bad-inputs.rst``, ``targets-bad-inputs.rst``.
-The overflow of routes 9 and 10 is over the adjusted capacity only, with free tracks on
+Sign-off 1a of route 10 was stopped by the out-of-memory killer ten minutes in, beside the
+base's run, and gave no verdict. Function checks 2 repeated design, bench, coverage,
+mutants and gatesim of the final revision with the later bench, all passed. The overflow
+of routes 9 and 10 is over the adjusted capacity only, with free tracks on
 every edge (``route-9-10.rst``).
