@@ -74,3 +74,8 @@ min = 93.0
 [[goal]]
 figure = "bench_max_latency_cycles"  # first beat in to first beat out, no contention
 max = 24
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: die 181.818 x 227.340 um
+min = 41334.0
+max = 41335.0
