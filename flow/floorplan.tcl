@@ -36,129 +36,154 @@ puts [format "cell area %.1f um2, scan swap %+.1f um2, grown by %.2f to %.1f um2
   $cell_area $scan_area $area_growth $grown_area]
 
 # OUTLINE
-# Core less SRAMs holds the grown cell area at the target utilization, and the die is 1.25 times taller than wide.
-set sram_count [llength [sram_insts $block]]
-set sram_area  [expr {$sram_count * $sram_width * $sram_height}]
-set core_need  [expr {$grown_area / $utilization_target + $sram_area}]
+# A frozen floorplan gives the die and core. Otherwise the core less SRAMs holds
+# the grown cell area at the target utilization, and the die is 1.25 times
+# taller than wide.
 if {$frozen_floorplan ne ""} {
   source $frozen_floorplan
-  set die_width_um [lindex $fp_die 2]
+  lassign $fp_die  die_x0 die_y0 die_width die_height
+  lassign $fp_core core_x0 core_y0 core_x1 core_y1
+  set core_width  [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  puts "floorplan frozen from $frozen_floorplan"
+} else {
+  set sram_count [llength [sram_insts $block]]
+  set sram_area  [expr {$sram_count * $sram_width * $sram_height}]
+  set core_need  [expr {$grown_area / $utilization_target + $sram_area}]
+  if {$die_width_um eq ""} {
+    set m [expr {2 * $core_margin}]
+    set a $die_aspect
+    set b [expr {-$m * (1 + $a)}]
+    set c [expr {$m * $m - $core_need}]
+    set die_width_um [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+  }
+  set core_x0     $core_margin
+  set core_y0     $core_margin
+  set core_width  [expr {round(($die_width_um - 2 * $core_margin) / $site_width) * $site_width}]
+  set die_width   [expr {$core_width + 2 * $core_margin}]
+  set core_height [expr {round(($die_aspect * $die_width - 2 * $core_margin) / $row_height) * $row_height}]
+  set die_height  [expr {$core_height + 2 * $core_margin}]
 }
-if {$die_width_um eq ""} {
-  set m [expr {2 * $core_margin}]
-  set a $die_aspect
-  set b [expr {-$m * (1 + $a)}]
-  set c [expr {$m * $m - $core_need}]
-  set die_width_um [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-}
-set core_width  [expr {round(($die_width_um - 2 * $core_margin) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set core_height [expr {round(($die_aspect * $die_width - 2 * $core_margin) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "die %.3f x %.3f um (aspect %.4f), core %.3f x %.3f um" \
   $die_width $die_height [expr {$die_height / $die_width}] $core_width $core_height]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
-# REGION AREAS
-# Cells carry the name of their unit. The few that synthesis made at the top
-# are left out, so the regions share them in proportion.
+# SRAM COLUMNS
 set link_column [dict create]
+set link_orient [dict create]
 foreach {column orient links} $sram_columns {
   foreach link $links {
     dict set link_column $link $column
+    dict set link_orient $link $orient
   }
-}
-set region_area [dict create strip $port_area channel_ab 0.0 middle 0.0 east 0.0]
-dict for {key area} $unit_area {
-  lassign $key unit link
-  switch -- $unit {
-    u_rx - u_rdctl - u_buf {
-      set region [expr {[dict get $link_column $link] eq "c" ? "middle" : "channel_ab"}]
-    }
-    u_xbar - u_tx {
-      set region east
-    }
-    "" {
-      continue
-    }
-    default {
-      set region middle
-    }
-  }
-  dict set region_area $region [expr {[dict get $region_area $region] + $area}]
-}
-set total_area 0.0
-dict for {region area} $region_area {
-  set total_area [expr {$total_area + $area}]
 }
 
-# COLUMN POSITIONS
-# The strip is sized to hold the input port registers at the region density.
-# What the SRAM columns, their halos and the strip leave of the core width is
-# shared by the other regions in proportion to their area, west to east:
-# strip, a, channel, b, c, middle, east.
-set core_x0  $core_margin
-set core_y0  $core_margin
-set fixed_x  [expr {3 * $sram_width + 4 * $sram_halo}]
-set region_width [dict create strip [expr {$port_area / $region_density / $core_height}]]
-set free_x   [expr {$core_width - $fixed_x - [dict get $region_width strip]}]
-set shared_area [expr {$total_area - $port_area}]
-dict for {region area} $region_area {
-  if {$region ne "strip"} {
-    dict set region_width $region [expr {$free_x * $area / $shared_area}]
-  }
-  puts [format "region %-10s %8.1f um2 %6.2f um" $region $area [dict get $region_width $region]]
-}
-set x $core_x0
-set region_box [dict create]
-dict set region_box strip [list $x [set x [expr {$x + [dict get $region_width strip]}]]]
-set x [expr {$x + $sram_halo}]
-set column_x [dict create a [snap $x $site_width $core_x0]]
-set x [expr {[dict get $column_x a] + $sram_width + $sram_halo}]
-dict set region_box channel_ab [list $x [set x [expr {$x + [dict get $region_width channel_ab]}]]]
-set x [expr {$x + $sram_halo}]
-dict set column_x b [snap $x $site_width $core_x0]
-# Columns b and c stand back to back, with a gap between their obstructions
-# that the router accepts. On the next site, 14 nm apart, and one site later,
-# 68 nm apart, it left a spacing marker on M4 along each pair.
-dict set column_x c [expr {[dict get $column_x b] + ceil(($sram_width + $sram_pair_gap) / $site_width) * $site_width}]
-set x [expr {[dict get $column_x c] + $sram_width + $sram_halo}]
-dict set region_box middle [list $x [set x [expr {$x + [dict get $region_width middle]}]]]
-dict set region_box east [list $x [expr {$core_x0 + $core_width}]]
-set frozen_place [dict create]
 if {$frozen_floorplan ne ""} {
+
+  # FROZEN REGIONS AND SRAM PLACES
   set region_box $fp_regions
+  set sram_place [dict create]
   foreach sram $fp_srams {
     lassign $sram link column orient x y
-    dict set frozen_place $link [list $x $y]
+    if {![dict exists $link_column $link] || [dict get $link_column $link] ne $column \
+        || [dict get $link_orient $link] ne $orient} {
+      error "frozen floorplan puts link $link in column $column, $orient, against the column plan"
+    }
+    dict set sram_place $link [list $x $y]
   }
-  puts "floorplan frozen from $frozen_floorplan"
+  if {[dict size $sram_place] != [dict size $link_column]} {
+    error "frozen floorplan places [dict size $sram_place] SRAMs of [dict size $link_column]"
+  }
+
+} else {
+
+  # REGION AREAS
+  # Cells carry the name of their unit. The few that synthesis made at the top
+  # are left out, so the regions share them in proportion.
+  set region_area [dict create strip $port_area channel_ab 0.0 middle 0.0 east 0.0]
+  dict for {key area} $unit_area {
+    lassign $key unit link
+    switch -- $unit {
+      u_rx - u_rdctl - u_buf {
+        set region [expr {[dict get $link_column $link] eq "c" ? "middle" : "channel_ab"}]
+      }
+      u_xbar - u_tx {
+        set region east
+      }
+      "" {
+        continue
+      }
+      default {
+        set region middle
+      }
+    }
+    dict set region_area $region [expr {[dict get $region_area $region] + $area}]
+  }
+  set total_area 0.0
+  dict for {region area} $region_area {
+    set total_area [expr {$total_area + $area}]
+  }
+
+  # COLUMN POSITIONS
+  # The strip is sized to hold the input port registers at the region density.
+  # What the SRAM columns, their halos and the strip leave of the core width is
+  # shared by the other regions in proportion to their area, west to east:
+  # strip, a, channel, b, c, middle, east.
+  set fixed_x  [expr {3 * $sram_width + 4 * $sram_halo}]
+  set region_width [dict create strip [expr {$port_area / $region_density / $core_height}]]
+  set free_x   [expr {$core_width - $fixed_x - [dict get $region_width strip]}]
+  set shared_area [expr {$total_area - $port_area}]
+  dict for {region area} $region_area {
+    if {$region ne "strip"} {
+      dict set region_width $region [expr {$free_x * $area / $shared_area}]
+    }
+    puts [format "region %-10s %8.1f um2 %6.2f um" $region $area [dict get $region_width $region]]
+  }
+  set x $core_x0
+  set region_box [dict create]
+  dict set region_box strip [list $x [set x [expr {$x + [dict get $region_width strip]}]]]
+  set x [expr {$x + $sram_halo}]
+  set column_x [dict create a [snap $x $site_width $core_x0]]
+  set x [expr {[dict get $column_x a] + $sram_width + $sram_halo}]
+  dict set region_box channel_ab [list $x [set x [expr {$x + [dict get $region_width channel_ab]}]]]
+  set x [expr {$x + $sram_halo}]
+  dict set column_x b [snap $x $site_width $core_x0]
+  # Columns b and c stand back to back, with a gap between their obstructions
+  # that the router accepts. On the next site, 14 nm apart, and one site later,
+  # 68 nm apart, it left a spacing marker on M4 along each pair.
+  dict set column_x c [expr {[dict get $column_x b] + ceil(($sram_width + $sram_pair_gap) / $site_width) * $site_width}]
+  set x [expr {[dict get $column_x c] + $sram_width + $sram_halo}]
+  dict set region_box middle [list $x [set x [expr {$x + [dict get $region_width middle]}]]]
+  dict set region_box east [list $x [expr {$core_x0 + $core_width}]]
+
+  # SRAM ROWS
+  # Rows of SRAMs share the column height evenly, the outer ones flush with the
+  # core. Origins sit on the row and site grid, and on the M4 track pitch so
+  # that every signal pin lands on a track.
+  set y_grid 2.16   ;# rows and M4 tracks meet every 2.16 um
+  set sram_place [dict create]
+  foreach {column orient links} $sram_columns {
+    set count [llength $links]
+    set step [expr {($core_height - $sram_height) / ($count - 1)}]
+    for {set row 0} {$row < $count} {incr row} {
+      set y [expr {$core_y0 + floor($row * $step / $y_grid) * $y_grid}]
+      dict set sram_place [lindex $links $row] [list [dict get $column_x $column] $y]
+    }
+  }
 }
 
 # MACROS
-# Rows of SRAMs share the column height evenly, the outer ones flush with the
-# core. Origins sit on the row and site grid, and on the M4 track pitch so that
-# every signal pin lands on a track.
-set y_grid 2.16   ;# rows and M4 tracks meet every 2.16 um
 set placed {}
 foreach {column orient links} $sram_columns {
-  set count [llength $links]
-  set step [expr {($core_height - $sram_height) / ($count - 1)}]
-  for {set row 0} {$row < $count} {incr row} {
-    set link [lindex $links $row]
-    set inst [sram_of_link $block $link]
-    set y [expr {$core_y0 + floor($row * $step / $y_grid) * $y_grid}]
-    set x [dict get $column_x $column]
-    if {[dict exists $frozen_place $link]} {
-      lassign [dict get $frozen_place $link] x y
-    }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    $inst setPlacementStatus LOCKED
+  foreach link $links {
+    lassign [dict get $sram_place $link] x y
+    place_macro -macro_name [[sram_of_link $block $link] getName] -location [list $x $y] -orientation $orient -exact
+    [sram_of_link $block $link] setPlacementStatus LOCKED
     lappend placed [list $link $column $orient $x $y]
   }
 }

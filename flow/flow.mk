@@ -17,7 +17,8 @@ export FLOW_OUT = $(FLOW_DIR)
 
 FLOW_COMMON  = flow/settings.tcl flow/units.tcl flow/load_stage.tcl tools/pnr.mk
 FLOW_INPUTS_floorplan    = flow/setup.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_NETLIST) \
-                           $(FLOW_SDC) constraints/yapok_fe.common.sdc /opt/signoff/sdc.tcl $(FLOW_FROZEN)
+                           $(FLOW_SDC) constraints/yapok_fe.common.sdc /opt/signoff/sdc.tcl \
+                           flow/floorplan_frozen.tcl $(filter-out derive,$(FLOW_FROZEN))
 FLOW_INPUTS_pdn          = flow/pdn.tcl
 FLOW_INPUTS_scan_swap    = flow/scan_swap.tcl
 FLOW_INPUTS_global_place = flow/global_place.tcl
@@ -143,26 +144,22 @@ check-floorplan: $(FLOW_DIR)/placed.def
 	  status=$$?; grep -v '^\[INFO ODB' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # FINAL REVISION
-# Laid out on the base revision's floorplan record: same die, regions and SRAM places.
-FLOW_BASE_RECORD = $(or $(BUILD),build)/flow/yapok_fe/floorplan_record.tcl
-
+# Laid out on the same committed floorplan as the base: die, regions, SRAM places and pins.
 # The netlist is named as well: a make that already runs for the base exports its own.
-FLOW_CRC = FLOW_DESIGN=yapok_fe_crc FLOW_FROZEN=$(FLOW_BASE_RECORD) \
-  FLOW_NETLIST=$(or $(BUILD),build)/synth/yapok_fe_crc/synth.v
+FLOW_CRC = FLOW_DESIGN=yapok_fe_crc FLOW_NETLIST=$(or $(BUILD),build)/synth/yapok_fe_crc/synth.v
 
 .PHONY: place-crc final-crc eco-crc compare-revisions
 place-crc:
-	$(MAKE) floorplan FLOW_DESIGN=yapok_fe
 	$(MAKE) place check-floorplan $(FLOW_CRC)
 
-# The later stages take the base's record as it stands and leave the base alone.
 final-crc:
 	$(MAKE) final $(FLOW_CRC)
 
 eco-crc:
 	$(MAKE) eco $(FLOW_CRC)
 
-# Both revisions must keep the same die, pins, SRAM places and power grid.
+# Sign-off compares the revisions' outline, pins and pin order. This compares the
+# rest of what both must share: SRAM places and orientations, and the power grid.
 COMPARE_LAYOUT ?= final
 compare-revisions:
 	python3 flow/compare_revisions.py --macro 'fakeram7_*' \

@@ -51,16 +51,14 @@ set utilization_frozen 0
 set utilization_band  {0.405 0.455}
 set die_aspect    1.25
 set core_margin   2.16      ;# eight rows, forty sites
-# The outline is frozen at RTL freeze: die 181.818 x 227.340 um, core
-# 177.498 x 223.020 um. FLOW_DIE_WIDTH overrides the width, and "derive" sizes
-# the outline from the netlist's area, as before the freeze.
-set die_width_um  181.818
-if {[info exists ::env(FLOW_DIE_WIDTH)] && $::env(FLOW_DIE_WIDTH) ne ""} {
-  set die_width_um [expr {$::env(FLOW_DIE_WIDTH) eq "derive" ? "" : $::env(FLOW_DIE_WIDTH)}]
+# The outline, regions and SRAM places are frozen at RTL freeze in a committed
+# file that both revisions read. FLOW_FROZEN=derive sizes a new outline from the
+# netlist's area instead, and FLOW_DIE_WIDTH then fixes its width.
+set frozen_floorplan [file join [file dirname [info script]] floorplan_frozen.tcl]
+if {[info exists ::env(FLOW_FROZEN)] && $::env(FLOW_FROZEN) ne ""} {
+  set frozen_floorplan [expr {$::env(FLOW_FROZEN) eq "derive" ? "" : $::env(FLOW_FROZEN)}]
 }
-# A floorplan record of another run (outline, regions, SRAM places) to lay this
-# netlist out on, as the final revision is on the base revision's floorplan.
-set frozen_floorplan [expr {[info exists ::env(FLOW_FROZEN)] ? $::env(FLOW_FROZEN) : ""}]
+set die_width_um [expr {[info exists ::env(FLOW_DIE_WIDTH)] ? $::env(FLOW_DIE_WIDTH) : ""}]
 
 # Three SRAM columns from west to east, and the links that each holds from south to north.
 # Column a faces east into the shared channel, b faces west into it, c faces east into the middle.
