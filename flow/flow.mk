@@ -122,6 +122,12 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/place.odb
 	@test -s $@ || { echo "flow: place wrote no $@"; exit 1; }
 	@touch $@
 
+# The routed stages write their DEF beside the database. Named as targets, they are
+# looked for only once their stage has run, in a build folder that starts empty.
+$(FLOW_DIR)/final.def $(FLOW_DIR)/eco.def: $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb
+	@test -s $@ || { echo "flow: $* wrote no $@"; exit 1; }
+	@touch $@
+
 # REPORTS
 $(FLOW_DIR)/place_report.txt: $(FLOW_DIR)/report_place.sha256 $(FLOW_DIR)/place.odb
 	@echo "flow: report_place"
