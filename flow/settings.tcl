@@ -120,5 +120,10 @@ set chain_margin  1
 set reg_chain     12
 
 # PLACEMENT
-set place_density 0.60
+# The placer swells cells where its route estimate passes 0.9 of capacity, and
+# the lower target density leaves it room to. The crossbar's bit slices (ten
+# output muxes sharing ten inputs per bit) otherwise pack to 103% of routable
+# capacity at the east edge.
+set place_density 0.52
+set place_route_target 0.9
 set setup_margin  0.0
