@@ -173,14 +173,18 @@ compare-revisions:
 
 # TARGETS AND HAND-OFF
 # These read the database of the ECO stage, and rebuild it first when it is out of date.
-FLOW_HANDOFF = $(FLOW_DIR)/handoff
+# The read-back reads the views as they stand: run 'make handoff readback'.
+FLOW_HANDOFF ?= $(FLOW_DIR)/handoff
+FLOW_READBACK = $(dir $(FLOW_HANDOFF))readback
 FLOW_HANDOFF_CORNERS = slow fast
+FLOW_HANDOFF_MODES = func shift
+FLOW_HANDOFF_SDC = $(notdir $(wildcard constraints/*.sdc))
 FLOW_HANDOFF_VIEWS = $(FLOW_DESIGN).lef $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FLOW_DESIGN).pins \
-  $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_DESIGN).$(corner).spef $(FLOW_DESIGN).$(corner).lib \
-    $(FLOW_DESIGN).func.$(corner).sdc) \
-  $(notdir $(wildcard constraints/*.sdc))
+  $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_DESIGN).$(corner).spef \
+    $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_DESIGN).$(mode).$(corner).lib $(FLOW_DESIGN).$(mode).$(corner).sdc)) \
+  $(FLOW_HANDOFF_SDC)
 
-.PHONY: targets targets-crc pins pins-crc compare-pins handoff handoff-crc
+.PHONY: targets targets-crc pins pins-crc compare-pins handoff handoff-crc readback readback-crc
 
 # Utilization, threshold mix, outline and pin edges, against the specification.
 targets: $(FLOW_DIR)/eco.odb
@@ -214,17 +218,23 @@ compare-pins:
 	python3 flow/compare_revisions.py --pins $(or $(BUILD),build)/flow/yapok_fe/yapok_fe.pins \
 	  $(or $(BUILD),build)/flow/yapok_fe_crc/yapok_fe_crc.pins
 
-# Abstract, layout, netlist, pin order, and each corner's parasitics and timing
-# view, which are written in separate runs with one corner loaded at a time.
+# Abstract, layout, netlist, pin order, and for each corner its parasitics and for each mode
+# and corner its timing view and resolved constraints. Each mode and corner is written in a
+# run of its own, the functional mode first, since its run writes the corner's SPEF. The
+# manifest lists every view with its hash, the commit and the database it came from.
 handoff: pins $(FLOW_DIR)/eco.gds $(FLOW_DIR)/eco_report.txt
 	@echo "flow: hand-off views of $(FLOW_DESIGN)"
 	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
-	@FLOW_REPORT_STAGE=eco $(PNR) $(PNR_FLAGS) flow/write_abstract.tcl > $(FLOW_DIR)/handoff_abstract.log 2>&1 \
+	@FLOW_REPORT_STAGE=eco FLOW_HANDOFF=$(FLOW_HANDOFF) $(PNR) $(PNR_FLAGS) flow/write_abstract.tcl \
+	  > $(FLOW_DIR)/handoff_abstract.log 2>&1 \
 	  || { tail -n 5 $(FLOW_DIR)/handoff_abstract.log; echo "flow: abstract of $(FLOW_DESIGN) failed"; exit 1; }
 	@for corner in $(FLOW_HANDOFF_CORNERS); do \
-	  FLOW_REPORT_STAGE=eco FLOW_HANDOFF_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/write_corner_views.tcl \
-	    > $(FLOW_DIR)/handoff_$$corner.log 2>&1 \
-	    || { tail -n 5 $(FLOW_DIR)/handoff_$$corner.log; echo "flow: $$corner views of $(FLOW_DESIGN) failed"; exit 1; }; \
+	  for mode in $(FLOW_HANDOFF_MODES); do \
+	    FLOW_REPORT_STAGE=eco FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_HANDOFF_CORNER=$$corner FLOW_HANDOFF_MODE=$$mode \
+	      $(PNR) $(PNR_FLAGS) flow/write_corner_views.tcl > $(FLOW_DIR)/handoff_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(FLOW_DIR)/handoff_$${mode}_$$corner.log; \
+	           echo "flow: $$mode $$corner views of $(FLOW_DESIGN) failed"; exit 1; }; \
+	  done; \
 	done
 	@cp $(FLOW_DIR)/eco.gds $(FLOW_HANDOFF)/$(FLOW_DESIGN).gds
 	@cp $(FLOW_DIR)/eco.v $(FLOW_HANDOFF)/$(FLOW_DESIGN).v
@@ -232,10 +242,43 @@ handoff: pins $(FLOW_DIR)/eco.gds $(FLOW_DIR)/eco_report.txt
 	@for view in $(FLOW_HANDOFF_VIEWS); do \
 	  test -s $(FLOW_HANDOFF)/$$view || { echo "flow: hand-off view $(FLOW_HANDOFF)/$$view is missing or empty"; exit 1; }; \
 	done
+	@python3 flow/write_manifest.py --handoff $(FLOW_HANDOFF) --design $(FLOW_DESIGN) --database $(FLOW_DIR)/eco.odb \
+	  --source $(FLOW_DESIGN).gds=$(FLOW_DIR)/eco.gds --source $(FLOW_DESIGN).v=$(FLOW_DIR)/eco.v \
+	  $(foreach sdc,$(FLOW_HANDOFF_SDC),--source $(sdc)=constraints/$(sdc)) \
+	  --out $(FLOW_HANDOFF)/$(FLOW_DESIGN).manifest.rst $(FLOW_HANDOFF_VIEWS)
 	@echo "flow: $(words $(FLOW_HANDOFF_VIEWS)) views in $(FLOW_HANDOFF)"
 
 handoff-crc:
 	$(MAKE) handoff $(FLOW_CRC)
+
+# READ-BACK
+# The views as a top level reads them. For each corner the routed block is timed at its ports
+# with that corner's SPEF and resolved functional SDC, and then a top that holds the block as
+# its abstract and Liberty view is timed to the same budgets. Their worst slacks must agree
+# for each port group. The GDS must also have the abstract's outline, pin shapes and labels.
+readback:
+	@echo "flow: read-back of the hand-off views of $(FLOW_DESIGN)"
+	@mkdir -p $(FLOW_READBACK)
+	@status=0; \
+	for corner in $(FLOW_HANDOFF_CORNERS); do \
+	  for side in block top; do \
+	    log=$(FLOW_READBACK)/$${side}_$$corner.log; code=0; \
+	    FLOW_REPORT_STAGE=eco FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_READBACK_CORNER=$$corner FLOW_READBACK_SIDE=$$side \
+	      $(PNR) $(PNR_FLAGS) flow/readback_timing.tcl > $$log 2>&1 || code=$$?; \
+	    grep -E '^(PASS|FAIL|block [a-z]+:|  [a-z]+ +(in|out) )' $$log || true; \
+	    if [ $$code != 0 ]; then \
+	      status=1; \
+	      grep -q '^FAIL' $$log || { tail -n 5 $$log; echo "FAIL $(FLOW_DESIGN) $$corner: $$side run ended with exit $$code"; }; \
+	      break; \
+	    fi; \
+	  done; \
+	done; \
+	$(PYTHON_EXE) flow/readback_gds.py --gds $(FLOW_HANDOFF)/$(FLOW_DESIGN).gds --lef $(FLOW_HANDOFF)/$(FLOW_DESIGN).lef \
+	  --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt || status=1; \
+	exit $$status
+
+readback-crc:
+	$(MAKE) readback $(FLOW_CRC)
 
 # README PICTURE
 # The routed base, drawn from the ECO stage's DEF and scaled down for the README.

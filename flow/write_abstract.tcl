@@ -11,7 +11,8 @@ read_db $database
 # ABSTRACT
 # Each layer in use is blocked over the whole die. The block's power mesh
 # takes M8 and M9, so the top has no route across the block.
-set handoff_dir $out_dir/handoff
+set handoff_dir [expr {[info exists ::env(FLOW_HANDOFF)] && $::env(FLOW_HANDOFF) ne "" \
+  ? $::env(FLOW_HANDOFF) : "$out_dir/handoff"}]
 file mkdir $handoff_dir
 set lef $handoff_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef
