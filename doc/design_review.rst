@@ -31,9 +31,13 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
        the second. The model then gave 94.9% (93.0% at 24 buffers), and ``CELLS_PER_LINK``
        is chosen only among values that reach 93%. Since R14, first-iteration accepts are
        plain round-robin too, which gives 93.2% at 24 buffers.
-     - Covered: the reference model's slot-use run (93.55% at 24 buffers, limit 32,
-       credits back 8 cycles after the last beat) and the workload bench run
-       (``slot_use_pct`` 93.56 with the same far end). The margin is about half a point.
+     - Not covered. The reference model's seed run at 24 buffers (limit 32, credits back 8
+       cycles after the last beat) gives 93.21% over sixteen seeds of 40,000 slots, 93.07% on
+       the lowest. The workload bench run gives ``slot_use_pct`` 93.12 on seed 1 (full
+       sign-off 4 of route 9, full sign-off 1 of route 10) but fails on six of twenty seeds
+       outside sign-off, with 92.68 on seed 2, because its 3,000 slots vary by about 0.2
+       points. The model gives 93.91% at 28 buffers. Runs and figures are in
+       ``model-slot-use.rst``, sections "Spread between seeds" and "Bench seeds".
    * - R2
      - Match at edge M, selects loaded at M+1, beats 2 and 3 crossing at M+5 and M+6, and
        the next match reloading the selects at M+5. Every cell followed by a different match

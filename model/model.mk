@@ -6,7 +6,7 @@ MODEL_BUILD  := $(CURDIR)/build/model
 MODEL_LIMIT  := 300
 MURPHI       := credit_loop pipeline
 
-.PHONY: model model-figures cases cases-check model-force
+.PHONY: model model-figures model-seeds cases cases-check model-force
 
 # MURPHI MODELS
 # Every state of both models is explored. A verifier that reports an error, runs past
@@ -29,6 +29,21 @@ model-figures:
 	@mkdir -p $(MODEL_BUILD)
 	$(PYTHON) model/slot_use.py --jobs 6 > $(MODEL_BUILD)/slot_use.txt
 	cat $(MODEL_BUILD)/slot_use.txt
+
+# Spread between seeds at the design's buffer count
+SEED_COUNT   ?= 16
+FIRST_SEED   ?= 1
+SEED_SLOTS   ?= 40000
+SEED_JOBS    ?= 2
+DESIGN_CELLS := $(shell sed -n 's/.*CELLS_PER_LINK *= *\([0-9]*\).*/\1/p' rtl/yapok_fe_pkg.sv)
+
+model-seeds:
+	@test -n "$(DESIGN_CELLS)" || { echo "no CELLS_PER_LINK in rtl/yapok_fe_pkg.sv"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/slot_use.py --sizes $(DESIGN_CELLS)-$(DESIGN_CELLS) --rules plan --low-limits "" \
+	  --first-seed $(FIRST_SEED) --seeds $(SEED_COUNT) --slots $(SEED_SLOTS) --jobs $(SEED_JOBS) --per-seed \
+	  > $(MODEL_BUILD)/slot_use_seeds.txt
+	cat $(MODEL_BUILD)/slot_use_seeds.txt
 
 # BENCH CASES
 

@@ -106,3 +106,248 @@ CELLS_PER_LINK  plan (new)    accept_both    no priority
 The largest 95% half-width from 1,000-slot batch means was 0.10 points, and seeds spread
 by 0.30 at most. The new rule costs about a third of a point and still meets 93% at 24
 buffers, with about 0.2 points to spare. The bench's workload run reads 93.12% with it.
+
+Spread between seeds
+--------------------
+
+One figure 0.2 points over the limit says little without the spread behind it. We ran the
+current rule at the design's 24 buffers on sixteen seeds of 40,000 slots each, after 1,000
+slots of warm-up, with ``make -f model/model.mk model-seeds``. The target reads
+``CELLS_PER_LINK`` from the RTL package and runs::
+
+    python3 model/slot_use.py --sizes 24-24 --rules plan --low-limits "" \
+      --first-seed 1 --seeds 16 --slots 40000 --jobs 2 --per-seed
+
+It took 142 s on two processes, with ``MODEL_BUILD`` pointed outside the checkout. The
+options ``--first-seed`` and ``--per-seed`` are new. A short run, ``--sizes 24-25 --rules
+plan,plain --low-limits 5 --seeds 2 --slots 2000 --warmup 500``, printed the same tables
+with the old and the new script, apart from the run time.
+
+======  ============
+seed    slot use (%)
+======  ============
+1       93.15
+2       93.23
+3       93.16
+4       93.35
+5       93.24
+6       93.19
+7       93.19
+8       93.22
+9       93.14
+10      93.20
+11      93.13
+12      93.40
+13      93.16
+14      93.34
+15      93.14
+16      93.07
+======  ============
+
+The mean is 93.21%, the lowest seed (16) gives 93.07% and the highest (12) 93.40%, so the
+spread is 0.32 points and the standard deviation between seeds 0.088 points. Seeds 1 to 4
+give 93.22%, as in the previous section. Every seed meets 93%, the lowest by 0.07 points,
+and the sixteen-seed mean places the model's long-run share between about 93.16% and 93.25%
+(95%, from a standard error of 0.022 points).
+
+The same target at other sizes, with ``DESIGN_CELLS=N`` on the make command line:
+
+==============  ========  =========  ======  ==================
+CELLS_PER_LINK  mean (%)  lowest     spread  standard deviation
+==============  ========  =========  ======  ==================
+24              93.21     93.07      0.32    0.088
+25              93.40     93.25      0.24    0.063
+26              93.60     93.49      0.29    0.073
+28              93.91     93.79      0.20    0.054
+==============  ========  =========  ======  ==================
+
+Bench seeds
+-----------
+
+The bench's ``workload`` run counts the cells that leave in 3,000 slots, after 800 cycles of
+traffic, and fails below 93%. We built the bench once outside the checkout and ran it on
+seeds 1 to 20, outside sign-off, with every ``seedN`` folder linked to that one build::
+
+    make -f tools/sim.mk tb-build BUILD=/var/cache/yapok-fe/h1 \
+      TB_DIR=/var/cache/yapok-fe/h1/tb/base TB_THREADS=2
+    make -f tools/sim.mk tb-run-workload BUILD=/var/cache/yapok-fe/h1 \
+      TB_DIR=/var/cache/yapok-fe/h1/tb/seedN TB_SEED=N TB_THREADS=2
+
+Seed 1 is the one that sign-off runs. Seeds 1 to 4 were also run over 40,000 slots, each in
+a folder ``longN`` of its own::
+
+    make -f tools/sim.mk tb-run-workload BUILD=/var/cache/yapok-fe/h1 \
+      TB_DIR=/var/cache/yapok-fe/h1/tb/longN TB_SEED=N TB_THREADS=2 \
+      TB_PLUS='+test=$* +seed=$(TB_SEED) +period_ns=1.111 +slots=40000'
+
+A run of 3,000 slots takes about 1.7 s and one of 40,000 slots about 15 s.
+
+======  ===================  ====================
+seed    3,000 slots (%)      40,000 slots (%)
+======  ===================  ====================
+1       93.12                93.23
+2       92.68 (fail)         93.11
+3       93.44                93.14
+4       93.15                93.17
+5       92.86 (fail)
+6       93.13
+7       93.13
+8       93.05
+9       92.94 (fail)
+10      92.80 (fail)
+11      93.25
+12      92.93 (fail)
+13      93.47
+14      92.85 (fail)
+15      93.06
+16      93.22
+17      93.05
+18      93.52
+19      93.03
+20      93.27
+======  ===================  ====================
+
+Seed 2 ends::
+
+    FIGURE slot_use_pct 92.68
+    BENCH FAIL cycle 14043 (15601773): slot use 92.68% below 93%
+
+Over the twenty seeds the 3,000-slot figure has a mean of 93.10% and a standard deviation
+of 0.22 points, and six seeds fail. Over 40,000 slots seeds 1 to 4 give 93.11% to 93.23%
+(mean 93.16%), which agrees with the model's 93.21%.
+
+Where the slots are lost
+------------------------
+
+The new option ``--losses`` sorts every idle output slot by what the arbiter saw and did,
+and stops if the sorted slots do not add up to the slot-use figure. We ran it at 24 and at
+28 buffers on the sixteen seeds above, two runs side by side of 190 s each::
+
+    python3 model/slot_use.py --sizes 24-24 --rules plan --low-limits "" \
+      --seeds 16 --slots 40000 --jobs 2 --losses
+
+and the same with ``--sizes 28-28``. The slot-use figures (93.21% and 93.91%) equal those of
+the seed runs. The check was seen to fail on a scratch copy that left output 3 out of the
+count (``1784 idle output slots sorted in 3000 slots, but 2049 idle in 3000``).
+
+Idle slots of each output, in percent of its 640,000 slots:
+
+======  ==========  ==========
+output  24 buffers  28 buffers
+======  ==========  ==========
+0       6.73        6.03
+1       6.83        6.18
+2       6.80        5.98
+3       6.81        6.29
+4       6.56        6.05
+5       7.01        5.94
+6       7.05        6.18
+7       6.64        6.17
+8       6.72        5.97
+9       6.78        6.07
+======  ==========  ==========
+
+What the arbiter saw at the idle output slots, in percent of them (434,789 at 24 buffers and
+389,595 at 28):
+
+==================================================  ==========  ==========
+idle output slot                                    24 buffers  28 buffers
+==================================================  ==========  ==========
+output closed by its credit limit                   0           0
+cells queued for it, none yet in the status         0           0
+no cell queued for it                               0.3         0.1
+every requesting input matched to another output    81.1        82.6
+a requesting input still free after iteration 2     18.6        17.3
+==================================================  ==========  ==========
+
+==============================================  ==================  ==================
+reading                                         24 buffers          28 buffers
+==============================================  ==================  ==================
+matches a slot                                  9.32                9.39
+matches a slot in the first iteration           8.02                8.22
+slots with 10, 9 and 8 matches (%)              38.0, 56.2, 5.7     42.9, 53.3, 3.7
+slots whose requests allowed ten matches (%)    99.79               99.94
+requests a slot, of 100                         73.7                77.2
+requesting inputs of an idle output             5.85                6.29
+buffers held a link, at an idle output slot     23.07               27.06
+links with every buffer held, same slots        0.69                0.62
+==============================================  ==================  ==================
+
+We read the tables as follows:
+
+* No output and no period stands out. At 24 buffers every output is idle in 6.6% to 7.1% of
+  its slots, 56% of slots leave one output idle and 6% leave two.
+* The queues do not run dry. In 99.8% of slots the requests allowed a match for every
+  output, an idle output had almost six requesting inputs, and no output was held by its
+  credit limit. Cells hidden by the status delay account for no idle slot, and outputs with
+  no cell queued for 0.3%.
+* The slots are lost in the matching. In 81% of the idle output slots every input that
+  requested the idle output had been matched to another output, so only a different grant
+  or accept earlier in the slot would have used it. In the other 19% a requesting input was
+  still free after the second iteration. A third iteration would have matched it, but the
+  specification allows two.
+* Buffers help the first iteration. The input modules keep their links nearly full (23.1 of
+  24 buffers held), so a link's cells cover about 7.4 of its ten queues. With 28 buffers an
+  input requests 7.7 outputs, first-iteration grants collide less often, and the first
+  iteration makes 8.22 matches instead of 8.02.
+
+The model with the bench's window of 3,000 slots after 200 of warm-up, on 100 seeds at each
+size, took 323 s::
+
+    python3 model/slot_use.py --sizes 24-28 --rules plan --low-limits "" \
+      --warmup 200 --slots 3000 --first-seed 101 --seeds 100 --jobs 2 --per-seed
+
+==============  ========  ==================  ======  ==================
+CELLS_PER_LINK  mean (%)  standard deviation  lowest  seeds below 93%
+==============  ========  ==================  ======  ==================
+24              93.20     0.21                92.64   18 of 100
+25              93.41     0.25                92.49   5 of 100
+26              93.56     0.22                92.87   2 of 100
+27              93.77     0.25                93.10   0 of 100
+28              93.94     0.20                93.41   0 of 100
+==============  ========  ==================  ======  ==================
+
+The cause is therefore the margin, not a fault in the RTL. At 24 buffers the long-run share
+meets 93% in the model (93.21%) and in the RTL (93.11% to 93.23% over 40,000 slots), by
+about 0.2 points. A window of 3,000 slots varies by 0.21 points (model) to 0.22 points
+(bench), so about one seed in five falls below 93%: 18 of 100 in the model and 6 of 20 in
+the bench. Seed 1, which sign-off runs, is one of those that pass.
+
+Proposed fix
+------------
+
+The specification fixes most of the arbiter: two request-grant-accept iterations in
+round-robin order, pointers updated on first-iteration accepts only, and high priority from
+four cells. What it leaves open is where priority applies. Priority grants in the first
+iteration give about 89% (first table), and priority accepts in the first iteration bring
+back the starvation of design review R14. We ran the remaining choices on a scratch copy of
+the model's arbiter, kept outside the repository, at 24 buffers on seeds 1 to 4 of 20,000
+slots:
+
+======================================================  ============
+rule                                                    slot use (%)
+======================================================  ============
+plan's rule (priority grants and accepts, iteration 2)  93.24
+priority grants in iteration 2 only                     92.84
+priority accepts in iteration 2 only                    92.60
+plan's rule, priority judged before the last match      93.18
+======================================================  ============
+
+No rule that the specification allows does better than the current one, so the margin has
+to come from the buffers. We propose ``CELLS_PER_LINK`` 28, within the accepted 24 to 32.
+The model then gives 93.91%, with 93.79% from the lowest of sixteen seeds, and every one of
+100 windows of the bench's length stays above 93% (lowest 93.41%, 4.7 standard deviations
+of margin). With 26 buffers 2 of 100 windows still fall below 93%. The SRAMs already hold 32
+cells a link (64 words of 256 bits, two a cell), so the change grows only ``fe_qm``'s free
+map and next-pointer array, by one and five bits a buffer in each link. It is an RTL change
+after the freeze, with synthesis, layout and sign-off to follow, and it has not been made.
+No bench or layout run exists at 28 buffers. The model needs no new option for it, since
+``--sizes`` sets the buffer count.
+
+Whatever the buffer count, a 3,000-slot bench window judges the long-run share only to
+about 0.2 points. Over 40,000 slots (about 15 s in the bench) the model's figure varies by
+0.09 points.
+
+Not run: the final revision's bench on any seed but the sign-off's, and
+``make -f model/model.mk model-figures`` after the script change (the short comparison above
+stands in for it).

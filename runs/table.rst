@@ -40,6 +40,9 @@ sign-off 1a, route 10       yapok_fe_crc  sign-off      killed    n/a      n/a  
 full sign-off 1, route 10   yapok_fe_crc  sign-off      +0.093    0        +0.011         n/a         0      11,419 (47.53%)        ``signoff-crc-full1.rst``
 full sign-off 4, route 9    yapok_fe      sign-off      +0.043    0        +0.011         n/a         0      10,701 (44.54%)        ``signoff-full4.rst``
 function checks 2, rte 10   yapok_fe_crc  sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``signoff-crc-full1.rst``
+slot use, seeds, 24 cells   yapok_fe      model, bench  n/a       n/a      n/a            n/a         n/a    n/a                    ``model-slot-use.rst``
+hand-off read-back          yapok_fe      hand-off      n/a       n/a      n/a            n/a         n/a    10,701 (44.54%)        ``handoff-readback.rst``
+hand-off read-back          yapok_fe_crc  hand-off      n/a       n/a      n/a            n/a         n/a    11,419 (47.53%)        ``handoff-readback.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -47,6 +50,8 @@ Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_L
 ``place-register-pins.rst``, ``check-floorplan-bad-inputs.rst``, ``targets-bad-inputs.rst``.
 Sign-off 1a of route 10 was stopped by the out-of-memory killer ten minutes in, beside the
 base's run, and gave no verdict. Function checks 2 repeated design, bench, coverage,
-mutants and gatesim of the final revision with the later bench, all passed. The overflow
-of routes 9 and 10 is over the adjusted capacity only, with free tracks on
-every edge (``route-9-10.rst``).
+mutants and gatesim of the final revision with the later bench, all passed. The slot-use
+row has no timing or layout figures. In it the model gave 93.21% over sixteen seeds of
+40,000 slots (lowest 93.07%), and the bench's 3,000-slot workload run fell below 93% on six
+of twenty seeds (92.68% on seed 2). The overflow of routes 9 and 10 is over the adjusted
+capacity only, with free tracks on every edge (``route-9-10.rst``).
