@@ -507,8 +507,9 @@ freeze, when the outline is fixed and joins the limits. The ratio is held on the
 margins from core to die are 1.25 times larger at top and bottom than at the sides, so die
 and core have the same ratio.
 
-RTL freeze. The RTL is frozen at commit 960fd4c, and the outline is fixed in the flow's
-settings:
+RTL freeze. The RTL is frozen at commit 960fd4c. The floorplan of that netlist is fixed in
+``flow/floorplan_frozen.tcl``, which both revisions read: die and core boxes, the region
+boxes and each SRAM's link, orientation and origin.
 
 ============  ===================  ==========
 outline       width x height um    area um2
@@ -519,7 +520,14 @@ core          177.498 x 223.020    39,585.6
 
 The die is 1.2504 times taller than wide. Measured on the routed ECO databases of route 9
 (base) and route 10 (final revision), utilization is 44.54% for the base and 47.53% for the
-final revision. From the freeze on, an RTL change needs a reason from a report, a review or
+final revision.
+
+The committed numbers are the floorplan record that ``flow/floorplan.tcl`` wrote for the
+frozen base netlist, rounded to the 1 nm grid. The derivation above still runs with
+``FLOW_FROZEN=derive`` (and ``FLOW_DIE_WIDTH=181.818`` for this die): it sizes the regions
+from each unit's synthesized area and spaces the SRAM rows evenly over the core height,
+and for the frozen netlist it gives the same floorplan DEF as the committed file. Pins take their places
+from the pin plan and the committed die alone, so no later netlist moves them. From the freeze on, an RTL change needs a reason from a report, a review or
 a failing test, given in its commit message.
 
 SRAMs. Each macro has all signal pins on one vertical edge on M4 (read data at the bottom,
@@ -777,14 +785,17 @@ unknown after reset, and the shift simulation through each chain.
 
 Own target checks. ``make targets`` reports what the sign-off command does not measure:
 utilization against 44.5% and 48%, the SLVT share against 25%, the outline's aspect, and the
-edge and layer of every pin. ``make compare-pins`` checks that both revisions keep one pin
-order, and the clock report of each routed stage gives insertion delay and skew of each
+edge and layer of every pin. The final revision's sign-off compares its outline, pins and
+pin order with the base's routed layout (its ``[frozen]`` table), and ``make
+compare-revisions`` compares what that leaves, the SRAM places and orientations and the
+power grid. The clock report of each routed stage gives insertion delay and skew of each
 clock at SS and FF. The block is implemented flat, in one level, so there is no timing
 across levels to check and no flat-timing script.
 
-Sign-off. CI runs ``signoff run --only lock,design,bench`` on both configurations, the flow
-through global placement, the equivalence proof, the early sign-off and the floorplan check
-(utilization of both revisions, keep-outs, pin sides, macro orientation, chains and routing
-layers). ``make signoff`` rebuilds both revisions from a clean checkout to GDS and runs the
-full sign-off of ``signoff/yapok_fe.toml`` and ``signoff/yapok_fe_crc.toml`` with our
-scripts. None of these has been run on this design yet.
+Sign-off. CI runs ``signoff run --only lock,design,bench`` on both configurations, with
+mutants and coverage in the base's run, the flow through placement, the equivalence proof,
+the early sign-off and the floorplan check (utilization of both revisions, keep-outs, pin
+sides, macro orientation, chains and routing layers). ``make signoff`` rebuilds both
+revisions from a clean checkout to GDS, runs our checks, the full sign-off of
+``signoff/yapok_fe.toml`` and then of ``signoff/yapok_fe_crc.toml``, and writes and reads
+back the hand-off views. The runs and their results are in ``runs/``.

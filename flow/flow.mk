@@ -184,7 +184,7 @@ FLOW_HANDOFF_VIEWS = $(FLOW_DESIGN).lef $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FL
     $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_DESIGN).$(mode).$(corner).lib $(FLOW_DESIGN).$(mode).$(corner).sdc)) \
   $(FLOW_HANDOFF_SDC)
 
-.PHONY: targets targets-crc pins pins-crc compare-pins handoff handoff-crc readback readback-crc
+.PHONY: targets targets-crc pins pins-crc handoff handoff-crc readback readback-crc
 
 # Utilization, threshold mix, outline and pin edges, against the specification.
 targets: $(FLOW_DIR)/eco.odb
@@ -210,13 +210,6 @@ pins: $(FLOW_DIR)/eco.odb
 
 pins-crc:
 	$(MAKE) pins $(FLOW_CRC)
-
-# The final revision must keep the base's pin order line for line.
-compare-pins:
-	$(MAKE) pins FLOW_DESIGN=yapok_fe
-	$(MAKE) pins $(FLOW_CRC)
-	python3 flow/compare_revisions.py --pins $(or $(BUILD),build)/flow/yapok_fe/yapok_fe.pins \
-	  $(or $(BUILD),build)/flow/yapok_fe_crc/yapok_fe_crc.pins
 
 # Abstract, layout, netlist, pin order, and for each corner its parasitics and for each mode
 # and corner its timing view and resolved constraints. Each mode and corner is written in a

@@ -11,6 +11,13 @@ synth = "build/synth/yapok_fe_crc/synth.v"
 def = "build/flow/yapok_fe_crc/$layout.def"
 gds = "build/flow/yapok_fe_crc/$layout.gds"
 
+# The final revision keeps the base revision's outline, pins and pin order, which
+# sign-off compares with the base's routed layout. SRAM places and the power grid
+# are compared by the project's own revision compare.
+[frozen]
+start = "build/flow/yapok_fe/$layout.def"
+keep = ["pins", "pin_order", "outline"]
+
 # MODES
 
 [[mode]]
