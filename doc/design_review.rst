@@ -30,14 +30,15 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
      - First-iteration grants are plain round-robin and outputs grant high priority first in
        the second. The model then gave 94.9% (93.0% at 24 buffers), and ``CELLS_PER_LINK``
        is chosen only among values that reach 93%. Since R14, first-iteration accepts are
-       plain round-robin too, which gives 93.2% at 24 buffers.
-     - Not covered. The reference model's seed run at 24 buffers (limit 32, credits back 8
-       cycles after the last beat) gives 93.21% over sixteen seeds of 40,000 slots, 93.07% on
-       the lowest. The workload bench run gives ``slot_use_pct`` 93.12 on seed 1 (full
-       sign-off 4 of route 9, full sign-off 1 of route 10) but fails on six of twenty seeds
-       outside sign-off, with 92.68 on seed 2, because its 3,000 slots vary by about 0.2
-       points. The model gives 93.91% at 28 buffers. Runs and figures are in
-       ``model-slot-use.rst``, sections "Spread between seeds" and "Bench seeds".
+       plain round-robin too, which gives 93.2% at 24 buffers. At 24 the bench failed six of
+       twenty seeds, so ``CELLS_PER_LINK`` is 26, the largest count at which the final
+       revision stays under 48% on the frozen outline.
+     - Covered: at 26 buffers the reference model gives 93.60% over sixteen seeds of 40,000
+       slots (lowest 93.49%), and the workload bench run passes on seeds 1 to 20 (93.27% to
+       93.90%, 93.72% on seed 1, which sign-off runs). Two of 100 model windows of the
+       bench's 3,000 slots still read under 93% (lowest 92.87%). Runs and figures are in
+       ``model-slot-use.rst``, sections "Spread between seeds", "Bench seeds" and "Fix: 26
+       buffers".
    * - R2
      - Match at edge M, selects loaded at M+1, beats 2 and 3 crossing at M+5 and M+6, and
        the next match reloading the selects at M+5. Every cell followed by a different match

@@ -82,7 +82,7 @@ input holding a long queue for one output accepted that output in every slot, so
 output whose pointer stood on the input never had its grant accepted, its pointer never
 moved, and its second-iteration grants always went to the same input. The reference model
 gives 93.2% slot use at 24 buffers with this rule, against 93.55% with priority accepts in
-both iterations.
+both iterations, and 93.6% at the design's 26 buffers.
 
 The capture at ``4S`` takes the status seen in cycle ``4S-1``, so a cell whose beat 3 is in the
 port register in cycle ``t`` can be matched in slot ``S`` when ``t <= 4S-4``. The in-flight
@@ -519,16 +519,19 @@ core          177.498 x 223.020    39,585.6
 ============  ===================  ==========
 
 The die is 1.2504 times taller than wide. Measured on the routed ECO databases of route 9
-(base) and route 10 (final revision), utilization is 44.54% for the base and 47.53% for the
-final revision.
+(base) and route 10 (final revision), utilization was 44.54% for the base and 47.53% for
+the final revision at the freeze. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message. One has been made since:
+``CELLS_PER_LINK`` went from 24 to 26, because the bench's workload run fell below 93% on
+six of twenty seeds at 24 (``runs/model-slot-use.rst``). Both revisions keep the committed
+floorplan.
 
 The committed numbers are the floorplan record that ``flow/floorplan.tcl`` wrote for the
 frozen base netlist, rounded to the 1 nm grid. The derivation above still runs with
-``FLOW_FROZEN=derive`` (and ``FLOW_DIE_WIDTH=181.818`` for this die): it sizes the regions
-from each unit's synthesized area and spaces the SRAM rows evenly over the core height,
-and for the frozen netlist it gives the same floorplan DEF as the committed file. Pins take their places
-from the pin plan and the committed die alone, so no later netlist moves them. From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test, given in its commit message.
+``FLOW_FROZEN=derive`` (and ``FLOW_DIE_WIDTH=181.818`` for this die). It sizes the regions
+from each unit's synthesized area and spaces the SRAM rows evenly over the core height, and
+for the frozen netlist it gives the same floorplan DEF as the committed file. Pins take
+their places from the pin plan and the committed die alone, so no later netlist moves them.
 
 SRAMs. Each macro has all signal pins on one vertical edge on M4 (read data at the bottom,
 write data in the middle, address and clock at the top) and blocks M1 to M4. Macros are

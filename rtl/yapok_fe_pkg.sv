@@ -6,7 +6,7 @@ package yapok_fe_pkg;
   localparam int LINK_BITS      = 4;
   localparam int BEAT_BITS      = 128;
   localparam int WORD_BITS      = 256;
-  localparam int CELLS_PER_LINK = 24;   // buffers a link, accepted 24 to 32
+  localparam int CELLS_PER_LINK = 26;   // buffers a link, accepted 24 to 32
   localparam int BUF_BITS       = 5;    // buffer index
   localparam int COUNT_BITS     = 6;    // 0 to CELLS_PER_LINK
   localparam int ADDR_BITS      = 6;    // SRAM word address, {buffer, half}

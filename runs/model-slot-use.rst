@@ -344,6 +344,32 @@ after the freeze, with synthesis, layout and sign-off to follow, and it has not 
 No bench or layout run exists at 28 buffers. The model needs no new option for it, since
 ``--sizes`` sets the buffer count.
 
+Fix: 26 buffers
+---------------
+
+We synthesized and laid out both revisions at 26 and at 28 buffers on the frozen floorplan,
+in scratch work trees from commit 9cbf3e7 (four threads, to the final stage), and ran the
+bench's workload run at each size on seeds outside sign-off:
+
+==============  ==============  ==============  ===========================================
+CELLS_PER_LINK  base util.      final util.     bench, 3,000 slots
+==============  ==============  ==============  ===========================================
+24              44.52%          47.46%          93.12% (seed 1), 6 of 20 seeds below 93%
+26              44.80%          47.90%          93.27% to 93.90% on seeds 1 to 20, mean 93.58%
+28              45.18%          48.09%          93.58% to 94.07% on seeds 1 to 10
+==============  ==============  ==============  ===========================================
+
+Utilization is the flow's figure at the final stage. At 28 buffers the final revision is
+over its 48% ceiling, and 27 would land within a few hundredths of it, so 26 is the largest
+count that fits both revisions on the frozen outline. We set ``CELLS_PER_LINK`` to 26. At
+26 the model gives 93.60% over sixteen seeds of 40,000 slots (lowest 93.49%), every one of
+twenty bench seeds passes, and the bench cases were written again by the model
+(``make -f model/model.mk cases``). Both revisions' bench runs pass, and seed 1 reads 93.72%.
+
+What remains is the window: 2 of 100 model windows of 3,000 slots fall below 93% at 26
+buffers (lowest 92.87%), so a bench seed outside the twenty run here can still read under
+93% while the long-run share stays at 93.6%.
+
 Whatever the buffer count, a 3,000-slot bench window judges the long-run share only to
 about 0.2 points. Over 40,000 slots (about 15 s in the bench) the model's figure varies by
 0.09 points.
