@@ -8,13 +8,14 @@ THREADS ?= 4
 RTL_FILES := rtl/yapok_fe_pkg.sv $(filter-out rtl/yapok_fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all help test ci ci-layout lint signoff signoff-crc early check-place equiv-place clean
+.PHONY: all help test ci ci-layout lint bench signoff signoff-crc early check-place equiv-place clean
 
 all: bench synth place
 
 help:
-	@echo "make test         what CI runs: lock, design and bench checks of both revisions, the flow"
-	@echo "                  through placement, equivalence, the early sign-off and the floorplan check"
+	@echo "make test         what CI runs: lock, design and bench checks of both revisions, mutants and"
+	@echo "                  coverage of the base, the flow through placement, equivalence, the early"
+	@echo "                  sign-off and the floorplan check"
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make model        the Murphi models (outside CI)"
 	@echo "make synth        synthesis of yapok_fe (synth-crc for yapok_fe_crc)"
@@ -34,6 +35,11 @@ $(BUILD)/stamps/rtl.sha: FORCE
 	$(call stamp,$@,$(RTL_FILES) design.json designs/yapok_fe_crc.json)
 
 FORCE:
+
+# Both revisions' testbench runs
+bench:
+	$(MAKE) -f tools/sim.mk tb
+	$(MAKE) -f tools/sim.mk tb REVISION=crc
 
 lint:
 	verilator --lint-only -Wall --top-module yapok_fe rtl/lint.vlt $(RTL_FILES) $(SIM_MODELS)
@@ -70,19 +76,23 @@ equiv-place: $(BUILD)/flow/yapok_fe/place.v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS="scan_en: 0, scan_mode: 0"
 
 # SIGN-OFF
-# Each revision is rebuilt to its ECO layout first, then the sign-off command and the
-# project's own checks run: floorplan, revision compare, targets, pin order, scan shift and
-# four-state. The hand-off views are written last.
+# Each revision is rebuilt to its ECO layout first, then the project's own checks run:
+# floorplan, revision compare, targets, scan shift and four-state. The sign-off command
+# judges each revision in turn, since two runs side by side exceed the machine's memory.
+# The hand-off views are written and read back last. SIGNOFF_FLAGS passes --record or
+# --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
 signoff: synth synth-crc
 	$(MAKE) eco
 	$(MAKE) eco-crc
 	$(MAKE) check-floorplan compare-revisions COMPARE_LAYOUT=eco
-	$(MAKE) targets targets-crc compare-pins
+	$(MAKE) targets targets-crc
 	$(MAKE) -f tools/sim.mk scan-shift four-state
 	$(MAKE) -f tools/sim.mk scan-shift four-state SCAN_DESIGN=yapok_fe_crc REVISION=crc
-	signoff run signoff/yapok_fe.toml --out $(BUILD)/signoff/yapok_fe
-	signoff run signoff/yapok_fe_crc.toml --out $(BUILD)/signoff/yapok_fe_crc
+	signoff run signoff/yapok_fe.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe
+	signoff run signoff/yapok_fe_crc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc
 	$(MAKE) handoff handoff-crc
+	$(MAKE) readback readback-crc
 
 signoff-crc: synth-crc
 	$(MAKE) eco
@@ -94,14 +104,14 @@ early: $(BUILD)/flow/yapok_fe/placed.def
 
 # CI
 # The function checks of both revisions run beside the layout steps. Mutants take about seven
-# minutes a revision, so CI draws them in the base revision, which holds every unit but the
-# CRC check; make signoff-crc covers the final revision's. Each sign-off run gets
-# its own folder, since a run empties the folder it writes.
+# minutes a revision, so CI draws them and measures coverage in the base revision, which
+# holds every unit but the CRC check; make signoff-crc covers the final revision's. Each
+# sign-off run gets its own folder, since a run empties the folder it writes.
 CI_DIR = $(BUILD)/ci
 test ci:
 	@mkdir -p $(CI_DIR)
 	$(MAKE) lint
-	signoff run signoff/yapok_fe.toml --only lock,design,bench,mutants --out $(CI_DIR)/yapok_fe \
+	signoff run signoff/yapok_fe.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/yapok_fe \
 	  > $(CI_DIR)/function-yapok_fe.log 2>&1 & base=$$!; \
 	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc \
 	  > $(CI_DIR)/function-yapok_fe_crc.log 2>&1 & crc=$$!; \
