@@ -28,9 +28,11 @@ set clock_max_slew    50        ;# ps at SS, aim of the trunk
 # Leaves of 46 to 53 registers in the dense receiver rows read up to 67 ps at
 # the typical corner after routing, against the 60 ps allowed at clock pins.
 # The limit at the register pins is set at SS, where slews run about a third
-# above TT, and clusters are kept to 32 sinks.
+# above TT. On the spread placement of density 0.52, clusters of up to 32
+# sinks gave 601 leaves, 124 ps at a register (SS) and port registers 46 ps
+# from the mean arrival, so clusters are kept to 24 sinks.
 set clock_max_sink_slew 75      ;# ps at SS
-set clock_cluster_size  32
+set clock_cluster_size  24
 set sram_clock_pin    clk
 set reg_clock_buffer  BUFx4_ASAP7_75t_SL
 
