@@ -88,11 +88,24 @@ foreach pair $sram_clocks {
       set best_distance $distance
     }
   }
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_lead} {incr level} {
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
   set link [regsub -all {\D+} [plain_name [$inst getName]] {}]
   set buffer [odb::dbInst_create $block [$best getMaster] "clk_sram_buffer_$link"]
   set net [odb::dbNet_create $block "clk_sram_$link"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
   set box [$inst getBBox]

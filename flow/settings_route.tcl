@@ -34,6 +34,9 @@ set clock_max_slew    50        ;# ps at SS, aim of the trunk
 set clock_max_sink_slew 75      ;# ps at SS
 set clock_cluster_size  24
 set sram_clock_pin    clk
+# SRAMs are clocked this many tree levels ahead of the registers. Their inputs
+# need 50 ps of hold at every corner, which a later clock only adds to.
+set sram_clock_lead   1
 set reg_clock_buffer  BUFx4_ASAP7_75t_SL
 
 # TIMING REPAIR
