@@ -208,8 +208,8 @@ The block has two clocks, both entering on the south edge.
 ``clk_core`` enters at the centre of the south edge, which is about as far from the west
 strip as from the east transmitters, and one tree drives all its sinks. ``clk_reg`` is
 asynchronous to it and stays local to the register port pins. In shift mode both clock pins
-carry the tester's 10 ns clock and are timed as synchronous, because a chain may pass from
-``clk_reg`` flip-flops to ``clk_core`` ones.
+carry the tester's 10 ns clock, and the two clocks stay asynchronous to each other. No chain
+crosses between them: the ``clk_reg`` flip-flops fill a chain of their own (chain 12).
 
 Resets. Each reset pin is synchronised by ``fe_rst_sync`` into each domain that it resets.
 
