@@ -43,6 +43,14 @@ function checks 2, rte 10   yapok_fe_crc  sign-off      n/a       n/a      n/a  
 slot use, seeds, 24 cells   yapok_fe      model, bench  n/a       n/a      n/a            n/a         n/a    n/a                    ``model-slot-use.rst``
 hand-off read-back          yapok_fe      hand-off      n/a       n/a      n/a            n/a         n/a    10,701 (44.54%)        ``handoff-readback.rst``
 hand-off read-back          yapok_fe_crc  hand-off      n/a       n/a      n/a            n/a         n/a    11,419 (47.53%)        ``handoff-readback.rst``
+grt trials, placement       yapok_fe      global route  n/a       n/a      n/a            3 to 14     n/a    n/a                    ``route-11-12.rst``
+swelling 0.9, dens. 0.52    yapok_fe      final         +0.173    0        -0.029         3 edges     0      10,695 (44.52%)        ``route-11-12.rst``
+swelling 0.9, dens. 0.52    yapok_fe_crc  final         +0.170    0        -0.017         12 edges    0      11,403 (47.46%)        ``route-11-12.rst``
+26 cells, clusters 32       yapok_fe_crc  final         +0.170    0        -0.024         n/a         0      11,509 (47.90%)        ``model-slot-use.rst``
+28 cells, clusters 32       yapok_fe_crc  final         +0.169    0        -0.018         n/a         n/a    11,554 (48.09%)        ``model-slot-use.rst``
+26 cells, clusters 24       yapok_fe_crc  final         +0.175    0        -0.009         6 edges     n/a    11,574 (48.17%)        ``route-11-12.rst``
+route 11, SRAM clock lead   yapok_fe      eco           +0.166    0        -0.001         9 edges     0      10,646 (44.31%)        ``route-11-12.rst``
+route 12, SRAM clock lead   yapok_fe_crc  eco           +0.172    0        +0.005         6 edges     0      11,484 (47.80%)        ``route-11-12.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
