@@ -1187,7 +1187,7 @@ module yapok_fe_tb;
     bring_up(32, 8, '1);
     traffic('1, '1);
     tick(200);
-    for (int scenario = 0; scenario < 9; scenario++) begin
+    for (int scenario = 0; scenario < 10; scenario++) begin
       int o = scenario % LINKS;
       int old_value = limit_sw[o];
       int value = old_value == 32 ? 31 : 32;
@@ -1195,7 +1195,7 @@ module yapok_fe_tb;
       bit done = 1'b0;
       logic [31:0] readback;
 
-      if (scenario < 8) begin
+      if (scenario != 8) begin
         cap_bound[o] = 32;
         cap_window[o] = 1'b1;
         fork
@@ -1210,9 +1210,17 @@ module yapok_fe_tb;
           #(3.0 + 7.3 * scenario);
         else if (scenario == 6)
           wait (reg_ack === 1'b1);
-        else
+        else if (scenario == 7)
           wait (reg_ack === 1'b1 && reg_req === 1'b0);
-        #(0.3);
+        // The pin falls just before a clk_reg edge while reg_ack is high, so the
+        // acknowledge must fall through the port's own reset, three edges on.
+        // The core side's reset would clear it one edge later.
+        if (scenario == 9) begin
+          wait (reg_ack === 1'b1);
+          @(posedge clk_reg);
+          #(reg_period_ns - 0.5);
+        end else
+          #(0.3);
       end else
         done = 1'b1;
       reg_reset(3.0 * reg_period_ns + 1.7 * scenario);
@@ -1221,7 +1229,7 @@ module yapok_fe_tb;
 
       // Access in the first clk_reg cycle after the reset ends.
       reg_read(OUT_CREDIT_LIMIT + 12'(o), readback);
-      if (scenario < 8) begin
+      if (scenario != 8) begin
         if (acked && readback != 32'(value))
           fail($sformatf("scenario %0d: acknowledged write lost by a register port reset", scenario));
         else if (readback != 32'(value) && readback != 32'(old_value))
