@@ -57,10 +57,10 @@ lint:
 CHECK_STAGE ?= place
 check-place: $(BUILD)/flow/$(or $(FLOW_DESIGN),yapok_fe)/$(CHECK_STAGE).odb
 	@mkdir -p $(BUILD)/ci
-	@FLOW_CHECK_STAGE=$(CHECK_STAGE) FLOW_DESIGN=$(or $(FLOW_DESIGN),yapok_fe) \
+	@status=0; FLOW_CHECK_STAGE=$(CHECK_STAGE) FLOW_DESIGN=$(or $(FLOW_DESIGN),yapok_fe) \
 	  FLOW_OUT=$(BUILD)/flow/$(or $(FLOW_DESIGN),yapok_fe) \
-	  $(PNR) $(PNR_FLAGS) flow/check_global_place.tcl > $(BUILD)/ci/check_place.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|global placement check)' $(BUILD)/ci/check_place.log; \
+	  $(PNR) $(PNR_FLAGS) flow/check_global_place.tcl > $(BUILD)/ci/check_place.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|global placement check)' $(BUILD)/ci/check_place.log; \
 	  if grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD)/ci/check_place.log; then \
 	    echo "FAIL a constraint matches nothing"; exit 1; fi; \
 	  exit $$status

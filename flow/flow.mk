@@ -146,8 +146,9 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.sha256 $(FLOW_DIR)/placed.def
 
 # CHECK
 check-floorplan: $(FLOW_DIR)/placed.def
-	@FLOW_CHECK_DEF=$< $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO ODB' $(FLOW_DIR)/check_floorplan.log; exit $$status
+	@status=0; FLOW_CHECK_DEF=$< $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_floorplan.log 2>&1 || status=$$?; \
+	  grep -v '^\[INFO ODB' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # FINAL REVISION
 # Laid out on the same committed floorplan as the base: die, regions, SRAM places and pins.
