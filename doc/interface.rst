@@ -65,7 +65,16 @@ that is pending when the core reset ends is carried out afterwards, exactly once
 
 ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port and, through its own
 synchroniser in ``clk_core``, the core side of the handshake (its acknowledge level and
-read-data hold). It abandons any access in progress. A write takes effect in the core
+read-data hold). It must be held low for at least three ``clk_reg`` cycles (30 ns, or 27
+``clk_core`` cycles). Through its two synchroniser flip-flops, the port's request register
+is cleared up to three ``clk_reg`` cycles after the pin falls, while the core side leaves
+its reset two to three ``clk_core`` cycles after the pin rises. The minimum width keeps the
+core side in reset until the request register is clear, so a request still held on the
+pins cannot start the abandoned access again in the core while the ``clk_reg`` side is in
+reset. A shorter pulse can reset one side of the handshake and not the other, and its
+effect on an access in progress is not defined.
+
+A register port reset abandons any access in progress. A write takes effect in the core
 cycle in which the core side raises its acknowledge. A register port reset that arrives
 after that cycle leaves the write in place, and one that arrives before it cancels the
 write, so after a register port reset software must repeat any write whose ``reg_ack`` it

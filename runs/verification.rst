@@ -47,8 +47,8 @@ mutant                                                 what it changes          
                                                                                                        link
 ``fe_rx.sv:231`` reset of ``ev_crc_error`` lost        on link 0, a cell with a bad CRC that ends in   registers: one-cycle
 (final)                                                a one-cycle core reset is counted after it      core resets
-``fe_regs.sv:76`` ``rst_handshake`` stuck at 0 in      see below                                       none
-``rst || rst_handshake`` (both)
+``fe_regs.sv:76`` ``rst_handshake`` stuck at 0 in      see below                                       equivalent within
+``rst || rst_handshake`` (both)                                                                        the interface
 =====================================================  ==============================================  ==================
 
 Before round 2 we rebuilt the sign-off's mutated design with the new bench and ran all 12
@@ -56,14 +56,39 @@ runs with each of these mutants on. Every check above fails its mutant, and all 
 with no mutant on.
 
 The one survivor left is the loss of the register-port reset from ``decode_step`` and
-``commit_step``. ``commit`` is still gated by ``rst_handshake``, and the request
-synchroniser is cleared by it, so an access in flight dies within two cycles either way.
-Only a ``rst_handshake`` pulse of a single core cycle, which needs ``rst_reg_n`` low across
-exactly one ``clk_core`` edge (a pulse under 2.2 ns), landing between the decode and commit
-steps of a write lets the mutant complete a write that the design cancels. Software must
-repeat a write whose acknowledge it did not see, and the bench accepts old or new data for
-an abandoned write because it cannot see the commit cycle, so no port check tells the two
-apart. The survivor stays within the bars and is not listed in ``signoff/pending``.
+``commit_step`` (line 78 of ``fe_regs.sv`` since the output enables were added). ``commit``
+is still gated by ``rst_handshake``, and the request synchroniser is cleared by it, so with
+the mutant an access in flight is still dropped once ``rst_handshake`` has been high for
+three core cycles. Only a ``rst_handshake`` pulse of one or two core cycles that lands on
+the start or decode step of a write lets the mutant complete a write that the design
+cancels, and such a pulse comes from ``rst_reg_n`` held low for less than about three core
+cycles (3.3 ns).
+
+The interface note requires ``rst_reg_n`` to be held low for at least three ``clk_reg``
+cycles, because the core side of the handshake must stay in reset until the ``clk_reg``
+side has cleared its request register. That holds ``rst_handshake`` high for at least 26
+core cycles, so the survivor is equivalent to the design within the interface, and no bench
+run that keeps to it can tell the two apart. Every ``rst_reg_n`` pulse of the reg_reset run
+lasts at least three cycles of the bench's ``clk_reg``. The survivor stays within the bars
+and is not listed in ``signoff/pending``.
+
+On the RTL of commit efe7153 (``fe_regs.sv`` has not changed since) we compared ``fe_regs``
+with a copy that carries the mutant, in a throwaway Verilator bench that is not kept in the
+repository. Both copies got the same random port levels, addresses, write data, events and
+core resets, with ``rst_handshake`` pulses every 31 cycles on average, and their outputs
+were compared in every cycle for a million core cycles a setting:
+
+=====================================  ==========================================
+``rst_handshake`` pulse, core cycles   result
+=====================================  ==========================================
+1                                      outputs differ from cycle 91
+2                                      outputs differ from cycle 543
+3 (29,301 pulses)                      no difference
+3 to 30 (21,039 pulses)                no difference
+26 to 60 (13,617 pulses)               no difference
+=====================================  ==========================================
+
+No proof of the equivalence was run.
 
 Bench changes
 -------------
@@ -168,10 +193,124 @@ that write data must be driven for a read. The hardware is unaffected, since the
 incremented data is only used by counter writes. Qualifying the assertion with ``write``
 would remove it. The four-state bench drives zero write data on reads, like the main bench.
 
+Planted faults
+--------------
+
+Sign-off's faults check plants each fault below in a copy of the project and its build,
+and requires a named item to go from pass to fail. The RTL faults are patches in
+``tests/cases/faults/``, one for each design review case that has a directed bench run and
+one for each survivor of the first mutant round above. Each must fail the bench run that
+answers it. The project's own checks each get an input damaged by
+``tests/cases/faults/damage.mk`` and must print their own failure line.
+
+Before the patches went into sign-off, each was applied to a scratch copy of commit
+efe7153 (``CELLS_PER_LINK`` 24) and all twelve bench runs were made in Verilator. Every
+patch failed the run that its configuration names. The eight review patches and
+``destination_error_every_cycle`` were run in both revisions, with the same runs failing in
+each, and the other four in the revision whose configuration holds them:
+
+===================================  =====================  ===========  ==================================
+patch                                case                   named run    runs that failed
+===================================  =====================  ===========  ==================================
+``first_iteration_priority_grant``   R1, R10                hot_flows    workload, link_enable, hot_flows,
+                                                                         trace
+``enable_ignores_held``              R3                     link_enable  link_enable
+``handshake_cleared_by_core_reset``  R4                     core_reset   core_reset
+``limit_change_clears_count``        R5                     limits       reg_reset, limits
+``one_cell_queue_without_bypass``    R8                     queues       workload, core_reset, reg_reset,
+                                                                         link_enable, protocol, limits,
+                                                                         queues, trace
+``simultaneous_frees_ored``          R11                    protocol     protocol
+``first_iteration_priority_accept``  R14                    hot_flows    hot_flows, queues, trace
+``in_flight_without_hold``           R15                    limits       limits
+``four_cells_not_high_priority``     ``fe_arb.sv:139``      queues       queues, trace
+``scan_mode_blocks_reset``           ``fe_rst_sync.sv:20``  registers    registers
+``buffer_offered_when_none_free``    ``fe_qm.sv:82``        protocol     workload, reg_reset, link_enable,
+                                                                         protocol, limits, hot_flows, trace
+``destination_error_every_cycle``    ``fe_rx.sv:227``       protocol     protocol, registers
+``crc_error_event_not_reset``        ``fe_rx.sv:231``       registers    registers (final revision only)
+===================================  =====================  ===========  ==================================
+
+The base revision's configuration holds the eight review patches and the three survivors
+in units that both revisions share. The final revision's holds the review patches and the
+two survivors in the receiver. Most named runs fail on the bench's own checks, for example
+``link 2 re-enabled with 3 held announces 24 credits, not 21`` (R3) and ``register 026
+after output 6 is disabled reads 0000001e, expected 00000000`` (R15). Two patches are
+stopped first by assertions in ``fe_qm.sv``: ``one_cell_queue_without_bypass`` frees a
+free buffer, and ``buffer_offered_when_none_free`` offers a buffer that is not free.
+
+The own checks and their damaged inputs, with the final revision's choice in parentheses
+where it differs:
+
+========================  ====================================  =====================  ========================
+fault                     damage                                check                  line it prints
+========================  ====================================  =====================  ========================
+``scan_chain_cut``        the scan input of a flop in chain 12  ``scan-shift``         ``SCAN FAIL chain 12``
+                          (7) left open in ``eco.v``                                   (``chain 7``)
+``credit_reset_dropped``  the reset of ``im_credit`` taken out  ``four-state``         ``im_credit xxxxxxxxxx``
+                          of the RTL (base only)
+``ack_reset_dropped``     the reset of ``reg_ack`` taken out    ``four-state``         ``reg_ack x``
+                          of the RTL (final only)
+``pin_off_edge``          ``im_data[5]`` (``om_credit[7]``)     ``targets``            ``FAIL pin_edges``
+                          moved into the die in ``eco.odb``
+``grid_wire_dropped``     an M8 strap of VDD removed from the   ``compare-revisions``  ``FAIL power_grid``
+                          base's ``eco.def`` (base only)
+``sram_moved``            the SRAM of link 4 moved 0.54 um      ``compare-revisions``  ``FAIL macros``
+                          east in the final revision's
+                          ``eco.def`` (final only)
+``sram_off_grid``         the SRAM of link 4 (7) moved 0.1 um   ``check-floorplan``    ``FAIL srams``
+                          east in ``placed.def``
+========================  ====================================  =====================  ========================
+
+The layout checks read their files as built (``make -o FILE``), because the copy holds
+none of the stages behind them.
+
+Both configurations were then run with ``signoff run signoff/NAME.toml --only faults -j 2``
+on the RTL with ``CELLS_PER_LINK`` 26 (commit 769d766 and later) and the ECO layouts in
+``build/flow/`` at the time:
+
+::
+
+   FAIL  faults       15 of 16 items passed, 2321 s
+           fail sram_off_grid: the command exited with 2 and did not print 'FAIL srams: g_link[4].u_buf.u_sram.u_macro: off the placement grid'
+
+   FAIL  faults       14 of 15 items passed, 2154 s
+           fail sram_off_grid: the command exited with 2 and did not print 'FAIL srams: g_link[7].u_buf.u_sram.u_macro: off the placement grid'
+
+Each patch took about three minutes, nearly all of it the bench build, and the
+own checks took about a minute together, so no fault is kept for release runs only. Every
+patch was caught by its named run, and every own check but one printed its line.
+
+Run by hand in a scratch copy with the same damage, the floorplan check finds the fault,
+and its log ends with ``FAIL srams: g_link[4].u_buf.u_sram.u_macro: off the placement
+grid`` and ``check_floorplan: 1 failed``, but ``make check-floorplan`` prints nothing. The Makefile runs recipes with
+``.SHELLFLAGS := -eo pipefail -c``, so the shell stops at the failing check before the
+recipe's ``grep`` prints the log. Taking the status with ``|| status=$$?``, as the targets
+recipe does, prints the log, which we saw in a scratch copy of ``flow/flow.mk`` run by hand
+(not through sign-off). The change was then made (commit "Checks print their log when they
+fail"), and ``make check-floorplan`` on the same damaged DEF prints ``FAIL srams:
+g_link[4].u_buf.u_sram.u_macro: off the placement grid`` and exits 2. The faults check of
+the release runs has the result with it (``signoff-release1.rst``).
+
+Mutants at 26 buffers
+---------------------
+
+The full sign-off of route 12 (final revision, ``CELLS_PER_LINK`` 26) drew a new set of
+mutants. ``fe_regs.sv:78`` survived as before, and one more: ``rtl/fe_sync.sv:11``, the
+first stage of the register port's reset synchroniser (``u_rst_reg.u_sync.meta``) stuck at
+1, so the ``clk_reg`` side of the port is never reset. Every reg_reset scenario dropped
+``reg_req`` with the reset, and the core side's own reset then cleared ``reg_ack`` within
+the three ``clk_reg`` edges that the monitor allows, so no run saw it. The reg_reset run
+now has a tenth scenario in which the pin falls half a nanosecond before a ``clk_reg`` edge
+while ``reg_ack`` is high. The port's own reset must then clear ``reg_ack`` at the third
+edge, and the core side's would clear it at the fourth. A scratch copy with the mutant
+fails (``BENCH FAIL ... reg_ack high during a register port reset``), and both revisions
+pass.
+
 Not run
 -------
 
 * Gate-level runs of the bench (``gatesim``), equivalence and every other sign-off group.
-* Scan capture in any form, and the bad-input run on the final revision's netlist.
+* Scan capture in any form.
 * Four-state runs of the routed netlist.
 * Mutants with another ``--seed``.

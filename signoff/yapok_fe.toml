@@ -87,3 +87,87 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop reset synchronisers"
+
+# FAULTS
+
+# Design review cases, each patched into the frozen RTL and caught by its directed run.
+[[fault]]
+patch = "tests/cases/faults/first_iteration_priority_grant.patch"
+fails = "bench:run/test=hot_flows,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/enable_ignores_held.patch"
+fails = "bench:run/test=link_enable,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/handshake_cleared_by_core_reset.patch"
+fails = "bench:run/test=core_reset,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/limit_change_clears_count.patch"
+fails = "bench:run/test=limits,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/one_cell_queue_without_bypass.patch"
+fails = "bench:run/test=queues,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/simultaneous_frees_ored.patch"
+fails = "bench:run/test=protocol,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/first_iteration_priority_accept.patch"
+fails = "bench:run/test=hot_flows,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/in_flight_without_hold.patch"
+fails = "bench:run/test=limits,seed=1"
+
+# Survivors of the first mutant round, answered by bench checks since.
+[[fault]]
+patch = "tests/cases/faults/four_cells_not_high_priority.patch"
+fails = "bench:run/test=queues,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/scan_mode_blocks_reset.patch"
+fails = "bench:run/test=registers,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/buffer_offered_when_none_free.patch"
+fails = "bench:run/test=protocol,seed=1"
+
+# Own checks, each on a damaged copy of its input. The layout files are taken as built
+# (make -o), since the copy holds none of the stages behind them.
+[[fault]]
+name = "scan_chain_cut"
+build = "make -f tests/cases/faults/damage.mk scan-chain-cut"
+command = "make -f tools/sim.mk scan-shift TB_THREADS=2"
+says = "SCAN FAIL chain 12"
+needs = ["build/flow/yapok_fe/eco.v"]
+
+[[fault]]
+name = "credit_reset_dropped"
+build = "make -f tests/cases/faults/damage.mk reset-dropped"
+command = "make -f tools/sim.mk four-state TB_THREADS=2"
+says = "im_credit xxxxxxxxxx"
+
+[[fault]]
+name = "pin_off_edge"
+build = "make -f tests/cases/faults/damage.mk pin-off-edge"
+command = "make targets THREADS=2 -o build/flow/yapok_fe/eco.odb"
+says = "FAIL pin_edges: 1 problems, first im_data[5]"
+needs = ["build/flow/yapok_fe/eco.odb"]
+
+[[fault]]
+name = "grid_wire_dropped"
+build = "make -f tests/cases/faults/damage.mk grid-wire-dropped"
+command = "make compare-revisions COMPARE_LAYOUT=eco"
+says = "FAIL power_grid"
+needs = ["build/flow/yapok_fe/eco.def", "build/flow/yapok_fe_crc/eco.def"]
+
+[[fault]]
+name = "sram_off_grid"
+build = "make -f tests/cases/faults/damage.mk sram-moved STAGE=placed SHIFT_UM=0.1"
+command = "make check-floorplan -o build/flow/yapok_fe/placed.def"
+says = "FAIL srams: g_link[4].u_buf.u_sram.u_macro: off the placement grid"
+needs = ["build/flow/yapok_fe/placed.def"]

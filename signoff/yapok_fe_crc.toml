@@ -94,3 +94,84 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop reset synchronisers"
+
+# FAULTS
+
+# Design review cases, each patched into the frozen RTL and caught by its directed run.
+[[fault]]
+patch = "tests/cases/faults/first_iteration_priority_grant.patch"
+fails = "bench:run/test=hot_flows,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/enable_ignores_held.patch"
+fails = "bench:run/test=link_enable,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/handshake_cleared_by_core_reset.patch"
+fails = "bench:run/test=core_reset,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/limit_change_clears_count.patch"
+fails = "bench:run/test=limits,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/one_cell_queue_without_bypass.patch"
+fails = "bench:run/test=queues,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/simultaneous_frees_ored.patch"
+fails = "bench:run/test=protocol,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/first_iteration_priority_accept.patch"
+fails = "bench:run/test=hot_flows,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/in_flight_without_hold.patch"
+fails = "bench:run/test=limits,seed=1"
+
+# Survivors of the first mutant round in the receiver with the CRC check. The base
+# revision's file holds the others.
+[[fault]]
+patch = "tests/cases/faults/destination_error_every_cycle.patch"
+fails = "bench:run/test=protocol,seed=1"
+
+[[fault]]
+patch = "tests/cases/faults/crc_error_event_not_reset.patch"
+fails = "bench:run/test=registers,seed=1"
+
+# Own checks, each on a damaged copy of its input. The layout files are taken as built
+# (make -o), since the copy holds none of the stages behind them.
+[[fault]]
+name = "scan_chain_cut"
+build = "make -f tests/cases/faults/damage.mk scan-chain-cut DESIGN=yapok_fe_crc CHAIN=7"
+command = "make -f tools/sim.mk scan-shift SCAN_DESIGN=yapok_fe_crc REVISION=crc TB_THREADS=2"
+says = "SCAN FAIL chain 7"
+needs = ["build/flow/yapok_fe_crc/eco.v"]
+
+[[fault]]
+name = "ack_reset_dropped"
+build = "make -f tests/cases/faults/damage.mk reset-dropped RTL_FILE=rtl/fe_regport.sv REGISTER=reg_ack"
+command = "make -f tools/sim.mk four-state REVISION=crc TB_THREADS=2"
+says = "reg_ack x"
+
+[[fault]]
+name = "pin_off_edge"
+build = "make -f tests/cases/faults/damage.mk pin-off-edge DESIGN=yapok_fe_crc PIN='om_credit[7]' LOCATION='150 100'"
+command = "make targets FLOW_DESIGN=yapok_fe_crc THREADS=2 -o build/flow/yapok_fe_crc/eco.odb"
+says = "FAIL pin_edges: 1 problems, first om_credit[7]"
+needs = ["build/flow/yapok_fe_crc/eco.odb"]
+
+[[fault]]
+name = "sram_moved"
+build = "make -f tests/cases/faults/damage.mk sram-moved DESIGN=yapok_fe_crc"
+command = "make compare-revisions COMPARE_LAYOUT=eco"
+says = "FAIL macros"
+needs = ["build/flow/yapok_fe/eco.def", "build/flow/yapok_fe_crc/eco.def"]
+
+[[fault]]
+name = "sram_off_grid"
+build = "make -f tests/cases/faults/damage.mk sram-moved DESIGN=yapok_fe_crc STAGE=placed SRAM='g_link[7].u_buf.u_sram.u_macro' SHIFT_UM=0.1"
+command = "make check-floorplan FLOW_DESIGN=yapok_fe_crc -o build/flow/yapok_fe_crc/placed.def"
+says = "FAIL srams: g_link[7].u_buf.u_sram.u_macro: off the placement grid"
+needs = ["build/flow/yapok_fe_crc/placed.def"]

@@ -1,0 +1,45 @@
+THREADS ?= 2
+include tools/pnr.mk
+
+DESIGN   ?= yapok_fe
+FLOW_DIR := build/flow/$(DESIGN)
+export FLOW_DESIGN = $(DESIGN)
+export FLOW_OUT = $(FLOW_DIR)
+export FLOW_THREADS = $(THREADS)
+
+.PHONY: scan-chain-cut reset-dropped pin-off-edge sram-moved grid-wire-dropped
+
+# ROUTED NETLIST
+CHAIN ?= 12
+
+scan-chain-cut:
+	python3 tests/scan/cut_chain.py $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt $(CHAIN) > $(FLOW_DIR)/eco.cut.v
+	mv $(FLOW_DIR)/eco.cut.v $(FLOW_DIR)/eco.v
+
+# RTL
+RTL_FILE ?= rtl/fe_rx.sv
+REGISTER ?= im_credit
+
+reset-dropped:
+	python3 tests/fourstate/drop_reset.py $(RTL_FILE) $(REGISTER)
+
+# ROUTED DATABASE
+PIN      ?= im_data[5]
+LOCATION ?= 20 10
+
+pin-off-edge:
+	FAULT_PIN='$(PIN)' FAULT_LOCATION='$(LOCATION)' $(PNR) $(PNR_FLAGS) tests/cases/faults/move_pin.tcl \
+	  > $(FLOW_DIR)/fault_pin.log 2>&1 || { tail -n 5 $(FLOW_DIR)/fault_pin.log; exit 1; }
+
+# LAYOUT DEF
+STAGE    ?= eco
+SRAM     ?= g_link[4].u_buf.u_sram.u_macro
+SHIFT_UM ?= 0.54
+NET      ?= VDD
+LAYER    ?= M8
+
+sram-moved:
+	python3 tests/cases/faults/edit_def.py $(FLOW_DIR)/$(STAGE).def --component '$(SRAM)' --shift-um $(SHIFT_UM)
+
+grid-wire-dropped:
+	python3 tests/cases/faults/edit_def.py $(FLOW_DIR)/$(STAGE).def --drop-wire $(NET) --layer $(LAYER)
