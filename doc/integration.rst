@@ -1,0 +1,453 @@
+yapok-fe integration notes
+==========================
+
+yapok-fe is delivered as one flat hard block in two revisions, ``yapok_fe`` and
+``yapok_fe_crc``. Both have the same ports, outline, pin order, SRAM places and power grid,
+so the chip can reserve one site and take either revision into it. The final revision adds
+a CRC-8 check on every arriving cell and a per-link counter of the cells that fail it.
+
+These notes give what the top needs to place, connect, time, test and program the block.
+Figures come from the signed-off layouts, route 9 for the base and route 10 for the final
+revision, and each names the run that made it. The runs are listed in
+``runs/table.rst``. Port behaviour and the register map are in the interface note
+(``doc/interface.rst``), and these notes repeat only what integration acts on.
+
+Abstract
+--------
+
+Outline. The outline is frozen in ``flow/floorplan_frozen.tcl``, which both revisions
+read. The die origin is at (0, 0).
+
+=======  =================  ========  ====================================
+outline  width x height um  area um2  corners um
+=======  =================  ========  ====================================
+die      181.818 x 227.340  41,334.5  (0, 0) to (181.818, 227.340)
+core     177.498 x 223.020  39,585.6  (2.160, 2.160) to (179.658, 225.180)
+=======  =================  ========  ====================================
+
+Pins. Every signal pin lies on the die edge. ``flow/pins.tcl`` places them in bands, on
+the layers that the PINS section of ``flow/settings.tcl`` allows for each edge. Link ``i``
+has a band from ``(i+0.05)/10`` to ``(i+0.95)/10`` of its edge, counted from the south,
+with ``im_credit``, ``im_valid`` and ``im_sop`` (``om_`` on the east) at its south end,
+then the 128 data bits in order. The pins of a band alternate between the two layers.
+The counts and shapes below were read from the routed DEF of the layouts rebuilt from
+commit efe7153, and the counts match those recorded for routes 9 and 10
+(``runs/targets-bad-inputs.rst``).
+
+=====  =====  ====  =======================================================  =============
+edge   layer  pins  ports                                                    pin shape um
+=====  =====  ====  =======================================================  =============
+west   M4     660   ``im_valid``, ``im_sop``, ``im_data``, ``im_credit``     0.084 x 0.024
+west   M6     650   as M4                                                    0.070 x 0.032
+east   M4     660   ``om_valid``, ``om_sop``, ``om_data``, ``om_credit``     0.084 x 0.024
+east   M6     650   as M4                                                    0.070 x 0.032
+south  M5     79    ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,    0.024 x 0.084
+                    ``reg_ack``, ``reg_rdata``
+south  M7     38    clocks, resets, ``scan_en``, ``scan_mode``, scan chains  0.032 x 0.070
+=====  =====  ====  =======================================================  =============
+
+On the south edge the same DEF places ``clk_core`` at x = 90.896 um, near the centre, and
+``clk_reg`` at 125.456 um. The resets and test controls stand beside ``clk_core``, the register port from
+x = 127.260 to 163.644 um, and the pins of scan chain ``k`` in the ``k``-th sixteenth of
+the width from the west. ``VDD`` and ``VSS`` are the M9 straps described below, which makes
+2,739 pins in all.
+
+Pin order file. ``make pins`` (base) and ``make pins-crc`` run ``flow/write_pins.tcl`` on
+the routed database of the ECO stage and write ``build/flow/NAME/NAME.pins``. It has one
+line per pin shape with the pin name, edge, layer and the centre x and y in um. Lines are
+sorted by edge (west, south, east, north), from south to north along the west and east
+edges and from west to east along the south edge. The script stops on a pin that is not
+placed or that does not touch exactly one edge of the die. ``make compare-pins`` writes
+both files and compares them line for line, and on routes 9 and 10 it gave
+``PASS pin_order: 2737 pins, 0 differences``.
+
+Layers. Signals route on M2 to M7, and M8 and M9 carry power only. The sign-off routing
+check of both revisions holds every signal net at or below M7 (full sign-offs 4 and 1).
+
+=====  =============================================================  ==========================
+layer  use in the block                                               pins
+=====  =============================================================  ==========================
+M1     cell pins, supply rails on every row                           none
+M2     signals, supply rails on every row                             none
+M3     signals                                                        none
+M4     signals, SRAM pins and supply stripes, clock tree              west and east links
+M5     signals, clock tree, supply straps (0.120 um, 5.400 um pitch)  register port
+M6     signals, clock tree, M5 to M8 via stacks                       west and east links
+M7     signals, clock tree, M5 to M8 via stacks                       clocks, resets, test, scan
+M8     supply straps                                                  none
+M9     supply straps                                                  ``VDD``, ``VSS``
+=====  =============================================================  ==========================
+
+The abstract LEF is written by ``flow/write_abstract.tcl`` with every occupied layer
+blocked over the whole die. The block has shapes on M1 to M9, so the top routes nothing
+across the block and reaches it only at its pins.
+
+SRAM places. The ten ``fakeram7_64x256`` macros (33.250 x 46.800 um) are fixed at the
+places of ``flow/floorplan_frozen.tcl`` in both revisions. Each has its pins on one
+vertical edge, which faces the channel of its link. The corner given is the lower left of
+the placed macro, and the DEF writes MY as FN.
+
+====  ==================================  ======  ===========  =================
+link  instance                            column  orientation  lower left um
+====  ==================================  ======  ===========  =================
+0     ``g_link[0].u_buf.u_sram.u_macro``  a       MY           (7.560, 2.160)
+3     ``g_link[3].u_buf.u_sram.u_macro``  a       MY           (7.560, 60.480)
+6     ``g_link[6].u_buf.u_sram.u_macro``  a       MY           (7.560, 118.800)
+9     ``g_link[9].u_buf.u_sram.u_macro``  a       MY           (7.560, 177.120)
+1     ``g_link[1].u_buf.u_sram.u_macro``  b       R0           (56.160, 2.160)
+4     ``g_link[4].u_buf.u_sram.u_macro``  b       R0           (56.160, 88.560)
+7     ``g_link[7].u_buf.u_sram.u_macro``  b       R0           (56.160, 177.120)
+2     ``g_link[2].u_buf.u_sram.u_macro``  c       MY           (89.640, 2.160)
+5     ``g_link[5].u_buf.u_sram.u_macro``  c       MY           (89.640, 88.560)
+8     ``g_link[8].u_buf.u_sram.u_macro``  c       MY           (89.640, 177.120)
+====  ==================================  ======  ===========  =================
+
+The platform has no layout for this macro, so the block's GDS keeps each SRAM as a black
+box drawn from its LEF. The chip merge must bring in the macro's layout at these places.
+
+Power straps. The top's grid connects to the M9 straps, which are the block's ``VDD`` and
+``VSS`` pins. The M8 straps lie under them, join them to the M5 straps through via stacks,
+and are not pins. Widths, pitches and offsets are set in the POWER GRID section of
+``flow/settings.tcl`` and built by ``flow/pdn.tcl``. The offsets count from the core's
+lower left corner. The centres below were read from the grid stage's DEF of both
+revisions in the rebuild from commit efe7153, which hold the same M8 and M9 wires.
+
+=====  ==========  ========  ==============  ==========================  ==========================
+layer  direction   width um  pitch, one net  ``VSS`` centres um          ``VDD`` centres um
+=====  ==========  ========  ==============  ==========================  ==========================
+M9     vertical    1.600     10.800          x = 4.160 + 10.8k, k 0..16  x = 9.560 + 10.8k, k 0..15
+M8     horizontal  1.600     10.800          y = 3.160 + 10.8k, k 0..20  y = 8.560 + 10.8k, k 0..20
+=====  ==========  ========  ==============  ==========================  ==========================
+
+``VDD`` and ``VSS`` straps alternate every 5.4 um. The M9 straps run from y = 2.151 to
+225.360 um, so they end 2.151 um inside the south edge of the die and 1.980 um inside the
+north edge.
+
+Power
+-----
+
+Sign-off runs the bench's workload (sustained uniform full load at 900 MHz) on the routed
+netlist at the typical corner, with each SRAM at 3 mW as the specification assumes.
+The static IR check then feeds each supply net at the block's M9 pins.
+
+============  =========================  ===========  ===========  ===========
+revision      run                        power at TT  IR drop VDD  IR drop VSS
+============  =========================  ===========  ===========  ===========
+yapok_fe      full sign-off 4, route 9   82.0 mW      0.81%        0.78%
+yapok_fe_crc  full sign-off 1, route 10  83.2 mW      1.00%        0.89%
+============  =========================  ===========  ===========  ===========
+
+The specification allows 3% of static drop on each rail and shares it between the levels
+of a hierarchy, because their drops add. What the block leaves to the levels above is:
+
+============  =====  =====
+revision      VDD    VSS
+============  =====  =====
+yapok_fe      2.19%  2.22%
+yapok_fe_crc  2.00%  2.11%
+============  =====  =====
+
+The chip's grid should be planned against the final revision, 2.00% on VDD and 2.11% on
+VSS, since the site takes either revision. At the 0.7 V of the typical libraries that is
+14.0 mV and 14.8 mV, and the block draws about 119 mA. These are conversions, not
+measurements, because the drop in mV and the supply that the check used are in the
+sign-off report, which is not committed.
+
+Note that the block's figure holds every M9 strap at the supply along its whole length.
+The drop along the M9 straps from the chip's bumps or top straps to the far end of each
+block strap is not in it and belongs to the levels above. The SRAM power is the assumed
+3 mW, so every figure here that includes it is an estimate.
+
+Clocks
+------
+
+Insertion delay and skew. The project's clock report (``flow/report_clocks.tcl``) takes
+every register of a clock, from the extraction of the routed database of the ECO stage,
+and gives the arrival at its clock pin counted from the clock port. Skew is the maximum
+less the minimum, and the port deviation is the largest distance of a port register from
+the mean, which the flow holds within 30 ps.
+
+============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
+revision      clock     corner  sinks   min ps  mean ps  max ps  skew ps  port registers  port dev ps
+============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
+yapok_fe      clk_core  SS      14,199  154.2   180.3    212.5   58.3     2,649           28.8
+yapok_fe      clk_core  FF      14,199  97.9    111.9    129.6   31.7     2,649           15.4
+yapok_fe      clk_reg   SS      83      48.9    49.1     49.4    0.5      80              0.3
+yapok_fe      clk_reg   FF      83      30.2    30.4     30.5    0.3      80              0.2
+yapok_fe_crc  clk_core  SS      14,611  154.6   183.7    203.2   48.5     2,648           29.0
+yapok_fe_crc  clk_core  FF      14,611  98.2    113.7    124.3   26.1     2,648           15.5
+yapok_fe_crc  clk_reg   SS      83      48.6    49.3     49.6    1.0      80              0.6
+yapok_fe_crc  clk_reg   FF      83      30.1    30.5     30.7    0.6      80              0.4
+============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
+
+The base rows are route 9 as recorded in ``runs/route-9-10.rst``. The final revision's
+clock figures are in no run record. Its rows come from the report of the layouts rebuilt
+from commit efe7153 (``build/flow/yapok_fe_crc/clocks_eco.txt``), whose cell count,
+utilization and flow slacks equal those recorded for route 10. The same rebuild gave the
+base rows above exactly.
+
+The top must balance its own registers that exchange data with the block to the block's
+mean register arrival, that is the arrival at ``clk_core`` plus the mean above. The
+Liberty views carry the insertion inside their arcs, but a tree builder at the top needs
+it as the sink delay of the block's clock pin. ``clk_reg`` reaches only the register
+port's 83 registers (82 scan flops and a synchroniser stage) and needs no balancing against
+``clk_core``, since the two are asynchronous.
+
+Port budgets. The block was closed to the specification's interface timing, with every
+delay counted from the mean clock arrival at the block's port registers. The outside share
+is the top's. The inside share is the period less the outside delay and the 33 ps of setup
+uncertainty. Minimum delays are 0 both ways, so the top must not deliver an input before
+the block's mean register arrival. Every data input is driven by a ``BUFx2_ASAP7_75t_R`` and
+every output loads 5 fF in the block's constraints.
+
+=====================================================  ========  ======  =======  ========
+ports                                                  clock     period  outside  inside
+=====================================================  ========  ======  =======  ========
+``im_valid``, ``im_sop``, ``im_data`` (in)             clk_core  1.111   500 ps   578 ps
+``im_credit`` (out)                                    clk_core  1.111   500 ps   578 ps
+``om_valid``, ``om_sop``, ``om_data`` (out)            clk_core  1.111   555 ps   523 ps
+``om_credit`` (in)                                     clk_core  1.111   445 ps   633 ps
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``   clk_reg   10      4 ns     5.967 ns
+``reg_ack``, ``reg_rdata``                             clk_reg   10      4 ns     5.967 ns
+``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``  clk_core  1.111   500 ps   578 ps
+``scan_in[12]``, ``scan_out[12]``                      clk_reg   10      4 ns     5.967 ns
+=====================================================  ========  ======  =======  ========
+
+Periods are in ns. The scan ports carry nothing in functional operation and get a link
+budget only so that the chain ends stay timed. The resets are asynchronous. Each enters a
+two-flop synchroniser, with its delay bounded to one core period (1.111 ns) and no hold
+check. Every path between ``clk_core`` and ``clk_reg`` is bounded the same way. The
+sign-off port skew check held the port registers of ``clk_core`` within 18.9 ps (SS) and
+16.4 ps (FF) of the mean on route 9 (full sign-off 3, on the layout that full sign-off 4
+passed), and within 18.4 ps and 13.5 ps on route 10 (full sign-off 1), against 55.6 ps.
+
+Constraints by mode. The mode files in ``constraints/`` both source
+``yapok_fe.common.sdc``, which places the port delays at the mean clock arrival through
+procedures of the sign-off command's SDC setup. They read only where that setup is
+installed. The hand-off therefore also writes the constraints of each mode and corner
+resolved, as plain SDC, and in these copies the driving cell is set on the data inputs
+only, not on the clock ports.
+
+==========  ======================  =========================  =========================
+mode        block's file            resolved constraints       timing views
+==========  ======================  =========================  =========================
+functional  ``yapok_fe.func.sdc``   ``NAME.func.CORNER.sdc``   ``NAME.func.CORNER.lib``
+scan shift  ``yapok_fe.shift.sdc``  ``NAME.shift.CORNER.sdc``  ``NAME.shift.CORNER.lib``
+==========  ======================  =========================  =========================
+
+In functional mode ``clk_core`` has a period of 1.111 ns and ``clk_reg`` 10 ns, and
+``scan_en`` and ``scan_mode`` are held at 0. In shift both clocks run at 10 ns, ``scan_en``
+and ``scan_mode`` are held at 1 together with both resets (inactive), and every port gets
+4 ns outside the block each way. The two clocks are asynchronous in both modes.
+
+The SRAM has only a typical view, which serves both corners with a derate of 10% instead
+of 5%, so timing through the SRAMs is an estimate.
+
+Resets and bring-up
+-------------------
+
+Both resets are active low and asynchronous. Each is synchronised by two flip-flops in
+every domain that it resets, so it takes effect two to three cycles of that domain's clock
+after the pin falls and ends two to three cycles after the pin rises. The clocks must run
+during reset, and ``scan_en`` and ``scan_mode`` must be low.
+
+Reset order. The two resets need no order between them. At power-up both clocks are
+started, both resets are held low for at least three cycles of their own clock (3.4 ns for
+``rst_core_n``, 30 ns for ``rst_reg_n``) and released in either order. A register request
+raised while the core is still in reset waits until the core reset ends. The first request
+should be raised three ``clk_reg`` cycles (30 ns) after ``rst_reg_n`` rises, when the
+``clk_reg`` side has left its reset.
+
+Register sequence. After reset every link and output is disabled and every credit limit
+is 0, so the block announces no credit and matches no cell. Software then brings it up as
+below, in the order of the bench's bring-up. An access takes about four ``clk_reg`` cycles
+from ``reg_req`` to ``reg_ack``.
+
+====  ======================  ======  ===============================================================
+step  register                access  value and effect
+====  ======================  ======  ===============================================================
+1     ``ID`` (0x000)          read    0x59461800 for the base, 0x59461801 for the final revision.
+                                      Bits 15:8 give ``CELLS_PER_LINK`` (26)
+2     ``OUT_CREDIT_LIMIT``    write   for each output ``n``, the far end's buffer count (bits 5:0,
+      (0x010+n)                       at most 63). Line rate needs at least ``ceil((14+d)/4)``, where
+                                      ``d`` is the far end's round trip in cycles
+3     ``OUT_ENABLE`` (0x002)  write   0x3FF, or the outputs in use. An output may be enabled only
+                                      while its far end is empty and no credit is on its way
+4     ``LINK_ENABLE``         write   0x3FF, or the links in use. Each link then announces 24
+      (0x001)                         credits on ``im_credit``, one a cycle, the first within three
+                                      core cycles of the write
+====  ======================  ======  ===============================================================
+
+The input module starts from zero credits and counts those that it receives. An output
+with a limit of 0 is never matched, so the limits go in before the outputs are enabled.
+Enabling the links first is also safe, since cells then wait in their queues.
+
+Reset of one domain alone.
+
+* ``rst_core_n`` alone resets the whole core domain except the core side of the register
+  handshake. Queues, free lists, counters, enables, credit limits, arbiter pointers and
+  in-flight counts return to their reset values. While it lasts, ``im_credit`` and
+  ``om_valid`` are low, arriving beats and ``om_credit`` pulses are ignored, and no access
+  is acknowledged. A request pending at its end is carried out once afterwards.
+* ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port and the core side
+  of the handshake. It abandons the access in progress and touches nothing else, so traffic
+  goes on.
+
+After a core reset alone, software must:
+
+* have every input module clear the credits that it holds, as after a link disable;
+* wait until each output's far end has drained and no ``om_credit`` is on its way, or reset
+  that far end, because the far ends keep their cells through the core reset;
+* repeat steps 2 to 4 of the register sequence.
+
+Note that an access that is pending when the core reset ends is made once afterwards. A
+write to ``OUT_ENABLE`` or ``LINK_ENABLE`` pending at that moment takes effect before the
+far ends have drained, so software should not start a core reset with such a write
+outstanding.
+
+The register port reset must be at least three ``clk_reg`` cycles (30 ns) long, or its
+effect on an access in progress is not defined. After a register port reset alone,
+software restarts the access that was in progress and repeats any write whose ``reg_ack``
+it did not see. A write that reached the core before the reset is kept and one that had
+not is cancelled, and the requester cannot tell which.
+
+Test
+----
+
+The block is fully scanned with 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Every
+flip-flop is an ``SDFH`` scan flip-flop except the first stage of each of the three reset
+synchronisers, which samples an asynchronous pin. The chains are stitched by location after
+the first global placement (``flow/scan_stitch.tcl``, SCAN section of
+``flow/settings.tcl``). Chain 12 holds the 82 register port flip-flops of ``clk_reg``
+alone, so that no chain crosses between the two asynchronous clocks. The other fifteen
+chains take the ``clk_core`` flip-flops cut into equal groups from west to east. Each
+climbs the western half of its group and comes back down the eastern half, so both of its
+ends are near the south edge.
+
+The lengths below are from the scan record (``scan_chains.txt``) of the layouts rebuilt
+from commit efe7153. Their flip-flop counts, with the three unscanned synchroniser stages,
+equal the clock pins counted by full sign-offs 4 and 1 (14,272 and 14,684).
+
+============  ==========  =========================================  ========
+revision      scan flops  ``clk_core`` chains                        chain 12
+============  ==========  =========================================  ========
+yapok_fe      14,269      946, except 945 in chains 0, 5 and 10      82
+yapok_fe_crc  14,681      973, except 974 in chains 3, 7, 11 and 15  82
+============  ==========  =========================================  ========
+
+``SDFH`` has only an inverting output, so each flip-flop inverts the chain. ``scan_out``
+repeats ``scan_in`` after as many shift cycles as the chain has flip-flops, inverted when
+that number is odd. The scan record lists every chain's flip-flops in order with the
+inversion count in front of each.
+
+Shift mode. ``scan_en`` and ``scan_mode`` are held at 1 and both resets at 1, and both
+clock pins carry the tester's 10 ns clock. The constraints keep the two clocks asynchronous
+in shift too, so one tester clock can drive both pins. ``scan_en`` drives the ``SE`` pins
+and the test enables of the clock gates, so gated registers shift, and it has its own
+buffer tree. ``scan_mode`` bypasses the reset synchronisers, so in capture the resets
+follow their pins. Shift timing is signed off with 4 ns outside the block on every port
+each way (the shift entries of ``[[timing.port]]`` in ``signoff/NAME.toml`` and
+``constraints/yapok_fe.shift.sdc``).
+
+The shift simulation through every chain (``runs/verification.rst``) ran on an earlier
+routed netlist of 14,248 flip-flops and passed on all 16 chains. It has not been run on
+routes 9 and 10. Capture is neither timed nor simulated, and no test patterns are
+delivered.
+
+The two revisions
+-----------------
+
+The final revision is built from the same RTL with the define ``YAPOK_FE_CRC``
+(``designs/yapok_fe_crc.json``, otherwise the same as ``design.json``), which sets the
+package parameter ``CRC_CHECK``. It has the same ports and register addresses. What
+differs:
+
+===========================  ===========================  ==================================
+item                         ``yapok_fe``                 ``yapok_fe_crc``
+===========================  ===========================  ==================================
+byte 63 of a cell            data                         CRC-8 trailer, checked
+``ID`` bit 0                 0                            1
+``IN_CRC_ERRORS`` (0x130+n)  reads 0, ignores writes      cells with a CRC mismatch on input
+                                                          ``n``
+cells, routed                73,929 (route 9)             79,075 (route 10)
+utilization                  44.54%                       47.53%
+setup slack, SS              +0.043 ns (full sign-off 4)  +0.093 ns (full sign-off 1)
+hold slack, FF               +0.011 ns                    +0.011 ns
+clock-pin slew, TT           54.4 ps                      58.5 ps (at most 60)
+===========================  ===========================  ==================================
+
+Latency is 17 to 20 cycles in both revisions, because both have the check stage.
+
+Cell trailer. In the final revision byte 63 of every cell carries a CRC-8 of bytes 0 to 62.
+Byte 63 is in beat 3, bits 127:120 of the link's 128-bit slice. The polynomial is
+x^8 + x^2 + x + 1 (0x07), the initial value is 0, and there is no reflection and no final
+inversion. Bytes are taken in order from byte 0, each with its most significant bit first.
+These are the parameters of CRC-8/SMBUS, whose check value for the ASCII string
+"123456789" is 0xF4. A cell of 64 zero bytes passes the check.
+
+A cell that fails is dropped after its last beat, its buffer is freed and its credit
+returned, and ``IN_CRC_ERRORS`` of its link counts it. A cell with both a bad destination
+and a bad CRC counts as a CRC error only. Good cells leave with byte 63 unchanged. The base
+revision ships without the check because the line cards have not yet approved the trailer
+format (specification, Final RTL drop).
+
+One outline. Both revisions read ``flow/floorplan_frozen.tcl`` and the same pin and
+grid scripts. ``make compare-pins`` found the pin order files of routes 9 and 10 equal line
+for line, and ``make compare-revisions COMPARE_LAYOUT=eco`` (``flow/compare_revisions.py``)
+compares the SRAM places and orientations and the power grid, which the README's table of
+targets records as equal on routes 9 and 10 (10 SRAMs, 81,484 grid wires). The final
+revision's sign-off configuration holds a ``[frozen]`` table that compares its outline,
+pins and pin order with the base's routed layout. Full sign-off 1 of route 10 ran before
+that table was added and reports the check as not applicable, so sign-off has not yet run
+it.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-crc`` (``flow/flow.mk``) read the routed database of
+the ECO stage, the layout that sign-off passed, and write ``build/flow/NAME/handoff/``.
+Each mode and corner is written in a session of its own with only that corner loaded,
+because with both corners loaded the fast view took the slow clock-to-output.
+
+====================================  ==========================================================
+file                                  contents
+====================================  ==========================================================
+``NAME.lef``                          abstract: outline, signal pins, ``VDD`` and ``VSS`` on M9,
+                                      every occupied layer blocked
+``NAME.gds``                          the routed layout with the cell layouts merged, SRAMs as
+                                      black boxes
+``NAME.v``                            the routed netlist, scan chains included
+``NAME.pins``                         the pin order file
+``NAME.CORNER.spef``                  parasitics. The extraction rules hold one model, so both
+                                      corners have the same wires
+``NAME.func.CORNER.lib``              functional timing model
+``NAME.shift.CORNER.lib``             scan shift timing model
+``NAME.MODE.CORNER.sdc``              resolved constraints of each mode
+``yapok_fe.{common,func,shift}.sdc``  the mode files as committed
+``NAME.manifest.rst``                 every view with its hash, the commit and the database it
+                                      came from
+====================================  ==========================================================
+
+``CORNER`` is ``slow`` (SS) or ``fast`` (FF), and ``MODE`` is ``func`` or ``shift``.
+
+The functional set (thirteen files, with the Liberty views then named ``NAME.slow.lib``
+and ``NAME.fast.lib``) was written for both revisions from routes 9 and 10
+(``runs/targets-bad-inputs.rst``). The scan shift views and the manifest came later.
+``make readback`` and ``make readback-crc`` read the views as a top level would. For each
+corner they time the routed block at its ports with the corner's SPEF and resolved
+functional constraints, then time a top that holds the block as its abstract and Liberty
+view to the same budgets, and the worst slacks of each port group must agree. They also
+check that the GDS has the abstract's outline, pin shapes and labels. The tolerance of that
+comparison is stated in ``runs/handoff-readback.rst``.
+
+Open points
+-----------
+
+* The ``[frozen]`` check of the final revision has not been run by a full sign-off.
+* No chip-level run has read the hand-off views. ``make readback`` is the only check of
+  them as a top sees them.
+* The final revision's clock insertion is not in a committed run record (see Clocks).
+* The scan shift simulation has not been repeated on routes 9 and 10, capture is not
+  timed or simulated, and no test patterns exist.
+* The SRAM figures (timing, power and the IR drop that includes it) rest on the macro's
+  typical-only view and the assumed 3 mW, and are estimates.
