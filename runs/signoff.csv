@@ -30,4 +30,4 @@ yapok_fe_crc,power_mw,83.2177
 yapok_fe_crc,setup_slack_ns,0.09344
 yapok_fe_crc,synth_cells,62561
 yapok_fe_crc,timed_endpoints,66957
-yapok_fe_crc,wire_length_um,803224
+yapok_fe_crc,wire_length_um,820615
