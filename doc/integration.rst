@@ -7,10 +7,11 @@ so the chip can reserve one site and take either revision into it. The final rev
 a CRC-8 check on every arriving cell and a per-link counter of the cells that fail it.
 
 These notes give what the top needs to place, connect, time, test and program the block.
-Figures come from the signed-off layouts, route 9 for the base and route 10 for the final
-revision, and each names the run that made it. The runs are listed in
-``runs/table.rst``. Port behaviour and the register map are in the interface note
-(``doc/interface.rst``), and these notes repeat only what integration acts on.
+Figures come from the release layouts, route 11 for the base and route 12 for the final
+revision, which were built from an empty build folder (``runs/route-11-12.rst``). Each
+figure names the run that made it, and the runs are listed in ``runs/table.rst``. Port
+behaviour and the register map are in the interface note (``doc/interface.rst``), and
+these notes repeat only what integration acts on.
 
 Abstract
 --------
@@ -30,9 +31,9 @@ the layers that the PINS section of ``flow/settings.tcl`` allows for each edge. 
 has a band from ``(i+0.05)/10`` to ``(i+0.95)/10`` of its edge, counted from the south,
 with ``im_credit``, ``im_valid`` and ``im_sop`` (``om_`` on the east) at its south end,
 then the 128 data bits in order. The pins of a band alternate between the two layers.
-The counts and shapes below were read from the routed DEF of the layouts rebuilt from
-commit efe7153, and the counts match those recorded for routes 9 and 10
-(``runs/targets-bad-inputs.rst``).
+The counts and shapes below were read from the routed DEF (``eco.def``) of routes 11 and
+12. Both revisions have every pin in the same place with the same shape, and the counts,
+shapes and places given here are unchanged from routes 9 and 10.
 
 =====  =====  ====  =======================================================  =============
 edge   layer  pins  ports                                                    pin shape um
@@ -57,12 +58,12 @@ the routed database of the ECO stage and write ``build/flow/NAME/NAME.pins``. It
 line per pin shape with the pin name, edge, layer and the centre x and y in um. Lines are
 sorted by edge (west, south, east, north), from south to north along the west and east
 edges and from west to east along the south edge. The script stops on a pin that is not
-placed or that does not touch exactly one edge of the die. ``make compare-pins`` writes
-both files and compares them line for line, and on routes 9 and 10 it gave
-``PASS pin_order: 2737 pins, 0 differences``.
+placed or that does not touch exactly one edge of the die. The final revision's sign-off
+compares its pin order with the base's (see One outline below).
 
 Layers. Signals route on M2 to M7, and M8 and M9 carry power only. The sign-off routing
-check of both revisions holds every signal net at or below M7 (full sign-offs 4 and 1).
+check found no signal net above M7 in route 12, full sign-off (probe), nor in full sign-off
+4 of route 9. Route 11 has no complete sign-off report yet.
 
 =====  =============================================================  ==========================
 layer  use in the block                                               pins
@@ -85,7 +86,8 @@ across the block and reaches it only at its pins.
 SRAM places. The ten ``fakeram7_64x256`` macros (33.250 x 46.800 um) are fixed at the
 places of ``flow/floorplan_frozen.tcl`` in both revisions. Each has its pins on one
 vertical edge, which faces the channel of its link. The corner given is the lower left of
-the placed macro, and the DEF writes MY as FN.
+the placed macro, and the DEF writes MY as FN. The routed DEF of routes 11 and 12 holds
+every macro at these places.
 
 ====  ==================================  ======  ===========  =================
 link  instance                            column  orientation  lower left um
@@ -109,8 +111,8 @@ Power straps. The top's grid connects to the M9 straps, which are the block's ``
 ``VSS`` pins. The M8 straps lie under them, join them to the M5 straps through via stacks,
 and are not pins. Widths, pitches and offsets are set in the POWER GRID section of
 ``flow/settings.tcl`` and built by ``flow/pdn.tcl``. The offsets count from the core's
-lower left corner. The centres below were read from the grid stage's DEF of both
-revisions in the rebuild from commit efe7153, which hold the same M8 and M9 wires.
+lower left corner. The centres below were read from the routed DEF of routes 11 and 12,
+which hold the same M8 and M9 wires.
 
 =====  ==========  ========  ==============  ==========================  ==========================
 layer  direction   width um  pitch, one net  ``VSS`` centres um          ``VDD`` centres um
@@ -119,9 +121,9 @@ M9     vertical    1.600     10.800          x = 4.160 + 10.8k, k 0..16  x = 9.5
 M8     horizontal  1.600     10.800          y = 3.160 + 10.8k, k 0..20  y = 8.560 + 10.8k, k 0..20
 =====  ==========  ========  ==============  ==========================  ==========================
 
-``VDD`` and ``VSS`` straps alternate every 5.4 um. The M9 straps run from y = 2.151 to
-225.360 um, so they end 2.151 um inside the south edge of the die and 1.980 um inside the
-north edge.
+``VDD`` and ``VSS`` straps alternate every 5.4 um. The M9 straps start at y = 2.151 um,
+2.151 um inside the south edge of the die. The ``VDD`` straps end at y = 225.360 um and the
+``VSS`` straps at 225.189 um, which is 1.980 um and 2.151 um inside the north edge.
 
 Power
 -----
@@ -130,12 +132,16 @@ Sign-off runs the bench's workload (sustained uniform full load at 900 MHz) on t
 netlist at the typical corner, with each SRAM at 3 mW as the specification assumes.
 The static IR check then feeds each supply net at the block's M9 pins.
 
-============  =========================  ===========  ===========  ===========
-revision      run                        power at TT  IR drop VDD  IR drop VSS
-============  =========================  ===========  ===========  ===========
-yapok_fe      full sign-off 4, route 9   82.0 mW      0.81%        0.78%
-yapok_fe_crc  full sign-off 1, route 10  83.2 mW      1.00%        0.89%
-============  =========================  ===========  ===========  ===========
+============  =================================  ===========  =================  =================
+revision      run                                power at TT  IR drop VDD        IR drop VSS
+============  =================================  ===========  =================  =================
+yapok_fe      full sign-off 4, route 9           82.0 mW      0.81%              0.78%
+yapok_fe_crc  route 12, full sign-off (probe)    83.8 mW      0.82% (5.75 mV)    0.87% (6.07 mV)
+============  =================================  ===========  =================  =================
+
+The base row is still route 9, since route 11 has no complete sign-off report yet, and no
+record of route 9 gives the drop in mV. On route 12 the worst VDD drop is at the SRAM of
+link 0 and the worst VSS drop at a cell of ``g_link[0].u_rx`` just north of it.
 
 The specification allows 3% of static drop on each rail and shares it between the levels
 of a hierarchy, because their drops add. What the block leaves to the levels above is:
@@ -144,14 +150,14 @@ of a hierarchy, because their drops add. What the block leaves to the levels abo
 revision      VDD    VSS
 ============  =====  =====
 yapok_fe      2.19%  2.22%
-yapok_fe_crc  2.00%  2.11%
+yapok_fe_crc  2.18%  2.13%
 ============  =====  =====
 
-The chip's grid should be planned against the final revision, 2.00% on VDD and 2.11% on
-VSS, since the site takes either revision. At the 0.7 V of the typical libraries that is
-14.0 mV and 14.8 mV, and the block draws about 119 mA. These are conversions, not
-measurements, because the drop in mV and the supply that the check used are in the
-sign-off report, which is not committed.
+The chip's grid should be planned against the smaller figure of each rail, since the site
+takes either revision. Both come from the final revision, 2.18% on VDD and 2.13% on VSS.
+The check ran at 0.7 V (5.75 mV is 0.82% of it), so that is 15.2 mV and 14.9 mV, and at
+83.8 mW the block draws about 120 mA. The mV of the budget and the current are conversions
+of the report's figures.
 
 Note that the block's figure holds every M9 strap at the supply along its whole length.
 The drop along the M9 straps from the chip's bumps or top straps to the far end of each
@@ -162,36 +168,49 @@ Clocks
 ------
 
 Insertion delay and skew. The project's clock report (``flow/report_clocks.tcl``) takes
-every register of a clock, from the extraction of the routed database of the ECO stage,
-and gives the arrival at its clock pin counted from the clock port. Skew is the maximum
-less the minimum, and the port deviation is the largest distance of a port register from
-the mean, which the flow holds within 30 ps.
+every register and SRAM clock pin of a clock, from the extraction of the routed database of
+the ECO stage, and gives the arrival at each pin counted from the clock port. Skew is the
+maximum less the minimum, and the port deviation is the largest distance of a port register
+from the mean, which the flow holds within 30 ps.
 
 ============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
 revision      clock     corner  sinks   min ps  mean ps  max ps  skew ps  port registers  port dev ps
 ============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
-yapok_fe      clk_core  SS      14,199  154.2   180.3    212.5   58.3     2,649           28.8
-yapok_fe      clk_core  FF      14,199  97.9    111.9    129.6   31.7     2,649           15.4
-yapok_fe      clk_reg   SS      83      48.9    49.1     49.4    0.5      80              0.3
-yapok_fe      clk_reg   FF      83      30.2    30.4     30.5    0.3      80              0.2
-yapok_fe_crc  clk_core  SS      14,611  154.6   183.7    203.2   48.5     2,648           29.0
-yapok_fe_crc  clk_core  FF      14,611  98.2    113.7    124.3   26.1     2,648           15.5
-yapok_fe_crc  clk_reg   SS      83      48.6    49.3     49.6    1.0      80              0.6
-yapok_fe_crc  clk_reg   FF      83      30.1    30.5     30.7    0.6      80              0.4
+yapok_fe      clk_core  SS      14,319  137.1   184.9    199.1   61.9     2,648           28.8
+yapok_fe      clk_core  FF      14,319  86.0    115.0    121.2   35.2     2,648           16.0
+yapok_fe      clk_reg   SS      83      45.0    45.4     46.1    1.1      80              0.7
+yapok_fe      clk_reg   FF      83      27.8    28.0     28.4    0.6      80              0.4
+yapok_fe_crc  clk_core  SS      14,731  138.9   163.4    184.0   45.1     2,649           24.5
+yapok_fe_crc  clk_core  FF      14,731  88.5    101.2    111.9   23.4     2,649           12.7
+yapok_fe_crc  clk_reg   SS      83      49.0    49.4     50.0    1.0      80              0.6
+yapok_fe_crc  clk_reg   FF      83      30.3    30.6     30.9    0.6      80              0.4
 ============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
 
-The base rows are route 9 as recorded in ``runs/route-9-10.rst``. The final revision's
-clock figures are in no run record. Its rows come from the report of the layouts rebuilt
-from commit efe7153 (``build/flow/yapok_fe_crc/clocks_eco.txt``), whose cell count,
-utilization and flow slacks equal those recorded for route 10. The same rebuild gave the
-base rows above exactly.
+The rows are routes 11 and 12, from the clock report of the release build
+(``clocks_eco.txt`` of each revision). No run record holds them. The ten SRAMs are clocked
+one tree level ahead of the registers. At SS their clock pins arrive from 47.7 ps ahead of
+the mean to 4.1 ps behind it in the base, and from 12.7 ps ahead to 14.4 ps behind in the
+final revision.
 
 The top must balance its own registers that exchange data with the block to the block's
-mean register arrival, that is the arrival at ``clk_core`` plus the mean above. The
-Liberty views carry the insertion inside their arcs, but a tree builder at the top needs
-it as the sink delay of the block's clock pin. ``clk_reg`` reaches only the register
-port's 83 registers (82 scan flops and a synchroniser stage) and needs no balancing against
-``clk_core``, since the two are asynchronous.
+mean register arrival, counted from the clock pin. The port delays of the constraints are
+placed at the mean arrival that sign-off measures under those constraints, so that is the
+figure to balance to:
+
+============  ========  ========  ========  ========  ===============================
+revision      clock     SS        TT        FF        run
+============  ========  ========  ========  ========  ===============================
+yapok_fe_crc  clk_core  280.1 ps  212.2 ps  176.2 ps  route 12, full sign-off (probe)
+yapok_fe_crc  clk_reg   68.5 ps   50.0 ps   40.4 ps   route 12, full sign-off (probe)
+============  ========  ========  ========  ========  ===============================
+
+This is larger than the clock report's mean, on route 12 by 116.7 ps at SS and 75.0 ps at
+FF for ``clk_core``, and the cause of the difference has not been analysed. No report gives
+the base's sign-off arrival yet, and no record of route 9 gives it. The Liberty views carry
+the insertion inside their arcs, but a tree builder at the top needs it as the sink delay
+of the block's clock pin. ``clk_reg`` reaches only the register port's 83 registers (82
+scan flops and a synchroniser stage) and needs no balancing against ``clk_core``, since the
+two are asynchronous.
 
 Port budgets. The block was closed to the specification's interface timing, with every
 delay counted from the mean clock arrival at the block's port registers. The outside share
@@ -217,9 +236,10 @@ Periods are in ns. The scan ports carry nothing in functional operation and get 
 budget only so that the chain ends stay timed. The resets are asynchronous. Each enters a
 two-flop synchroniser, with its delay bounded to one core period (1.111 ns) and no hold
 check. Every path between ``clk_core`` and ``clk_reg`` is bounded the same way. The
-sign-off port skew check held the port registers of ``clk_core`` within 18.9 ps (SS) and
-16.4 ps (FF) of the mean on route 9 (full sign-off 3, on the layout that full sign-off 4
-passed), and within 18.4 ps and 13.5 ps on route 10 (full sign-off 1), against 55.6 ps.
+sign-off port skew check held the port registers of ``clk_core`` within 14.5 ps (SS),
+10.6 ps (TT) and 12.8 ps (FF) of the mean in route 12, full sign-off (probe), against
+55.6 ps. For the base the latest figures are those of route 9, 18.9 ps (SS) and
+16.4 ps (FF) (full sign-off 3, on the layout that full sign-off 4 passed).
 
 Constraints by mode. The mode files in ``constraints/`` both source
 ``yapok_fe.common.sdc``, which places the port delays at the mean clock arrival through
@@ -266,14 +286,14 @@ from ``reg_req`` to ``reg_ack``.
 ====  ======================  ======  ===============================================================
 step  register                access  value and effect
 ====  ======================  ======  ===============================================================
-1     ``ID`` (0x000)          read    0x59461800 for the base, 0x59461801 for the final revision.
+1     ``ID`` (0x000)          read    0x59461A00 for the base, 0x59461A01 for the final revision.
                                       Bits 15:8 give ``CELLS_PER_LINK`` (26)
 2     ``OUT_CREDIT_LIMIT``    write   for each output ``n``, the far end's buffer count (bits 5:0,
       (0x010+n)                       at most 63). Line rate needs at least ``ceil((14+d)/4)``, where
                                       ``d`` is the far end's round trip in cycles
 3     ``OUT_ENABLE`` (0x002)  write   0x3FF, or the outputs in use. An output may be enabled only
                                       while its far end is empty and no credit is on its way
-4     ``LINK_ENABLE``         write   0x3FF, or the links in use. Each link then announces 24
+4     ``LINK_ENABLE``         write   0x3FF, or the links in use. Each link then announces 26
       (0x001)                         credits on ``im_credit``, one a cycle, the first within three
                                       core cycles of the write
 ====  ======================  ======  ===============================================================
@@ -324,15 +344,16 @@ chains take the ``clk_core`` flip-flops cut into equal groups from west to east.
 climbs the western half of its group and comes back down the eastern half, so both of its
 ends are near the south edge.
 
-The lengths below are from the scan record (``scan_chains.txt``) of the layouts rebuilt
-from commit efe7153. Their flip-flop counts, with the three unscanned synchroniser stages,
-equal the clock pins counted by full sign-offs 4 and 1 (14,272 and 14,684).
+The lengths below are from the scan record (``scan_chains.txt``) of routes 11 and 12. With
+the three unscanned synchroniser stages they make 14,392 and 14,804 flip-flops, the
+register counts of synthesis. Route 12's full sign-off (probe) counted the same 14,804
+register clock pins.
 
 ============  ==========  =========================================  ========
 revision      scan flops  ``clk_core`` chains                        chain 12
 ============  ==========  =========================================  ========
-yapok_fe      14,269      946, except 945 in chains 0, 5 and 10      82
-yapok_fe_crc  14,681      973, except 974 in chains 3, 7, 11 and 15  82
+yapok_fe      14,389      954, except 953 in chains 0, 5 and 10      82
+yapok_fe_crc  14,801      981, except 982 in chains 3, 7, 11 and 15  82
 ============  ==========  =========================================  ========
 
 ``SDFH`` has only an inverting output, so each flip-flop inverts the chain. ``scan_out``
@@ -349,10 +370,11 @@ follow their pins. Shift timing is signed off with 4 ns outside the block on eve
 each way (the shift entries of ``[[timing.port]]`` in ``signoff/NAME.toml`` and
 ``constraints/yapok_fe.shift.sdc``).
 
-The shift simulation through every chain (``runs/verification.rst``) ran on an earlier
-routed netlist of 14,248 flip-flops and passed on all 16 chains. It has not been run on
-routes 9 and 10. Capture is neither timed nor simulated, and no test patterns are
-delivered.
+The shift simulation through every chain (``runs/verification.rst``) ran on the routed
+netlists of routes 11 and 12 among the project's checks of the release ``make signoff``.
+In both revisions all 16 chains had the lengths and inversion counts above and gave no
+error in 200 compared cycles each (``SCAN PASS``). Capture is neither timed nor simulated,
+and no test patterns are delivered.
 
 The two revisions
 -----------------
@@ -369,13 +391,16 @@ byte 63 of a cell            data                         CRC-8 trailer, checked
 ``ID`` bit 0                 0                            1
 ``IN_CRC_ERRORS`` (0x130+n)  reads 0, ignores writes      cells with a CRC mismatch on input
                                                           ``n``
-cells, routed                73,929 (route 9)             79,075 (route 10)
-utilization                  44.54%                       47.53%
-setup slack, SS              +0.043 ns (full sign-off 4)  +0.093 ns (full sign-off 1)
+cells, routed                73,841 (route 11)            79,960 (route 12)
+utilization                  44.31%                       47.80%
+sign-off run                 full sign-off 4, route 9     route 12, full sign-off (probe)
+setup slack, SS              +0.043 ns                    +0.085 ns
 hold slack, FF               +0.011 ns                    +0.011 ns
-clock-pin slew, TT           54.4 ps                      58.5 ps (at most 60)
+clock-pin slew, TT           54.4 ps                      54.9 ps (at most 60)
 ===========================  ===========================  ==================================
 
+Cells and utilization are from the targets report of the ECO stage. The base's sign-off
+figures are still those of route 9, since route 11 has no complete sign-off report yet.
 Latency is 17 to 20 cycles in both revisions, because both have the check stage.
 
 Cell trailer. In the final revision byte 63 of every cell carries a CRC-8 of bytes 0 to 62.
@@ -392,14 +417,17 @@ revision ships without the check because the line cards have not yet approved th
 format (specification, Final RTL drop).
 
 One outline. Both revisions read ``flow/floorplan_frozen.tcl`` and the same pin and
-grid scripts. ``make compare-pins`` found the pin order files of routes 9 and 10 equal line
-for line, and ``make compare-revisions COMPARE_LAYOUT=eco`` (``flow/compare_revisions.py``)
-compares the SRAM places and orientations and the power grid, which the README's table of
-targets records as equal on routes 9 and 10 (10 SRAMs, 81,484 grid wires). The final
-revision's sign-off configuration holds a ``[frozen]`` table that compares its outline,
-pins and pin order with the base's routed layout. Full sign-off 1 of route 10 ran before
-that table was added and reports the check as not applicable, so sign-off has not yet run
-it.
+grid scripts. The final revision's sign-off compares its outline, pins and pin order with
+the base's routed DEF (the ``[frozen]`` table of ``signoff/yapok_fe_crc.toml``), and on
+route 12 against route 11 it found 0 changes in each (route 12, full sign-off (probe)).
+``make compare-revisions COMPARE_LAYOUT=eco`` (``flow/compare_revisions.py``) compares the
+rest, the SRAM places and orientations and the power grid. Among the project's checks of
+the release ``make signoff`` it found routes 11 and 12 equal:
+
+::
+
+   PASS macros: 10 macros, 0 differ
+   PASS power_grid: 81484 special wires, 0 only in base, 0 only in other
 
 Hand-off views
 --------------
@@ -430,9 +458,6 @@ file                                  contents
 
 ``CORNER`` is ``slow`` (SS) or ``fast`` (FF), and ``MODE`` is ``func`` or ``shift``.
 
-The functional set (thirteen files, with the Liberty views then named ``NAME.slow.lib``
-and ``NAME.fast.lib``) was written for both revisions from routes 9 and 10
-(``runs/targets-bad-inputs.rst``). The scan shift views and the manifest came later.
 ``make readback`` and ``make readback-crc`` read the views as a top level would. For each
 corner they time the routed block at its ports with the corner's SPEF and resolved
 functional constraints, then time a top that holds the block as its abstract and Liberty
@@ -440,14 +465,22 @@ view to the same budgets, and the worst slacks of each port group must agree. Th
 check that the GDS has the abstract's outline, pin shapes and labels. The tolerance of that
 comparison is stated in ``runs/handoff-readback.rst``.
 
+The full set with its manifest was written from routes 9 and 10, and read back with a pass
+in both revisions at both corners (``runs/handoff-readback.rst``). The views of routes 11
+and 12 have not been written yet. The release ``make signoff`` writes them and reads them
+back after both sign-offs.
+
 Open points
 -----------
 
-* The ``[frozen]`` check of the final revision has not been run by a full sign-off.
-* No chip-level run has read the hand-off views. ``make readback`` is the only check of
+* Route 11 has no complete sign-off report yet, so the base's setup, hold, clock slew, port
+  skew, power and IR drop are those of route 9, and its sign-off clock arrival is not known.
+* The hand-off views of routes 11 and 12 have not been written or read back. No
+  chip-level run has read any hand-off views, and ``make readback`` is the only check of
   them as a top sees them.
-* The final revision's clock insertion is not in a committed run record (see Clocks).
-* The scan shift simulation has not been repeated on routes 9 and 10, capture is not
-  timed or simulated, and no test patterns exist.
+* The clock figures of routes 11 and 12 are in no committed run record (see Clocks), and
+  the difference between the clock report's mean arrival and sign-off's has not been
+  analysed.
+* Capture is not timed or simulated, and no test patterns exist.
 * The SRAM figures (timing, power and the IR drop that includes it) rest on the macro's
   typical-only view and the assumed 3 mW, and are estimates.
