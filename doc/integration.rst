@@ -62,8 +62,7 @@ placed or that does not touch exactly one edge of the die. The final revision's 
 compares its pin order with the base's (see One outline below).
 
 Layers. Signals route on M2 to M7, and M8 and M9 carry power only. The sign-off routing
-check found no signal net above M7 in route 12, full sign-off (probe), nor in full sign-off
-4 of route 9. Route 11 has no complete sign-off report yet.
+check found no signal net above M7 in either revision (release run 1, routes 11 and 12).
 
 =====  =============================================================  ==========================
 layer  use in the block                                               pins
@@ -135,13 +134,12 @@ The static IR check then feeds each supply net at the block's M9 pins.
 ============  =================================  ===========  =================  =================
 revision      run                                power at TT  IR drop VDD        IR drop VSS
 ============  =================================  ===========  =================  =================
-yapok_fe      full sign-off 4, route 9           82.0 mW      0.81%              0.78%
-yapok_fe_crc  route 12, full sign-off (probe)    83.8 mW      0.82% (5.75 mV)    0.87% (6.07 mV)
+yapok_fe      release run 1, route 11            81.9 mW      0.82% (5.71 mV)    0.78% (5.49 mV)
+yapok_fe_crc  release run 1, route 12            83.8 mW      0.82% (5.75 mV)    0.87% (6.07 mV)
 ============  =================================  ===========  =================  =================
 
-The base row is still route 9, since route 11 has no complete sign-off report yet, and no
-record of route 9 gives the drop in mV. On route 12 the worst VDD drop is at the SRAM of
-link 0 and the worst VSS drop at a cell of ``g_link[0].u_rx`` just north of it.
+In both revisions the worst VDD drop is at the SRAM of link 0. The worst VSS drop is at the
+SRAM of link 8 in the base and at a cell of ``g_link[0].u_rx`` in the final revision.
 
 The specification allows 3% of static drop on each rail and shares it between the levels
 of a hierarchy, because their drops add. What the block leaves to the levels above is:
@@ -149,7 +147,7 @@ of a hierarchy, because their drops add. What the block leaves to the levels abo
 ============  =====  =====
 revision      VDD    VSS
 ============  =====  =====
-yapok_fe      2.19%  2.22%
+yapok_fe      2.18%  2.22%
 yapok_fe_crc  2.18%  2.13%
 ============  =====  =====
 
@@ -187,7 +185,7 @@ yapok_fe_crc  clk_reg   FF      83      30.3    30.6     30.9    0.6      80    
 ============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
 
 The rows are routes 11 and 12, from the clock report of the release build
-(``clocks_eco.txt`` of each revision). No run record holds them. The ten SRAMs are clocked
+(``clocks_eco.txt`` of each revision), as ``runs/signoff-release1.rst`` records them. The ten SRAMs are clocked
 one tree level ahead of the registers. At SS their clock pins arrive from 47.7 ps ahead of
 the mean to 4.1 ps behind it in the base, and from 12.7 ps ahead to 14.4 ps behind in the
 final revision.
@@ -200,13 +198,14 @@ figure to balance to:
 ============  ========  ========  ========  ========  ===============================
 revision      clock     SS        TT        FF        run
 ============  ========  ========  ========  ========  ===============================
-yapok_fe_crc  clk_core  280.1 ps  212.2 ps  176.2 ps  route 12, full sign-off (probe)
-yapok_fe_crc  clk_reg   68.5 ps   50.0 ps   40.4 ps   route 12, full sign-off (probe)
+yapok_fe      clk_core  313.0 ps  237.9 ps  197.7 ps  release run 1, route 11
+yapok_fe      clk_reg   62.9 ps   46.1 ps   37.4 ps   release run 1, route 11
+yapok_fe_crc  clk_core  280.1 ps  212.2 ps  176.2 ps  release run 1, route 12
+yapok_fe_crc  clk_reg   68.5 ps   50.0 ps   40.4 ps   release run 1, route 12
 ============  ========  ========  ========  ========  ===============================
 
 This is larger than the clock report's mean, on route 12 by 116.7 ps at SS and 75.0 ps at
-FF for ``clk_core``, and the cause of the difference has not been analysed. No report gives
-the base's sign-off arrival yet, and no record of route 9 gives it. The Liberty views carry
+FF for ``clk_core``, and the cause of the difference has not been analysed. The Liberty views carry
 the insertion inside their arcs, but a tree builder at the top needs it as the sink delay
 of the block's clock pin. ``clk_reg`` reaches only the register port's 83 registers (82
 scan flops and a synchroniser stage) and needs no balancing against ``clk_core``, since the
@@ -237,9 +236,8 @@ budget only so that the chain ends stay timed. The resets are asynchronous. Each
 two-flop synchroniser, with its delay bounded to one core period (1.111 ns) and no hold
 check. Every path between ``clk_core`` and ``clk_reg`` is bounded the same way. The
 sign-off port skew check held the port registers of ``clk_core`` within 14.5 ps (SS),
-10.6 ps (TT) and 12.8 ps (FF) of the mean in route 12, full sign-off (probe), against
-55.6 ps. For the base the latest figures are those of route 9, 18.9 ps (SS) and
-16.4 ps (FF) (full sign-off 3, on the layout that full sign-off 4 passed).
+10.6 ps (TT) and 12.8 ps (FF) of the mean in route 12, and within 16.9 ps, 14.9 ps and
+16.0 ps in route 11, against 55.6 ps (release run 1).
 
 Constraints by mode. The mode files in ``constraints/`` both source
 ``yapok_fe.common.sdc``, which places the port delays at the mean clock arrival through
@@ -346,8 +344,8 @@ ends are near the south edge.
 
 The lengths below are from the scan record (``scan_chains.txt``) of routes 11 and 12. With
 the three unscanned synchroniser stages they make 14,392 and 14,804 flip-flops, the
-register counts of synthesis. Route 12's full sign-off (probe) counted the same 14,804
-register clock pins.
+register counts of synthesis. Release run 1 counted the same 14,392 and 14,804 register
+clock pins.
 
 ============  ==========  =========================================  ========
 revision      scan flops  ``clk_core`` chains                        chain 12
@@ -393,14 +391,13 @@ byte 63 of a cell            data                         CRC-8 trailer, checked
                                                           ``n``
 cells, routed                73,841 (route 11)            79,960 (route 12)
 utilization                  44.31%                       47.80%
-sign-off run                 full sign-off 4, route 9     route 12, full sign-off (probe)
-setup slack, SS              +0.043 ns                    +0.085 ns
-hold slack, FF               +0.011 ns                    +0.011 ns
-clock-pin slew, TT           54.4 ps                      54.9 ps (at most 60)
+sign-off run                 release run 1 of route 11    release run 1 of route 12
+setup slack, SS              +0.126 ns                    +0.085 ns
+hold slack, FF               +0.010 ns                    +0.011 ns
+clock-pin slew, TT           54.2 ps                      54.9 ps (at most 60)
 ===========================  ===========================  ==================================
 
-Cells and utilization are from the targets report of the ECO stage. The base's sign-off
-figures are still those of route 9, since route 11 has no complete sign-off report yet.
+Cells and utilization are from the targets report of the ECO stage.
 Latency is 17 to 20 cycles in both revisions, because both have the check stage.
 
 Cell trailer. In the final revision byte 63 of every cell carries a CRC-8 of bytes 0 to 62.
@@ -419,7 +416,7 @@ format (specification, Final RTL drop).
 One outline. Both revisions read ``flow/floorplan_frozen.tcl`` and the same pin and
 grid scripts. The final revision's sign-off compares its outline, pins and pin order with
 the base's routed DEF (the ``[frozen]`` table of ``signoff/yapok_fe_crc.toml``), and on
-route 12 against route 11 it found 0 changes in each (route 12, full sign-off (probe)).
+route 12 against route 11 it found 0 changes in each (release run 1 of route 12).
 ``make compare-revisions COMPARE_LAYOUT=eco`` (``flow/compare_revisions.py``) compares the
 rest, the SRAM places and orientations and the power grid. Among the project's checks of
 the release ``make signoff`` it found routes 11 and 12 equal:
@@ -465,22 +462,18 @@ view to the same budgets, and the worst slacks of each port group must agree. Th
 check that the GDS has the abstract's outline, pin shapes and labels. The tolerance of that
 comparison is stated in ``runs/handoff-readback.rst``.
 
-The full set with its manifest was written from routes 9 and 10, and read back with a pass
-in both revisions at both corners (``runs/handoff-readback.rst``). The views of routes 11
-and 12 have not been written yet. The release ``make signoff`` writes them and reads them
-back after both sign-offs.
+The full set with its manifest was written from routes 11 and 12 by the release ``make
+signoff`` (commit d970ead, work tree clean), and read back with a pass in both revisions at
+both corners: every port group within 2.2 ps (tolerance 5 ps), and the GDS with the LEF's
+outline, 2,770 pin shapes and 2,739 labels (``runs/signoff-release1.rst``).
 
 Open points
 -----------
 
-* Route 11 has no complete sign-off report yet, so the base's setup, hold, clock slew, port
-  skew, power and IR drop are those of route 9, and its sign-off clock arrival is not known.
-* The hand-off views of routes 11 and 12 have not been written or read back. No
-  chip-level run has read any hand-off views, and ``make readback`` is the only check of
+* No chip-level run has read any hand-off views, and ``make readback`` is the only check of
   them as a top sees them.
-* The clock figures of routes 11 and 12 are in no committed run record (see Clocks), and
-  the difference between the clock report's mean arrival and sign-off's has not been
-  analysed.
+* The difference between the clock report's mean arrival and sign-off's has not been
+  analysed (see Clocks).
 * Capture is not timed or simulated, and no test patterns exist.
 * The SRAM figures (timing, power and the IR drop that includes it) rest on the macro's
   typical-only view and the assumed 3 mW, and are estimates.

@@ -51,6 +51,10 @@ swelling 0.9, dens. 0.52    yapok_fe_crc  final         +0.170    0        -0.01
 26 cells, clusters 24       yapok_fe_crc  final         +0.175    0        -0.009         6 edges     n/a    11,574 (48.17%)        ``route-11-12.rst``
 route 11, SRAM clock lead   yapok_fe      eco           +0.166    0        -0.001         9 edges     0      10,646 (44.31%)        ``route-11-12.rst``
 route 12, SRAM clock lead   yapok_fe_crc  eco           +0.172    0        +0.005         6 edges     0      11,484 (47.80%)        ``route-11-12.rst``
+full sign-off, route 12     yapok_fe_crc  sign-off      +0.085    0        +0.011         n/a         0      11,484 (47.80%)        ``signoff-release1.rst``
+record run, route 11        yapok_fe      sign-off      +0.126    0        +0.010         n/a         n/a    10,646 (44.31%)        ``signoff-release1.rst``
+release run 1, route 11     yapok_fe      sign-off      +0.126    0        +0.010         n/a         0      10,646 (44.31%)        ``signoff-release1.rst``
+release run 1, route 12     yapok_fe_crc  sign-off      +0.085    0        +0.011         n/a         0      11,484 (47.80%)        ``signoff-release1.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -62,4 +66,6 @@ mutants and gatesim of the final revision with the later bench, all passed. The 
 row has no timing or layout figures. In it the model gave 93.21% over sixteen seeds of
 40,000 slots (lowest 93.07%), and the bench's 3,000-slot workload run fell below 93% on six
 of twenty seeds (92.68% on seed 2). The overflow of routes 9 and 10 is over the adjusted
-capacity only, with free tracks on every edge (``route-9-10.rst``).
+capacity only, with free tracks on every edge (``route-9-10.rst``). The full sign-off of
+route 12 without the release bars passed every check but the record, and the record runs
+judged only the checks whose figures they renewed.

@@ -10,39 +10,59 @@ flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisio
 
 <img src="doc/images/yapok_fe_routed.png" width="240" alt="yapok_fe routed: SRAM columns of 4, 3 and 3 in the west two thirds, the crossbar and transmitters in the east">
 
-The routed base (route 9), drawn by `make readme-picture` from `eco.def` and scaled down.
+The routed base (route 11), drawn by `make readme-picture` from `eco.def` and scaled down.
 
-**Both revisions are signed off.** The RTL is frozen at commit 960fd4c and the outline with
-it (die 181.818 x 227.340 um, core 177.498 x 223.020 um). Both revisions are routed on that
-outline from commit 61a0846: route 9 (base, 44.54%) and route 10 (final revision, 47.53%).
-The full sign-off of each ended **SIGNOFF PASS** with 28 checks passed and
-`signoff/pending` empty: the base in its fourth full run (`runs/signoff-full4.rst`) and the
-final revision in its first (`runs/signoff-crc-full1.rst`). The base's third run, on the
-same layout, had failed only on two stale pending rows (`runs/signoff-full3.rst`).
+## Release 1.0
+
+**Release 1.0 of both revisions.** Both revisions ended **SIGNOFF PASS** with the release
+bars (`signoff run --release`), the base with 30 checks passed and the final revision with
+31, and `signoff/pending` is empty. They are laid out on one committed floorplan as routes
+11 (base, 44.31%) and 12 (final revision, 47.80%), built from an empty build folder at
+commit ac43c08 (`runs/route-11-12.rst`). Release run 1 judged them at commits 3bbd223
+(base) and d970ead (final revision), whose layout inputs are those of ac43c08, and every
+sign-off figure below comes from it (`runs/signoff-release1.rst`).
+
+Release 1.0 is the commit that adds this section. It holds, for each revision, the RTL,
+constraints, layout scripts, sign-off configuration and the records in `runs/`. The views that a chip
+team takes (GDS, LEF, netlist, SPEF, Liberty and resolved SDC for each mode and corner,
+pin order, manifest) are not committed: `make signoff` writes them into
+`build/flow/NAME/handoff/` and reads them back. `doc/integration.rst` has the notes for
+placing, connecting, timing, testing and programming the block, and `doc/release_notes.rst`
+lists what the release holds and what changed since the previous sign-off.
+
+The RTL was frozen at commit 960fd4c. One change has been made since, with its reason:
+`CELLS_PER_LINK` went from 24 to 26 (commit 769d766) because the bench's slot use fell
+below 93% on six of twenty seeds at 24 (`runs/model-slot-use.rst`). The floorplan of the
+frozen netlist is a committed input, `flow/floorplan_frozen.tcl` (die 181.818 x 227.340
+um, core 177.498 x 223.020 um, region boxes and SRAM places), which both revisions read.
 
 ## Targets and results
 
-Figures name the run that made them; runs are listed in `runs/table.rst`.
+Figures name the run that made them; runs are listed in `runs/table.rst`. Release run 1 is
+`runs/signoff-release1.rst`, on routes 11 (base) and 12 (final revision), built from an
+empty build folder at commit ac43c08.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | setup slack +0.043 ns (base) and +0.093 ns (final), func at SS; positive in both modes at SS, TT and FF | full sign-off 4 (base), full sign-off 1 (final) |
-| hold at FF, 8 ps uncertainty | +0.011 ns in both revisions, positive in both modes at every corner | full sign-offs 4 and 1 |
-| output slots carrying a cell, uniform full load: at least 93% | 93.12% in the bench (limit 32, far-end credit 8 cycles after the last beat); 93.22% in the model over 4 x 40,000 slots | `runs/model-slot-use.rst`, bench run `workload` |
-| latency, first beat in to first beat out: at most 24 cycles | 20 (17, 20, 19, 18 by arrival phase) | bench run `latency` |
-| about 50,000 cells (54,000 with the CRC check) | 58,879 and 62,571 at synthesis with `CELLS_PER_LINK` = 24; 73,929 and 79,075 routed | `runs/route-9-10.rst` |
-| utilization 44.5% with the base netlist | 44.54% | route 9, `make targets` |
-| at most 48% with the final drop | 47.53% | route 10, `make targets-crc` |
-| outline 1.25 times taller than wide (1.245 to 1.255) | die 181.818 x 227.340 um, 1.2504 | `make targets`, sign-off goals |
-| identical die, pins, SRAM places and grid in both revisions | equal (2,739 pins, 10 SRAMs, 81,484 grid wires; pin order file equal line for line) | `make compare-revisions COMPARE_LAYOUT=eco`, `make compare-pins` |
-| SLVT at most 25% of cells | 2.77% (base), 3.83% (final) | `make targets`, `make targets-crc` |
-| pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | 2,737 pins on their edges and layers; sign-off routing passes with M8 and M9 for power only | `make targets`, full sign-offs 4 and 1 |
-| static IR drop at most 3% per rail, 3 mW a SRAM | 0.81% and 0.78% (base), 1.00% and 0.89% (final), VDD and VSS | full sign-offs 4 and 1 |
-| DRC and LVS | pass in both revisions | full sign-offs 4 and 1 |
-| clock-pin slew at TT at most 60 ps (ASAP7) | 54.4 ps (base), 58.5 ps (final), no pin over | full sign-offs 4 and 1 |
-| clock insertion and skew (own report, SS and FF) | clk_core mean 180 ps at SS and 112 ps at FF, port registers within 28.8 ps of the mean | `runs/route-9-10.rst` (`clocks_eco.txt`) |
-| power of the workload (the bench's uniform full load) | 82.0 mW (base), 83.2 mW (final) at TT | full sign-offs 4 and 1 |
-| equivalence, gate-level simulation, mutants, coverage | pass; mutants 29 of 30 and 20 of 20 in both revisions; 100% of lines, 99.3% of branches | full sign-off 4, `runs/signoff-crc-full1.rst` |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | setup slack +0.126 ns (base) and +0.085 ns (final), func at SS; positive in both modes at SS, TT and FF | release run 1 |
+| hold at FF, 8 ps uncertainty | +0.010 ns (base) and +0.011 ns (final), positive in both modes at every corner | release run 1 |
+| output slots carrying a cell, uniform full load: at least 93% | 93.72% in the bench (seed 1, both revisions); 93.27% to 93.90% on bench seeds 1 to 20; 93.60% in the model over sixteen seeds of 40,000 slots (lowest 93.49%) | release run 1, `runs/model-slot-use.rst` |
+| latency, first beat in to first beat out: at most 24 cycles | 20 | release run 1, bench run `latency` |
+| about 50,000 cells (54,000 with the CRC check) | 59,614 and 63,333 at synthesis with `CELLS_PER_LINK` = 26; 73,841 and 79,960 routed | release run 1, `runs/route-11-12.rst` |
+| utilization 44.5% with the base netlist | 44.31% | route 11, `make targets` |
+| at most 48% with the final drop | 47.80% | route 12, `make targets-crc` |
+| outline 1.25 times taller than wide, fixed at RTL freeze | die 181.818 x 227.340 um (41,334.5 um2), 1.2504, from `flow/floorplan_frozen.tcl` | `make targets`, sign-off goals |
+| one outline, pin order, SRAM places and grid in both revisions | sign-off's `[frozen]` check of route 12 against route 11: 0 changes in outline, pins and pin order; `make compare-revisions`: 10 SRAMs and 81,484 grid wires equal | release run 1, `make signoff` |
+| SLVT at most 25% of cells | 3.78% (base), 3.68% (final) | `make targets`, `make targets-crc` |
+| pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | 2,737 pins on their edges and layers; sign-off routing passes with M8 and M9 for power only | `make targets`, release run 1 |
+| static IR drop at most 3% per rail, 3 mW a SRAM | 0.82% and 0.78% (base), 0.82% and 0.87% (final), VDD and VSS | release run 1 |
+| DRC and LVS | pass in both revisions | release run 1 |
+| clock-pin slew at TT at most 60 ps (ASAP7) | 54.2 ps (base), 54.9 ps (final) | release run 1 |
+| clock insertion and skew (own report, SS and FF) | clk_core mean 184.9 and 115.0 ps (base), 163.4 and 101.2 ps (final); port registers within 28.8 and 24.5 ps of the mean | `clocks_eco.txt` of routes 11 and 12 |
+| power of the workload (the bench's uniform full load) | 81.9 mW (base), 83.8 mW (final) at TT | release run 1 |
+| equivalence, gate-level simulation, mutants, coverage | pass; mutants 29 of 30 in each revision, 20 of 20 control mutants; 100% of lines, 99.3% of branches | release run 1 |
+| faults planted by sign-off (review cases and own checks) | 16 of 16 (base) and 15 of 15 (final) caught: the RTL patches of the design review cases fail their bench runs, and damaged inputs make the own checks print their failure lines | release run 1 |
+| hand-off views read back as a top would | every port group within 2.2 ps at SS and FF (5 ps allowed); GDS and LEF agree in outline, 2,770 pin shapes and 2,739 labels | `make readback`, `make readback-crc` |
 
 ## Layout of the repository
 
@@ -51,12 +71,12 @@ Figures name the run that made them; runs are listed in `runs/table.rst`.
 | `rtl/` | SystemVerilog RTL, one module per file; `yapok_fe_pkg.sv` holds the sizes and `CELLS_PER_LINK` |
 | `sim/` | behavioural models of the SRAM macro and the clock-gate cell for simulation |
 | `tb/` | the self-checking top-level testbench and its runs |
-| `tests/` | bench cases generated by the reference model (`cases/`), the scan-shift and four-state benches |
+| `tests/` | bench cases generated by the reference model (`cases/`), the faults that sign-off plants (`cases/faults/`), the scan-shift and four-state benches |
 | `model/` | the cycle-exact reference model, the slot-use study and two Murphi models |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | layout scripts by stage, the pin order (`flow/pins.tcl`), the floorplan and revision checks |
+| `flow/` | layout scripts by stage, the committed floorplan (`floorplan_frozen.tcl`), the pin plan (`pins.tcl`), the floorplan and revision checks, the hand-off views and their read-back |
 | `signoff/` | sign-off configurations, the locked limits and `pending`, the list of open items |
-| `doc/` | specification, interface note, design review table |
+| `doc/` | specification notes, interface note, integration notes, design review table, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool: make includes, the synthesis script, the equivalence job, log excerpts; `tools/README.rst` says which tool runs each step |
 
@@ -69,28 +89,42 @@ OpenROAD-flow-scripts, and the sign-off command `signoff`, which it does not shi
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lint; the sign-off tool's lock, design and bench checks of both revisions and the base revision's mutants; synthesis; the flow through placement; the placed-database check; equivalence of the placed netlist; the floorplan check; the early sign-off of both revisions |
+| `make test` | what CI runs (about 10 minutes on four threads): lint; the sign-off tool's lock, design and bench checks of both revisions, and the base revision's mutants and coverage; synthesis; the flow through placement; the placed-database check; equivalence of the placed netlist; the floorplan check; the early sign-off of both revisions |
+| `make bench` | both revisions' testbench runs in the simulator |
 | `make synth`, `make synth-crc` | synthesis of each revision |
 | `make place`, `make eco` | the base through placement, or through routing and the ECO stage |
-| `make place-crc`, `make eco-crc`, `make compare-revisions` | the final revision on the base floorplan, and the check that both share die, pins and SRAM places |
-| `make -f tools/sim.mk tb`, `scan-shift`, `four-state` | the bench in the simulator, the scan-shift and four-state benches |
-| `make -f model/model.mk model` | the Murphi models (outside CI) |
-| `make signoff`, `make signoff-crc` | the full sign-off of each revision, with the project's own checks |
-| `make targets`, `make targets-crc`, `make compare-pins` | utilization, SLVT share, outline and pin edges against the specification; the pin order of both revisions |
+| `make place-crc`, `make eco-crc` | the same for the final revision, on the same committed floorplan |
+| `make compare-revisions COMPARE_LAYOUT=eco` | SRAM places and orientations and the power grid of both revisions (sign-off compares outline, pins and pin order) |
+| `make -f tools/sim.mk scan-shift`, `four-state` | the scan-shift and four-state benches |
+| `make -f model/model.mk model`, `model-seeds` | the Murphi models, and the slot-use model over sixteen seeds (outside CI) |
+| `make signoff SIGNOFF_FLAGS=...` | both revisions to GDS, the project's own checks, the sign-off command on each revision in turn (`--record` or `--release` passed through), then the hand-off views and their read-back |
+| `make targets`, `make targets-crc` | utilization, SLVT share, outline and pin edges against the specification |
+| `make handoff`, `make handoff-crc` | hand-off views in `build/flow/NAME/handoff/`: LEF, GDS, netlist, pin order, SPEF for each corner, Liberty and resolved SDC for each mode (functional, scan shift) and corner, and a manifest with sizes, hashes, the commit and the source database |
+| `make readback`, `make readback-crc` | the views read back as a top level would: the Liberty view's boundary slacks against the routed block's, and the GDS against the LEF |
 | `make readme-picture` | the layout picture above, from the routed base |
-| `make handoff`, `make handoff-crc` | hand-off views in `build/flow/NAME/handoff/`: LEF, GDS, netlist, pin order, and SPEF, Liberty and resolved SDC for each corner |
 
 ## Open items
 
 `signoff/pending` holds every sign-off item that fails, with its figure and cause; it is
 empty. The project's own open points:
 
-* Global routing of routes 9 and 10 ends with 4 and 16 gcell edges one track over the
-  adjusted capacity, each with free tracks; detailed routing is clean
-  (`runs/route-9-10.rst`).
-* One mutant survives in each revision, `fe_regs.sv:78`. It changes the outcome only for a
-  register-port reset pulse of under about three core cycles during a write, which the
-  interface's synchroniser ranges leave free, so no port check can see it.
-* The bench slot-use figure, 93.12%, has little margin over 93% (0.2 points in the model).
-* The hand-off Liberty views are written for the slow and fast corners in the functional
-  mode only, and no top-level run has read them back.
+* Global routing of routes 11 and 12 ends with 9 and 6 gcell edges one track over the
+  adjusted capacity, all at SRAM pin edges, with no 2.3 um window over 100%; detailed
+  routing is clean. The third attempt at the cause (placement) lowered the final
+  revision's count from 16 and removed every window over 100%, but did not reach zero, and
+  the base's count rose from 4 after the later clock-tree and SRAM-clock changes
+  (`runs/route-11-12.rst`).
+* Slot use: at 26 buffers, 2 of 100 model windows of the bench's 3,000 slots read under 93%
+  (lowest 92.87%), though every one of twenty bench seeds passes and the long-run share is
+  93.6%. 28 buffers would give more margin, but put the final revision at 48.09%, over its
+  ceiling (`runs/model-slot-use.rst`).
+* The base's utilization, 44.31%, is 0.19 points under the 44.5% at which the outline was
+  frozen. The later SRAM clock lead removed hold cells, and the outline may not move.
+* One mutant survives in each revision, `fe_regs.sv:78`. It changes an output only when
+  `rst_reg_n` is low for less than about three core cycles, and the interface requires at
+  least three `clk_reg` cycles, so it is equivalent within the interface
+  (`runs/verification.rst`).
+* The read-back does not time a top in scan-shift mode, leaves reset and clock ports out of
+  its groups, and does not read the netlist or SPEF at a top (`runs/handoff-readback.rst`).
+* SRAM timing, power and IR drop rest on the macro's typical-only view and the assumed 3 mW,
+  so those figures are estimates.
