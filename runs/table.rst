@@ -51,6 +51,10 @@ swelling 0.9, dens. 0.52    yapok_fe_crc  final         +0.170    0        -0.01
 26 cells, clusters 24       yapok_fe_crc  final         +0.175    0        -0.009         6 edges     n/a    11,574 (48.17%)        ``route-11-12.rst``
 route 11, SRAM clock lead   yapok_fe      eco           +0.166    0        -0.001         9 edges     0      10,646 (44.31%)        ``route-11-12.rst``
 route 12, SRAM clock lead   yapok_fe_crc  eco           +0.172    0        +0.005         6 edges     0      11,484 (47.80%)        ``route-11-12.rst``
+faults only, 26 cells       yapok_fe      sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``verification.rst``
+faults only, 26 cells       yapok_fe_crc  sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``verification.rst``
+release with --record       both          sign-off      refused   n/a      n/a            n/a         n/a    n/a                    ``signoff-release1.rst``
+release 1, first start      yapok_fe      sign-off      stopped   n/a      n/a            n/a         n/a    n/a                    ``signoff-release1.rst``
 full sign-off, route 12     yapok_fe_crc  sign-off      +0.085    0        +0.011         n/a         0      11,484 (47.80%)        ``signoff-release1.rst``
 record run, route 11        yapok_fe      sign-off      +0.126    0        +0.010         n/a         n/a    10,646 (44.31%)        ``signoff-release1.rst``
 release run 1, route 11     yapok_fe      sign-off      +0.126    0        +0.010         n/a         0      10,646 (44.31%)        ``signoff-release1.rst``
@@ -68,4 +72,8 @@ row has no timing or layout figures. In it the model gave 93.21% over sixteen se
 of twenty seeds (92.68% on seed 2). The overflow of routes 9 and 10 is over the adjusted
 capacity only, with free tracks on every edge (``route-9-10.rst``). The full sign-off of
 route 12 without the release bars passed every check but the record, and the record runs
-judged only the checks whose figures they renewed.
+judged only the checks whose figures they renewed. The faults-only runs failed one fault
+each (the floorplan check printed nothing on failure, fixed since). The release run with
+``--record`` was refused by the sign-off command, and the first start of the base's release
+run was stopped after five minutes because its clone had no locked files beside it (lock
+N/A).
