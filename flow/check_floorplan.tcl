@@ -69,16 +69,25 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $sram_area)}]
-set frozen [expr {[info exists utilization_frozen] && $utilization_frozen}]
-if {$frozen} {
-  set low  [expr {100 * [lindex $utilization_band 0]}]
-  set high [expr {100 * [lindex $utilization_band 1]}]
+
+# The band holds whenever the committed outline is laid out, that is unless
+# FLOW_FROZEN=derive. The settings' utilization_frozen flag is not read.
+if {$frozen_floorplan ne ""} {
+  lassign $utilization_band low high
+  # The final revision routes up to the 48% ceiling rather than the base's 44.5%,
+  # so its top is that ceiling over the growth still to come after placement
+  # (area_growth without its placement repair share of 1.05), 44.41%.
+  if {$design eq "yapok_fe_crc"} {
+    set high [expr {min($high, $utilization_ceiling * 1.05 / $area_growth)}]
+  }
 } else {
   set low 0.0
-  set high [expr {100 * $utilization_ceiling}]
+  set high $utilization_ceiling
 }
+set low  [expr {100 * $low}]
+set high [expr {100 * $high}]
 result [expr {$utilization >= $low && $utilization <= $high}] utilization \
-  [format "%.2f%% of core less SRAMs (%.1f / %.1f um2), allowed %.1f to %.1f%%" \
+  [format "%.2f%% of core less SRAMs (%.1f / %.1f um2), allowed %.2f to %.2f%%" \
     $utilization $cell_area [expr {$core_area - $sram_area}] $low $high]
 
 # SRAMS

@@ -146,7 +146,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.sha256 $(FLOW_DIR)/placed.def
 
 # CHECK
 check-floorplan: $(FLOW_DIR)/placed.def
-	@status=0; FLOW_CHECK_DEF=$< $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
+	@status=0; FLOW_CHECK_DEF=$< $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1 || status=$$?; \
 	  grep -v '^\[INFO ODB' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
