@@ -7,7 +7,7 @@ export FLOW_DESIGN = $(DESIGN)
 export FLOW_OUT = $(FLOW_DIR)
 export FLOW_THREADS = $(THREADS)
 
-.PHONY: scan-chain-cut reset-dropped pin-off-edge sram-moved grid-wire-dropped
+.PHONY: scan-chain-cut reset-dropped pin-off-edge sram-moved grid-wire-dropped cells-removed
 
 # ROUTED NETLIST
 CHAIN ?= 12
@@ -43,3 +43,24 @@ sram-moved:
 
 grid-wire-dropped:
 	python3 tests/cases/faults/edit_def.py $(FLOW_DIR)/$(STAGE).def --drop-wire $(NET) --layer $(LAYER)
+
+# Every cell of the given masters leaves the DEF, with its pins on the nets, so the
+# DEF still reads and only the cell area falls.
+CELLS ?= OA332x1_ASAP7_75t_R
+
+cells-removed:
+	awk -v cells='$(CELLS)' ' \
+	  BEGIN { split(cells, list, " "); for (i in list) wanted[list[i]] = 1 } \
+	  NR == FNR { if ($$1 == "-" && ($$3 in wanted)) { removed[$$2] = 1; count++ } next } \
+	  /^COMPONENTS / { print "COMPONENTS", $$2 - count, ";"; section = "COMPONENTS"; next } \
+	  /^NETS / { print; section = "NETS"; next } \
+	  /^END / { section = "" } \
+	  section == "COMPONENTS" && $$1 == "-" && ($$2 in removed) { next } \
+	  section == "NETS" { \
+	    line = "   "; \
+	    for (i = 1; i <= NF; i++) { if ($$i == "(" && ($$(i + 1) in removed)) i += 3; else line = line " " $$i } \
+	    $$0 = line } \
+	  { print } \
+	  END { print count " cells removed" > "/dev/stderr"; if (count == 0) exit 1 }' \
+	  $(FLOW_DIR)/$(STAGE).def $(FLOW_DIR)/$(STAGE).def > $(FLOW_DIR)/$(STAGE).cut.def
+	mv $(FLOW_DIR)/$(STAGE).cut.def $(FLOW_DIR)/$(STAGE).def
