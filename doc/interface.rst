@@ -89,9 +89,23 @@ give the destination output module. The block does not change a cell: the four b
 leave on ``om_data`` exactly as they arrived.
 
 In the final revision (``yapok_fe_crc``), byte 63 carries a CRC-8 of bytes 0 to 62. The
-polynomial is x^8 + x^2 + x + 1 (0x07), the initial value is 0, and there is no reflection
-and no final inversion. Bytes are taken in order from byte 0, each with its most
-significant bit first. In the base revision byte 63 is ordinary data.
+polynomial is x^8 + x^2 + x + 1 (0x07), and there is no reflection and no final inversion.
+Bytes are taken in order from byte 0, each with its most significant bit first. The CRC
+register is preset before byte 0 as the table below gives for each release of the final
+revision. Release 1.1 changed the preset to all ones, so that a cell of zeros from a link
+stuck low fails the check. In both releases a good cell leaves a remainder of zero over all
+64 bytes. In the base revision byte 63 is ordinary data.
+
+=======  ======  =============================  ==================================
+release  preset  CRC of ASCII ``123456789``     byte 63 after 63 bytes of zero
+=======  ======  =============================  ==================================
+1.0      0x00    0xF4                           0x00
+1.1      0xFF    0xFB                           0x9C
+=======  ======  =============================  ==================================
+
+The single byte 0x00 can be checked by hand. From a preset of 0 its CRC is 0x00. From
+0xFF the register takes the values 0xF9, 0xF5, 0xED, 0xDD, 0xBD, 0x7D, 0xFA and 0xF3 over
+the eight bits, so its CRC is 0xF3.
 
 Input-module links
 ------------------
