@@ -8,7 +8,7 @@ THREADS ?= 4
 RTL_FILES := rtl/yapok_fe_pkg.sv $(filter-out rtl/yapok_fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all help test ci ci-layout lint bench signoff signoff-crc early check-place equiv-place clean
+.PHONY: all help test ci ci-layout lint bench signoff signoff-crc signoff-preset early check-place equiv-place clean
 
 all: bench synth place
 
@@ -20,7 +20,9 @@ help:
 	@echo "make model        the Murphi models (outside CI)"
 	@echo "make synth        synthesis of yapok_fe (synth-crc for yapok_fe_crc)"
 	@echo "make place        floorplan, grid, scan, placement"
-	@echo "make signoff      the full sign-off of both revisions"
+	@echo "make crc-preset   release 1.1: the CRC preset ECO on route 12 (crc-preset-src, -synth"
+	@echo "                  and -bench for the patched copy of the checkout)"
+	@echo "make signoff      the full sign-off of both revisions and of the preset ECO"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a fresh
@@ -50,6 +52,8 @@ lint:
 -include tools/pnr.mk
 -include model/model.mk
 -include flow/flow.mk
+-include eco/crc_preset/copy.mk
+-include eco/crc_preset/layout.mk
 
 # CI LAYOUT CHECKS
 # The placed design against its constraints, macros and supplies. A constraint that matches
@@ -76,50 +80,68 @@ equiv-place: $(BUILD)/flow/yapok_fe/place.v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS="scan_en: 0, scan_mode: 0"
 
 # SIGN-OFF
-# Each revision is rebuilt to its ECO layout first, then the project's own checks run:
-# floorplan, revision compare, targets, scan shift and four-state. The sign-off command
-# judges each revision in turn, since two runs side by side exceed the machine's memory.
-# The hand-off views are written and read back last. SIGNOFF_FLAGS passes --record or
-# --release to both sign-off runs.
+# Each revision is rebuilt to its ECO layout first, and release 1.1's preset ECO is made
+# on route 12. Then the project's own checks run: floorplan, revision compare, targets,
+# scan shift and four-state. The sign-off command judges each configuration in turn,
+# since two runs side by side come close to the machine's memory. The hand-off views
+# are written and read back last. SIGNOFF_FLAGS passes --record or --release to every
+# sign-off run.
 SIGNOFF_FLAGS ?=
+PRESET_SCAN = SCAN_DESIGN=yapok_fe_crc_preset SCAN_NETLIST=$(BUILD)/flow/yapok_fe_crc_preset/preset.v \
+  SCAN_RECORD=$(BUILD)/flow/yapok_fe_crc/scan_chains.txt
 signoff: synth synth-crc
 	$(MAKE) eco
 	$(MAKE) eco-crc
+	$(MAKE) crc-preset-synth
+	$(MAKE) crc-preset
 	$(MAKE) check-floorplan compare-revisions COMPARE_LAYOUT=eco
-	$(MAKE) targets targets-crc
+	$(MAKE) targets targets-crc targets-preset
 	$(MAKE) -f tools/sim.mk scan-shift four-state
 	$(MAKE) -f tools/sim.mk scan-shift four-state SCAN_DESIGN=yapok_fe_crc REVISION=crc
+	$(MAKE) -f tools/sim.mk scan-shift $(PRESET_SCAN)
 	signoff run signoff/yapok_fe.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe
 	signoff run signoff/yapok_fe_crc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc
-	$(MAKE) handoff handoff-crc
-	$(MAKE) readback readback-crc
+	signoff run signoff/yapok_fe_crc_preset.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc_preset
+	$(MAKE) handoff handoff-crc handoff-preset
+	$(MAKE) readback readback-crc readback-preset
 
 signoff-crc: synth-crc
 	$(MAKE) eco
 	$(MAKE) eco-crc
 	signoff run signoff/yapok_fe_crc.toml --out $(BUILD)/signoff/yapok_fe_crc
 
+signoff-preset: synth-crc
+	$(MAKE) eco
+	$(MAKE) eco-crc
+	$(MAKE) crc-preset-synth
+	$(MAKE) crc-preset
+	signoff run signoff/yapok_fe_crc_preset.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc_preset
+
 early: $(BUILD)/flow/yapok_fe/placed.def
 	signoff run signoff/yapok_fe.toml --early $<
 
 # CI
-# The function checks of both revisions run beside the layout steps. Mutants take about seven
-# minutes a revision, so CI draws them and measures coverage in the base revision, which
-# holds every unit but the CRC check; make signoff-crc covers the final revision's. Each
-# sign-off run gets its own folder, since a run empties the folder it writes.
+# The function checks of both revisions and of release 1.1's patched copy run beside the
+# layout steps. Mutants take about seven minutes a revision, so CI draws them and measures
+# coverage in the base revision, which holds every unit but the CRC check; make signoff-crc
+# covers the final revision's. Each sign-off run gets its own folder, since a run empties
+# the folder it writes.
 CI_DIR = $(BUILD)/ci
 test ci:
 	@mkdir -p $(CI_DIR)
 	$(MAKE) lint
+	$(MAKE) crc-preset-src
 	signoff run signoff/yapok_fe.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/yapok_fe \
 	  > $(CI_DIR)/function-yapok_fe.log 2>&1 & base=$$!; \
 	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc \
 	  > $(CI_DIR)/function-yapok_fe_crc.log 2>&1 & crc=$$!; \
+	signoff run signoff/yapok_fe_crc_preset.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc_preset \
+	  > $(CI_DIR)/function-yapok_fe_crc_preset.log 2>&1 & preset=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
-	wait $$base; base=$$?; wait $$crc; crc=$$?; \
-	cat $(CI_DIR)/function-yapok_fe.log $(CI_DIR)/function-yapok_fe_crc.log; \
-	echo "function checks: yapok_fe exit $$base, yapok_fe_crc exit $$crc; layout exit $$layout"; \
-	test $$base = 0 && test $$crc = 0 && test $$layout = 0
+	wait $$base; base=$$?; wait $$crc; crc=$$?; wait $$preset; preset=$$?; \
+	cat $(CI_DIR)/function-yapok_fe.log $(CI_DIR)/function-yapok_fe_crc.log $(CI_DIR)/function-yapok_fe_crc_preset.log; \
+	echo "function checks: yapok_fe exit $$base, yapok_fe_crc exit $$crc, yapok_fe_crc_preset exit $$preset; layout exit $$layout"; \
+	test $$base = 0 && test $$crc = 0 && test $$preset = 0 && test $$layout = 0
 
 # The final revision's early run reads its netlist, so it starts once synthesis is done.
 ci-layout:

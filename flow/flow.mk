@@ -41,6 +41,7 @@ floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place_report.txt $(FLOW_DIR)/place.png
 early-def: $(FLOW_DIR)/placed.def
 
+$(FLOW_DIR)/floorplan.sha256: | $(FLOW_NETLIST)
 $(FLOW_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ echo "die width '$(FLOW_DIE_WIDTH)', frozen floorplan '$(FLOW_FROZEN)'"; \
@@ -174,6 +175,8 @@ compare-revisions:
 
 # TARGETS AND HAND-OFF
 # These read the database of the ECO stage, and rebuild it first when it is out of date.
+# The preset ECO of the final revision names its own last stage.
+FLOW_HANDOFF_STAGE ?= eco
 # The read-back reads the views as they stand: run 'make handoff readback'.
 FLOW_HANDOFF ?= $(FLOW_DIR)/handoff
 FLOW_READBACK = $(dir $(FLOW_HANDOFF))readback
@@ -188,10 +191,10 @@ FLOW_HANDOFF_VIEWS = $(FLOW_DESIGN).lef $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FL
 .PHONY: targets targets-crc pins pins-crc handoff handoff-crc readback readback-crc
 
 # Utilization, threshold mix, outline and pin edges, against the specification.
-targets: $(FLOW_DIR)/eco.odb
+targets: $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).odb
 	@echo "flow: targets of $(FLOW_DESIGN)"
 	@mkdir -p $(FLOW_DIR) && rm -f $(FLOW_DIR)/targets.txt
-	@status=0; FLOW_REPORT_STAGE=eco $(PNR) $(PNR_FLAGS) flow/report_targets.tcl > $(FLOW_DIR)/targets.log 2>&1 \
+	@status=0; FLOW_REPORT_STAGE=$(FLOW_HANDOFF_STAGE) $(PNR) $(PNR_FLAGS) flow/report_targets.tcl > $(FLOW_DIR)/targets.log 2>&1 \
 	  || status=$$?; \
 	  if ! grep -q '^report_targets: ' $(FLOW_DIR)/targets.txt 2>/dev/null; then \
 	    tail -n 20 $(FLOW_DIR)/targets.log; echo "flow: no complete report in $(FLOW_DIR)/targets.txt"; exit 1; fi; \
@@ -201,10 +204,10 @@ targets-crc:
 	$(MAKE) targets $(FLOW_CRC)
 
 # Pin order, one line a pin along each edge.
-pins: $(FLOW_DIR)/eco.odb
+pins: $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).odb
 	@echo "flow: pin order of $(FLOW_DESIGN)"
 	@mkdir -p $(FLOW_DIR) && rm -f $(FLOW_DIR)/$(FLOW_DESIGN).pins
-	@FLOW_REPORT_STAGE=eco $(PNR) $(PNR_FLAGS) flow/write_pins.tcl > $(FLOW_DIR)/pins.log 2>&1 \
+	@FLOW_REPORT_STAGE=$(FLOW_HANDOFF_STAGE) $(PNR) $(PNR_FLAGS) flow/write_pins.tcl > $(FLOW_DIR)/pins.log 2>&1 \
 	  || { tail -n 5 $(FLOW_DIR)/pins.log; echo "flow: pin order of $(FLOW_DESIGN) failed"; exit 1; }
 	@test -s $(FLOW_DIR)/$(FLOW_DESIGN).pins || { echo "flow: no $(FLOW_DIR)/$(FLOW_DESIGN).pins"; exit 1; }
 	@tail -n 1 $(FLOW_DIR)/pins.log
@@ -216,28 +219,28 @@ pins-crc:
 # and corner its timing view and resolved constraints. Each mode and corner is written in a
 # run of its own, the functional mode first, since its run writes the corner's SPEF. The
 # manifest lists every view with its hash, the commit and the database it came from.
-handoff: pins $(FLOW_DIR)/eco.gds $(FLOW_DIR)/eco_report.txt
+handoff: pins $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).gds $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE)_report.txt
 	@echo "flow: hand-off views of $(FLOW_DESIGN)"
 	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
-	@FLOW_REPORT_STAGE=eco FLOW_HANDOFF=$(FLOW_HANDOFF) $(PNR) $(PNR_FLAGS) flow/write_abstract.tcl \
+	@FLOW_REPORT_STAGE=$(FLOW_HANDOFF_STAGE) FLOW_HANDOFF=$(FLOW_HANDOFF) $(PNR) $(PNR_FLAGS) flow/write_abstract.tcl \
 	  > $(FLOW_DIR)/handoff_abstract.log 2>&1 \
 	  || { tail -n 5 $(FLOW_DIR)/handoff_abstract.log; echo "flow: abstract of $(FLOW_DESIGN) failed"; exit 1; }
 	@for corner in $(FLOW_HANDOFF_CORNERS); do \
 	  for mode in $(FLOW_HANDOFF_MODES); do \
-	    FLOW_REPORT_STAGE=eco FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_HANDOFF_CORNER=$$corner FLOW_HANDOFF_MODE=$$mode \
+	    FLOW_REPORT_STAGE=$(FLOW_HANDOFF_STAGE) FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_HANDOFF_CORNER=$$corner FLOW_HANDOFF_MODE=$$mode \
 	      $(PNR) $(PNR_FLAGS) flow/write_corner_views.tcl > $(FLOW_DIR)/handoff_$${mode}_$$corner.log 2>&1 \
 	      || { tail -n 5 $(FLOW_DIR)/handoff_$${mode}_$$corner.log; \
 	           echo "flow: $$mode $$corner views of $(FLOW_DESIGN) failed"; exit 1; }; \
 	  done; \
 	done
-	@cp $(FLOW_DIR)/eco.gds $(FLOW_HANDOFF)/$(FLOW_DESIGN).gds
-	@cp $(FLOW_DIR)/eco.v $(FLOW_HANDOFF)/$(FLOW_DESIGN).v
+	@cp $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).gds $(FLOW_HANDOFF)/$(FLOW_DESIGN).gds
+	@cp $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).v $(FLOW_HANDOFF)/$(FLOW_DESIGN).v
 	@cp $(FLOW_DIR)/$(FLOW_DESIGN).pins constraints/*.sdc $(FLOW_HANDOFF)/
 	@for view in $(FLOW_HANDOFF_VIEWS); do \
 	  test -s $(FLOW_HANDOFF)/$$view || { echo "flow: hand-off view $(FLOW_HANDOFF)/$$view is missing or empty"; exit 1; }; \
 	done
-	@python3 flow/write_manifest.py --handoff $(FLOW_HANDOFF) --design $(FLOW_DESIGN) --database $(FLOW_DIR)/eco.odb \
-	  --source $(FLOW_DESIGN).gds=$(FLOW_DIR)/eco.gds --source $(FLOW_DESIGN).v=$(FLOW_DIR)/eco.v \
+	@python3 flow/write_manifest.py --handoff $(FLOW_HANDOFF) --design $(FLOW_DESIGN) --database $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).odb \
+	  --source $(FLOW_DESIGN).gds=$(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).gds --source $(FLOW_DESIGN).v=$(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).v \
 	  $(foreach sdc,$(FLOW_HANDOFF_SDC),--source $(sdc)=constraints/$(sdc)) \
 	  --out $(FLOW_HANDOFF)/$(FLOW_DESIGN).manifest.rst $(FLOW_HANDOFF_VIEWS)
 	@echo "flow: $(words $(FLOW_HANDOFF_VIEWS)) views in $(FLOW_HANDOFF)"
@@ -257,7 +260,7 @@ readback:
 	for corner in $(FLOW_HANDOFF_CORNERS); do \
 	  for side in block top; do \
 	    log=$(FLOW_READBACK)/$${side}_$$corner.log; code=0; \
-	    FLOW_REPORT_STAGE=eco FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_READBACK_CORNER=$$corner FLOW_READBACK_SIDE=$$side \
+	    FLOW_REPORT_STAGE=$(FLOW_HANDOFF_STAGE) FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_READBACK_CORNER=$$corner FLOW_READBACK_SIDE=$$side \
 	      $(PNR) $(PNR_FLAGS) flow/readback_timing.tcl > $$log 2>&1 || code=$$?; \
 	    grep -E '^(PASS|FAIL|block [a-z]+:|  [a-z]+ +(in|out) )' $$log || true; \
 	    if [ $$code != 0 ]; then \

@@ -5,7 +5,7 @@ set previous_stage [expr {[info exists ::env(FLOW_REPORT_STAGE)] ? $::env(FLOW_R
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_corners.tcl]
 
-if {$previous_stage in {route final eco}} {
+if {$previous_stage in {route final eco preset}} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } elseif {$previous_stage eq "grt"} {
   estimate_parasitics -global_routing
