@@ -402,10 +402,12 @@ Latency is 17 to 20 cycles in both revisions, because both have the check stage.
 
 Cell trailer. In the final revision byte 63 of every cell carries a CRC-8 of bytes 0 to 62.
 Byte 63 is in beat 3, bits 127:120 of the link's 128-bit slice. The polynomial is
-x^8 + x^2 + x + 1 (0x07), the initial value is 0, and there is no reflection and no final
-inversion. Bytes are taken in order from byte 0, each with its most significant bit first.
-These are the parameters of CRC-8/SMBUS, whose check value for the ASCII string
-"123456789" is 0xF4. A cell of 64 zero bytes passes the check.
+x^8 + x^2 + x + 1 (0x07), and there is no reflection and no final inversion. Bytes are
+taken in order from byte 0, each with its most significant bit first. The initial value
+depends on the release: 0 in release 1.0, whose check value for the ASCII string
+"123456789" is 0xF4 (CRC-8/SMBUS) and which passes a cell of 64 zero bytes, and 0xFF in
+release 1.1, whose check value is 0xFB and which drops a cell of zeros. The interface note
+gives a worked example for each.
 
 A cell that fails is dropped after its last beat, its buffer is freed and its credit
 returned, and ``IN_CRC_ERRORS`` of its link counts it. A cell with both a bad destination

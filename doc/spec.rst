@@ -459,9 +459,10 @@ each SRAM needs hold delay on its 264 data and control inputs, estimated at abou
 buffers a SRAM. The SRAM figures rest on the typical-only model and are estimates.
 
 CRC. One 128-bit network serves all four beats. The running remainder is added into byte
-0 of each beat, and beat 3 is folded in whole, byte 63 included. Because the CRC has
-initial value 0, no reflection and no final inversion, a good cell leaves a remainder of
-zero, so no separate compare with byte 63 is needed. Each of the eight next-state bits is
+0 of each beat, and beat 3 is folded in whole, byte 63 included. Because the CRC has no
+reflection and no final inversion, a good cell leaves a remainder of zero, so no separate
+compare with byte 63 is needed. Release 1.0 starts from 0. Release 1.1 presets the register
+to 0xFF, which is added into byte 0 of beat 0 in place of the running remainder. Each of the eight next-state bits is
 the XOR of 64 to 69 of the 136 beat and state bits, seven levels of two-input XOR. The
 result of beat 3 (in the port register in cycle ``t``) is registered in the check stage at
 ``t+1``, where it meets the enqueue decision.

@@ -122,4 +122,4 @@ needs = ["build/flow/yapok_fe_crc/eco.odb", "build/flow/yapok_fe_crc/eco.spef"]
 # Release 1.0's RTL (preset 0) in the patched copy, against the new bench and cases.
 [[fault]]
 build = "make crc-preset-src && patch -R -p1 -s -d build/crc_preset < eco/crc_preset/1-rtl.patch"
-fails = "bench:run/test=protocol,seed=1"
+fails = "bench:run/test=registers,seed=1"
