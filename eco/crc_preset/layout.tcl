@@ -154,7 +154,31 @@ proc link_edit {block link} {
     if {[llength $data] != 1} {
       error "link $link: bit $bit mux [$mux getName] has [llength $data] data inputs"
     }
-    lappend edits [list $bit [lindex $data 0]]
+
+    # Repair may have split the mux, gating the remainder with the enable in a
+    # gate of its own first. The edit then goes on that gate's remainder input,
+    # so that the hold path still forces the result.
+    set pin [lindex $data 0]
+    while {[llength [[$pin getNet] getITerms]] == 2} {
+      set gate [[driver_of [$pin getNet]] getInst]
+      set inputs {}
+      set gated 0
+      foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[root_of [$iterm getNet]] in $common} {
+          incr gated
+        } else {
+          lappend inputs $iterm
+        }
+      }
+      if {$gated != 1 || [llength $inputs] != 1} {
+        break
+      }
+      set pin [lindex $inputs 0]
+    }
+    lappend edits [list $bit $pin]
   }
   return [list [lindex $beat0 0] $edits]
 }
