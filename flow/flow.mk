@@ -277,6 +277,22 @@ readback:
 readback-crc:
 	$(MAKE) readback $(FLOW_CRC)
 
+# HOLD CORRELATION
+# The ECO stage's fast corner as the routed report reads it, with its own
+# extraction read back and with sign-off's, against sign-off's FF run of the
+# same layout. Nothing is rebuilt: the database and the sign-off run must exist.
+FLOW_HOLD_SIGNOFF ?= $(or $(BUILD),build)/signoff/$(FLOW_DESIGN)
+FLOW_HOLD_OUT     ?= $(or $(BUILD),build)/hold/$(FLOW_DESIGN)
+
+.PHONY: hold-correlation
+hold-correlation:
+	@test -s $(FLOW_DIR)/eco.odb || { echo "flow: no $(FLOW_DIR)/eco.odb"; exit 1; }
+	@mkdir -p $(FLOW_HOLD_OUT)
+	@FLOW_REPORT_STAGE=eco FLOW_HOLD_SIGNOFF=$(FLOW_HOLD_SIGNOFF) FLOW_HOLD_OUT=$(FLOW_HOLD_OUT) \
+	  $(PNR) $(PNR_FLAGS) flow/report_hold_correlation.tcl > $(FLOW_HOLD_OUT)/hold_correlation.log 2>&1 \
+	  || { tail -n 5 $(FLOW_HOLD_OUT)/hold_correlation.log; echo "flow: hold correlation of $(FLOW_DESIGN) failed"; exit 1; }
+	@cat $(FLOW_HOLD_OUT)/hold_correlation.txt
+
 # README PICTURE
 # The routed base, drawn from the ECO stage's DEF and scaled down for the README.
 FLOW_README_PICTURE = doc/images/yapok_fe_routed.png
