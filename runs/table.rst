@@ -2,12 +2,15 @@ Runs
 ====
 
 One row for each run that decided something, newest last. Setup is read at SS (0.63 V,
-100 C) with the functional SDC, 5% derates and 33 ps of uncertainty; hold at FF. Before
-the clock tree the clocks are ideal and hold is not judged. Area is standard-cell area
-without taps, fill and decap, and utilization is that area over the core less the SRAMs.
-The record named in the last column has the paths, the causes and what followed. In
-sign-off rows the DRC column counts the KLayout deck's markers, and slack is the sign-off
-figure at the worst corner.
+100 C) with the functional SDC, 5% derates and 33 ps of uncertainty, and hold at FF with
+8 ps. In final and ECO rows hold is the fast line of the flow's routed report of the
+stage. That report times the layout without its extracted wires, and on routes 11 and 12
+its hold reads about 22 ps under sign-off's (``hold-correlation.rst``). Before the clock
+tree the clocks are ideal and hold is not judged. Area is standard-cell area without taps,
+fill and decap, and utilization is that area over the core less the SRAMs. The record
+named in the last column has the paths, the causes and what followed. In sign-off rows the
+DRC column counts the KLayout deck's markers, and slack is the sign-off figure at the worst
+corner.
 
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 run                         revision      stage         WNS ns    TNS ns   hold ns        overflow    DRC    area um2 (util.)       record
@@ -31,8 +34,8 @@ full sign-off 2, route 7    yapok_fe      sign-off      +0.060    0        +0.00
 sign-off checks, route 8    yapok_fe_crc  sign-off      +0.136    0        +0.011         n/a         0      11,632 (48.42%)        ``signoff-full2.rst``
 RTL 960fd4c, shared CRC     yapok_fe      synthesis     +0.114    n/a      n/a            n/a         n/a    8,381                  ``route-9-10.rst``
 RTL 960fd4c, shared CRC     yapok_fe_crc  synthesis     +0.079    n/a      n/a            n/a         n/a    8,933 (+6.6%)          ``route-9-10.rst``
-route 9, leaf slew 75 ps    yapok_fe      eco           +0.100    0        -0.011         4 edges     0      10,701 (44.54%)        ``route-9-10.rst``
-route 10, leaf slew 75 ps   yapok_fe_crc  eco           +0.171    0        -0.001         16 edges    0      11,419 (47.53%)        ``route-9-10.rst``
+route 9, leaf slew 75 ps    yapok_fe      eco           +0.100    0        -0.017         4 edges     0      10,701 (44.54%)        ``route-9-10.rst``
+route 10, leaf slew 75 ps   yapok_fe_crc  eco           +0.171    0        -0.009         16 edges    0      11,419 (47.53%)        ``route-9-10.rst``
 grt trial, M6 at 0.15       yapok_fe      global route  n/a       n/a      n/a            2 edges     n/a    n/a                    ``route-9-10.rst``
 grt trial, all at 0.2       yapok_fe      global route  n/a       n/a      n/a            1 edge      n/a    n/a                    ``route-9-10.rst``
 full sign-off 3, route 9    yapok_fe      sign-off      +0.043    0        +0.011         n/a         0      10,701 (44.54%)        ``signoff-full3.rst``
@@ -44,13 +47,13 @@ slot use, seeds, 24 cells   yapok_fe      model, bench  n/a       n/a      n/a  
 hand-off read-back          yapok_fe      hand-off      n/a       n/a      n/a            n/a         n/a    10,701 (44.54%)        ``handoff-readback.rst``
 hand-off read-back          yapok_fe_crc  hand-off      n/a       n/a      n/a            n/a         n/a    11,419 (47.53%)        ``handoff-readback.rst``
 grt trials, placement       yapok_fe      global route  n/a       n/a      n/a            3 to 14     n/a    n/a                    ``route-11-12.rst``
-swelling 0.9, dens. 0.52    yapok_fe      final         +0.173    0        -0.029         3 edges     0      10,695 (44.52%)        ``route-11-12.rst``
-swelling 0.9, dens. 0.52    yapok_fe_crc  final         +0.170    0        -0.017         12 edges    0      11,403 (47.46%)        ``route-11-12.rst``
-26 cells, clusters 32       yapok_fe_crc  final         +0.170    0        -0.024         n/a         0      11,509 (47.90%)        ``model-slot-use.rst``
-28 cells, clusters 32       yapok_fe_crc  final         +0.169    0        -0.018         n/a         n/a    11,554 (48.09%)        ``model-slot-use.rst``
-26 cells, clusters 24       yapok_fe_crc  final         +0.175    0        -0.009         6 edges     n/a    11,574 (48.17%)        ``route-11-12.rst``
-route 11, SRAM clock lead   yapok_fe      eco           +0.166    0        -0.001         9 edges     0      10,646 (44.31%)        ``route-11-12.rst``
-route 12, SRAM clock lead   yapok_fe_crc  eco           +0.172    0        +0.005         6 edges     0      11,484 (47.80%)        ``route-11-12.rst``
+swelling 0.9, dens. 0.52    yapok_fe      final         +0.173    0        -0.026         3 edges     0      10,695 (44.52%)        ``route-11-12.rst``
+swelling 0.9, dens. 0.52    yapok_fe_crc  final         +0.170    0        -0.026         12 edges    0      11,403 (47.46%)        ``route-11-12.rst``
+26 cells, clusters 32       yapok_fe_crc  final         +0.170    0        -0.025         n/a         0      11,509 (47.90%)        ``model-slot-use.rst``
+28 cells, clusters 32       yapok_fe_crc  final         +0.169    0        -0.021         n/a         n/a    11,554 (48.09%)        ``model-slot-use.rst``
+26 cells, clusters 24       yapok_fe_crc  final         +0.175    0        -0.018         6 edges     n/a    11,574 (48.17%)        ``route-11-12.rst``
+route 11, SRAM clock lead   yapok_fe      eco           +0.166    0        -0.012         9 edges     0      10,646 (44.31%)        ``route-11-12.rst``
+route 12, SRAM clock lead   yapok_fe_crc  eco           +0.172    0        -0.011         6 edges     0      11,484 (47.80%)        ``route-11-12.rst``
 faults only, 26 cells       yapok_fe      sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``verification.rst``
 faults only, 26 cells       yapok_fe_crc  sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``verification.rst``
 release with --record       both          sign-off      refused   n/a      n/a            n/a         n/a    n/a                    ``signoff-release1.rst``
