@@ -31,3 +31,19 @@ yapok_fe_crc,setup_slack_ns,0.09344
 yapok_fe_crc,synth_cells,62561
 yapok_fe_crc,timed_endpoints,66957
 yapok_fe_crc,wire_length_um,820615
+yapok_fe_crc_preset,bench_latency_cycles,20
+yapok_fe_crc_preset,bench_slot_use_pct,93.72
+yapok_fe_crc_preset,cell_area_um2,11494.5
+yapok_fe_crc_preset,core_area_um2,39585.6
+yapok_fe_crc_preset,die_area_um2,41334.5
+yapok_fe_crc_preset,excepted_endpoints,324
+yapok_fe_crc_preset,exceptions,9
+yapok_fe_crc_preset,hold_slack_ns,0.011149
+yapok_fe_crc_preset,max_delays_ns,1.111
+yapok_fe_crc_preset,outline_aspect,1.25037
+yapok_fe_crc_preset,period_ns,1.111
+yapok_fe_crc_preset,power_mw,83.8671
+yapok_fe_crc_preset,setup_slack_ns,0.084799
+yapok_fe_crc_preset,synth_cells,63335
+yapok_fe_crc_preset,timed_endpoints,67437
+yapok_fe_crc_preset,wire_length_um,820731

@@ -171,3 +171,10 @@ build = "make -f tests/cases/faults/damage.mk sram-moved STAGE=placed SHIFT_UM=0
 command = "make check-floorplan -o build/flow/yapok_fe/placed.def"
 says = "FAIL srams: g_link[4].u_buf.u_sram.u_macro: off the placement grid"
 needs = ["build/flow/yapok_fe/placed.def"]
+
+[[fault]]
+name = "utilization_under_band"
+build = "make -f tests/cases/faults/damage.mk cells-removed STAGE=placed"
+command = "make check-floorplan -o build/flow/yapok_fe/placed.def"
+says = "FAIL utilization:"
+needs = ["build/flow/yapok_fe/placed.def"]

@@ -115,11 +115,13 @@ reason = "asynchronous reset pins, each into its own two-flop reset synchroniser
 # The ECO with link 4's edit left out, written before routing since equivalence reads only
 # the netlist. The proof against the patched RTL must fail on that link's partial remainder.
 [[fault]]
+name = "link_4_edit_left_out"
 build = "make crc-preset-layout CRC_PRESET_LEAVE_OUT=4 CRC_PRESET_UNROUTED=1 THREADS=2"
 fails = "equiv"
 needs = ["build/flow/yapok_fe_crc/eco.odb", "build/flow/yapok_fe_crc/eco.spef"]
 
 # Release 1.0's RTL (preset 0) in the patched copy, against the new bench and cases.
 [[fault]]
+name = "release_1_0_preset"
 build = "make crc-preset-src && patch -R -p1 -s -d build/crc_preset < eco/crc_preset/1-rtl.patch"
 fails = "bench:run/test=registers,seed=1"
