@@ -469,6 +469,49 @@ signoff`` (commit d970ead, work tree clean), and read back with a pass in both r
 both corners: every port group within 2.2 ps (tolerance 5 ps), and the GDS with the LEF's
 outline, 2,770 pin shapes and 2,739 labels (``runs/signoff-release1.rst``).
 
+Release 1.1: the CRC preset ECO
+-------------------------------
+
+Release 1.1 changes only the final revision. Its CRC-8 register is preset to 0xFF before
+byte 0, so a cell of zeros from a link stuck low now fails the check and is dropped,
+counted in ``IN_CRC_ERRORS`` and its credit returned at once. Polynomial, bit and byte
+order, reflection and final inversion are as before, and a good cell still leaves a
+remainder of zero. Line cards must compute byte 63 from the 0xFF preset (interface note,
+cell format). The ``ID`` register reads ``0x59461a01`` in both releases, so software cannot
+tell them apart by it.
+
+The change is an ECO on route 12, the database the chip team holds, and
+``build/flow/yapok_fe_crc_preset/preset.*`` holds the result (``make crc-preset``). For the
+chip team:
+
+* 60 ``XOR2x1_ASAP7_75t_R`` cells are added, six in each link's CRC unit, in free sites
+  within 1.6 um of the cells they feed. No cell is moved, removed or resized, and no flop
+  is added, so the scan chains (the same 16 chains, flushed by ``make -f tools/sim.mk
+  scan-shift`` on the ECO netlist) and the clock tree are those of route 12.
+* 154 nets are routed again, 130 of them because their pins changed. Wiring elsewhere,
+  including the clock nets, is as in route 12.
+* The abstract (LEF) and the pin order are byte for byte those of route 12, so the block's
+  site, pins and blockages at the top do not change. The GDS, netlist, SPEF and Liberty
+  views change and must be taken again (``make handoff-preset``, read back by ``make
+  readback-preset``).
+
+Figures that moved, each from the ECO's record run against route 12's release and timing
+runs (``runs/crc-preset-eco.rst``):
+
+==============================  ===============  ===============
+figure                          route 12         release 1.1
+==============================  ===============  ===============
+setup slack, func, SS           +0.085 ns        +0.085 ns
+hold slack, FF                  +0.011 ns        +0.011 ns
+power of the workload, TT       83.8 mW          83.9 mW
+IR drop VDD / VSS               0.82% / 0.87%    0.82% / 0.87%
+standard cells                  79,960           80,020
+utilization                     47.80%           47.84%
+==============================  ===============  ===============
+
+Timing at the ports is unchanged: the read-back of the ECO's views puts every port group
+within 2.2 ps of the block's own port timing (tolerance 5 ps), as for route 12.
+
 Open points
 -----------
 

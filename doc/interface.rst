@@ -143,16 +143,16 @@ adds to the pending count, so no credit is lost.
 
 Receiver outcomes. Each valid beat on an enabled link has exactly one of these outcomes.
 
-=======================  ===========================================================  ============================  ======
-case                     action                                                        counted in                    credit
-=======================  ===========================================================  ============================  ======
-complete cell, dest < 10  enqueued on the virtual output queue of its destination      ``IN_CELLS``                  when read out
-dest >= 10               dropped after its last beat, buffer freed                     ``IN_ERRORS``, cause bit 0    yes
-cut short                the cell in progress is dropped when a new ``im_sop`` arrives   ``IN_ERRORS``, cause bit 1    yes
-stray beat               a valid beat without ``im_sop`` outside a cell is discarded     ``IN_ERRORS``, cause bit 2    no
-no free buffer           a cell that starts with every buffer held is discarded        ``IN_ERRORS``, cause bit 3    no
-CRC mismatch (final)     dropped after its last beat, buffer freed                     ``IN_CRC_ERRORS``             yes
-=======================  ===========================================================  ============================  ======
+========================  =============================================================  ==========================  =============
+case                      action                                                         counted in                  credit
+========================  =============================================================  ==========================  =============
+complete cell, dest < 10  enqueued on the virtual output queue of its destination        ``IN_CELLS``                when read out
+dest >= 10                dropped after its last beat, buffer freed                      ``IN_ERRORS``, cause bit 0  yes
+cut short                 the cell in progress is dropped when a new ``im_sop`` arrives  ``IN_ERRORS``, cause bit 1  yes
+stray beat                a valid beat without ``im_sop`` outside a cell is discarded    ``IN_ERRORS``, cause bit 2  no
+no free buffer            a cell that starts with every buffer held is discarded         ``IN_ERRORS``, cause bit 3  no
+CRC mismatch (final)      dropped after its last beat, buffer freed                      ``IN_CRC_ERRORS``           yes
+========================  =============================================================  ==========================  =============
 
 A cell that is cut short counts once, in the cycle after the new ``im_sop`` is registered;
 the new cell starts with that beat. A cell whose destination is bad and whose CRC also
