@@ -1,0 +1,63 @@
+DRC on further window draws
+===========================
+
+Sign-off's DRC runs the flow's KLayout deck on windows of 10 um. On this die it checks 88
+of the 437 windows in a run, a fifth, and the run's seed decides which. Release run 1
+checked one draw of each revision, with the seed that a run takes when none is given. We
+ran the DRC of route 11 on four more draws, seeds 2, 3, 4 and 5, to see whether the deck
+finds anything in windows that the release did not check.
+
+Each run was::
+
+   signoff run signoff/yapok_fe.toml --only drc --seed N -j 4 --out build/signoff/drc-route11-seedN
+
+with sign-off 1.6d and the configuration of commit a1fc2b2, two runs at a time at most. The
+runs were made from a clone whose ``build/flow`` links into the build folder of release run
+1, so they judged route 11's ``eco.def`` and ``eco.gds`` as built at commit ac43c08, with
+the same hashes as in release run 1. Sign-off's help does not say which seed a run takes by
+default. None of the four draws is the release run's. Compared by the centre of each
+window's layout, they share 24 to 35 of their 88 windows with it.
+
+Route 11
+--------
+
+=========  =========  =======  ======  ==============  ===========  ===========  ========
+seed       DRC check  windows  judged  stock markers   stock rules  check time   run time
+=========  =========  =======  ======  ==============  ===========  ===========  ========
+default    pass       88       0       37,471          12           4,218 s      n/a
+2          pass       88       0       38,048          12           1,638 s      27 min
+3          pass       88       0       36,915          13           1,518 s      25 min
+4          pass       88       0       37,573          13           1,608 s      27 min
+5          pass       88       0       38,342          13           1,712 s      29 min
+=========  =========  =======  ======  ==============  ===========  ===========  ========
+
+The default row is release run 1, whose DRC ran beside the other revision's release run
+with six workers. Each of the four runs ended ``SIGNOFF PARTIAL`` because of ``--only``,
+with its three DRC items passed (GDS wires, GDS cells, deck). No marker lies outside the
+rules that stock blocks break.
+
+The draws of seeds 3, 4 and 5 hold one rule that the release run did not show, ``V1.S.4``,
+which sign-off counts among the stock rules and does not judge. It gave the same two
+markers in all three draws, one inside each of two first-stage reset synchroniser flops::
+
+   V1.S.4 130.462 6.10175 130.482 6.12025    u_rst_reg.u_sync.meta (DFFHQNx1_ASAP7_75t_R)
+   V1.S.4 130.354 8.26175 130.374 8.28025    u_rst_handshake.u_sync.meta (DFFHQNx1_ASAP7_75t_R)
+
+These are two of the three ``DFFHQNx1`` cells in the layout, the synchroniser stages that
+stay out of the scan swap. The third, ``u_rst_core.u_sync.meta`` at (125.6, 52.4) um, lies
+in no window of the five draws.
+
+Together the five draws checked 232 of the 437 windows, and the four new seeds reached 144
+windows that the release run had not checked.
+
+ECO layout of the final revision
+--------------------------------
+
+The ECO layout of the final revision is to be checked with the same four seeds (2, 3, 4
+and 5), each into a folder of its own under ``build/signoff/``.
+
+Not checked
+-----------
+
+* Route 12 as released, on any seed but the default.
+* The 205 windows that no draw reached.
