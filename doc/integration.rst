@@ -174,21 +174,23 @@ from the mean, which the flow holds within 30 ps.
 ============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
 revision      clock     corner  sinks   min ps  mean ps  max ps  skew ps  port registers  port dev ps
 ============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
-yapok_fe      clk_core  SS      14,319  137.1   184.9    199.1   61.9     2,648           28.8
-yapok_fe      clk_core  FF      14,319  86.0    115.0    121.2   35.2     2,648           16.0
-yapok_fe      clk_reg   SS      83      45.0    45.4     46.1    1.1      80              0.7
-yapok_fe      clk_reg   FF      83      27.8    28.0     28.4    0.6      80              0.4
-yapok_fe_crc  clk_core  SS      14,731  138.9   163.4    184.0   45.1     2,649           24.5
-yapok_fe_crc  clk_core  FF      14,731  88.5    101.2    111.9   23.4     2,649           12.7
-yapok_fe_crc  clk_reg   SS      83      49.0    49.4     50.0    1.0      80              0.6
-yapok_fe_crc  clk_reg   FF      83      30.3    30.6     30.9    0.6      80              0.4
+yapok_fe      clk_core  SS      14,319  252.4   307.8    328.6   76.2     2,648           16.4
+yapok_fe      clk_core  FF      14,319  161.8   193.6    209.3   47.5     2,648           14.8
+yapok_fe      clk_reg   SS      83      62.4    63.0     63.6    1.3      80              0.6
+yapok_fe      clk_reg   FF      83      36.8    37.4     37.8    0.9      80              0.6
+yapok_fe_crc  clk_core  SS      14,731  258.1   273.2    284.1   26.0     2,649           15.1
+yapok_fe_crc  clk_core  FF      14,731  162.7   171.5    181.9   19.2     2,649           10.3
+yapok_fe_crc  clk_reg   SS      83      66.3    66.8     67.4    1.1      80              0.6
+yapok_fe_crc  clk_reg   FF      83      39.4    39.7     39.9    0.5      80              0.3
 ============  ========  ======  ======  ======  =======  ======  =======  ==============  ===========
 
-The rows are routes 11 and 12, from the clock report of the release build
-(``clocks_eco.txt`` of each revision), as ``runs/signoff-release1.rst`` records them. The ten SRAMs are clocked
-one tree level ahead of the registers. At SS their clock pins arrive from 47.7 ps ahead of
-the mean to 4.1 ps behind it in the base, and from 12.7 ps ahead to 14.4 ps behind in the
-final revision.
+The rows are routes 11 and 12, from the clock report of the ECO stage (``clocks_eco.txt``)
+made again at release 1.1 with the extracted wires read back. Release 1.0's report had
+timed the clock tree without them (``runs/hold-correlation.rst``), and gave means of 184.9
+and 163.4 ps at SS, 115.0 and 101.2 ps at FF. The release 1.1 preset ECO's report equals
+route 12's line for line. The ten SRAMs are clocked one tree level ahead of the registers.
+At SS their clock pins arrive from 55.4 ps ahead of the mean to 2.8 ps ahead of it in the
+base, and from 11.1 ps ahead to 10.9 ps behind in the final revision.
 
 The top must balance its own registers that exchange data with the block to the block's
 mean register arrival, counted from the clock pin. The port delays of the constraints are
@@ -204,8 +206,10 @@ yapok_fe_crc  clk_core  280.1 ps  212.2 ps  176.2 ps  release run 1, route 12
 yapok_fe_crc  clk_reg   68.5 ps   50.0 ps   40.4 ps   release run 1, route 12
 ============  ========  ========  ========  ========  ===============================
 
-This is larger than the clock report's mean, on route 12 by 116.7 ps at SS and 75.0 ps at
-FF for ``clk_core``, and the cause of the difference has not been analysed. The Liberty views carry
+With the wires read back, the clock report's mean is within 7 ps of these figures (route
+12: 273.2 against 280.1 ps at SS, 171.5 against 176.2 ps at FF for ``clk_core``). The
+difference that release 1.0 could not explain came from its report timing the tree with
+no wires. The Liberty views carry
 the insertion inside their arcs, but a tree builder at the top needs it as the sink delay
 of the block's clock pin. ``clk_reg`` reaches only the register port's 83 registers (82
 scan flops and a synchroniser stage) and needs no balancing against ``clk_core``, since the
@@ -517,8 +521,6 @@ Open points
 
 * No chip-level run has read any hand-off views, and ``make readback`` is the only check of
   them as a top sees them.
-* The difference between the clock report's mean arrival and sign-off's has not been
-  analysed (see Clocks).
 * Capture is not timed or simulated, and no test patterns exist.
 * The SRAM figures (timing, power and the IR drop that includes it) rest on the macro's
   typical-only view and the assumed 3 mW, and are estimates.

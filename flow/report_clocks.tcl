@@ -5,8 +5,13 @@ set previous_stage [expr {[info exists ::env(FLOW_REPORT_STAGE)] ? $::env(FLOW_R
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_corners.tcl]
 
+# Extracted wires reach the timer only as SPEF read back, as in the routed report.
 if {$previous_stage in {route final eco preset}} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/${previous_stage}_clocks.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/${previous_stage}_clocks.spef
+  }
 } elseif {$previous_stage eq "grt"} {
   estimate_parasitics -global_routing
 } else {

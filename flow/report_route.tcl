@@ -8,8 +8,13 @@ set dbu   [$block getDefUnits]
 set report [open $out_dir/${previous_stage}_report.txt w]
 
 # PARASITICS
+# The timer sees the extraction only once it is read back as SPEF. Without
+# that, both corners were timed with no wires (runs/hold-correlation.rst).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$previous_stage.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/$previous_stage.spef
+}
 
 # TIMING
 foreach corner {slow fast} {

@@ -4,8 +4,11 @@ Runs
 One row for each run that decided something, newest last. Setup is read at SS (0.63 V,
 100 C) with the functional SDC, 5% derates and 33 ps of uncertainty, and hold at FF with
 8 ps. In final and ECO rows hold is the fast line of the flow's routed report of the
-stage. That report times the layout without its extracted wires, and on routes 11 and 12
-its hold reads about 22 ps under sign-off's (``hold-correlation.rst``). Before the clock
+stage. Until release 1.1 that report timed the layout without its extracted wires, setup
+as well as hold, and on routes 11 and 12 its hold read about 22 ps under sign-off's
+(``hold-correlation.rst``). It now reads the wires back, and gives for routes 11 and 12
+setup +0.118 and +0.075 ns, hold +0.010 and +0.011 ns, against sign-off's +0.126 and
++0.085 ns, +0.010 and +0.011 ns. The rows keep the figures as they were reported. Before the clock
 tree the clocks are ideal and hold is not judged. Area is standard-cell area without taps,
 fill and decap, and utilization is that area over the core less the SRAMs. The record
 named in the last column has the paths, the causes and what followed. In sign-off rows the
