@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the final revision only: its CRC-8 register is preset to 0xFF, so a
+cell of zeros fails the check. The base revision is release 1.0's, unchanged. The final
+revision's new layout is an ECO on route 12 and not a new route, and release 1.0's RTL,
+scripts and routes 11 and 12 are still what ``make`` builds.
+
+===========================  ======================================================================
+item                         ``yapok_fe_crc`` release 1.1
+===========================  ======================================================================
+RTL, model and bench         release 1.0's with ``eco/crc_preset/*.patch`` applied, in the copy
+                             that ``make crc-preset-src`` writes to ``build/crc_preset``
+layout                       route 12 with the ECO of ``eco/crc_preset/layout.tcl``
+                             (``make crc-preset``): 60 XOR2 cells, 154 nets routed again
+sign-off                     ``signoff/yapok_fe_crc_preset.toml``, the final revision's locked
+                             limits, with ``[frozen]`` holding pins, pin order, outline, clock
+                             tree and placement to route 12, and the ECO's cell and net goals
+hand-off views               ``make handoff-preset``, ``make readback-preset``; LEF and pin order
+                             equal route 12's
+===========================  ======================================================================
+
+Changes since release 1.0:
+
+* CRC-8 preset 0xFF in the final revision (interface note, cell format), as an ECO on route
+  12 (``runs/crc-preset-eco.rst``). The bench has directed cases that tell the two presets
+  apart, in its ``registers`` run.
+* The floorplan check holds a placed layout to the utilization band whenever the committed
+  outline is used, with its own top for the final revision, and sign-off plants a placed
+  DEF under the band as a base fault.
+* The hold column of the table of runs reads FF throughout, and
+  ``runs/hold-correlation.rst`` explains why the flow's fast corner reads a few picoseconds
+  negative where sign-off passes.
+* Sign-off's DRC was run on four further draws of windows on route 11 and on the ECO layout
+  (``runs/drc-seeds.rst``).
+* ``make signoff`` builds and signs off the ECO after the two revisions, and CI runs the
+  patched copy's lock, design and bench checks.
+
 Release 1.0
 -----------
 
