@@ -21,13 +21,13 @@ efe7153, which reads the committed file, and compared the grid stage's DEF with
 ``flow/compare_revisions.py`` as it stood then (die, every pin's shapes and place, SRAM
 masters, places and orientations, every special wire):
 
-==============================  ===========  ========  ==========  ================
-compare                         die          pins      SRAMs       grid wires
-==============================  ===========  ========  ==========  ================
-base, derived vs committed      same         2,739 /0  10 /0       81,484 /0
-final, derived vs committed     same         2,739 /0  10 /0       81,484 /0
-base derived vs final committed same         2,739 /0  10 /0       81,484 /0
-==============================  ===========  ========  ==========  ================
+================================  ===========  ========  ==========  ================
+compare                           die          pins      SRAMs       grid wires
+================================  ===========  ========  ==========  ================
+base, derived vs committed        same         2,739 /0  10 /0       81,484 /0
+final, derived vs committed       same         2,739 /0  10 /0       81,484 /0
+base derived vs final committed   same         2,739 /0  10 /0       81,484 /0
+================================  ===========  ========  ==========  ================
 
 The two base DEFs are also equal line for line (``diff`` is empty). A third floorplan with
 ``FLOW_FROZEN=derive FLOW_DIE_WIDTH=181.818`` at efe7153 gave the same DEF again, so the

@@ -42,14 +42,14 @@ The target times one database three times in one session:
 Results
 -------
 
-=============================  ==========  ==========  ==========  ==========
-fast corner, ps                route 11    ends < 0    route 12    ends < 0
-=============================  ==========  ==========  ==========  ==========
-report                         -11.533     33          -11.082     74
-flow RC                        +10.360     0           +11.274     0
-sign-off RC                    +10.377     0           +11.161     0
-sign-off, FF                   +10.364     0           +11.153     0
-=============================  ==========  ==========  ==========  ==========
+===============  ========  ========  ========  ========
+fast corner, ps  route 11  ends < 0  route 12  ends < 0
+===============  ========  ========  ========  ========
+report           -11.533   33        -11.082   74
+flow RC          +10.360   0         +11.274   0
+sign-off RC      +10.377   0         +11.161   0
+sign-off, FF     +10.364   0         +11.153   0
+===============  ========  ========  ========  ========
 
 The report view gives exactly the report's figures (fast TNS -129.185 and -353.279 ps). Read
 back, the flow's own extraction lands within 0.12 ps of sign-off on the worst end of both
@@ -63,13 +63,13 @@ so in its log at every extraction. ``flow/report_route.tcl`` extracts, writes th
 reads nothing back, so both corners of the report are timed with pin loads alone. The clock
 tree loses most of its insertion that way:
 
-===================================================  ===========  ===========
-clock arrival, route 11                              no wires     flow RC
-===================================================  ===========  ===========
-mean early arrival of ``clk_core``, 14,319 sinks, FF  105.9 ps     179.8 ps
-the same at SS                                       168.0 ps     284.2 ps
-launch flop of sign-off's worst path, FF             106.9 ps     181.1 ps
-===================================================  ===========  ===========
+====================================================  ========  ========
+clock arrival, route 11                               no wires  flow RC
+====================================================  ========  ========
+mean early arrival of ``clk_core``, 14,319 sinks, FF  105.9 ps  179.8 ps
+the same at SS                                        168.0 ps  284.2 ps
+launch flop of sign-off's worst path, FF              106.9 ps  181.1 ps
+====================================================  ========  ========
 
 Sign-off reads 184.8 ps at that launch flop. Most ends that the report puts worst have data
 paths that were padded for hold with their wires counted: port inputs, timed from the mean
@@ -115,57 +115,57 @@ names drop the ``$_DFF...`` suffixes and ``u_buf.u_sram.u_macro`` is shortened t
 
 Route 11:
 
-===================================  =======  =======  ===========  ========  ==========
-end                                  report   flow RC  sign-off RC  sign-off  worst of
-===================================  =======  =======  ===========  ========  ==========
-``g_link[9].u_rx.high_half[3]/SI``   +13.82   +10.36   +10.38       +10.36    sign-off
-``g_link[6].u_qm.next_buf[76]/SI``   +7.19    +11.39   +10.62       +10.62    sign-off
-``g_link[1].u_rx.low_half[6]/SI``    +12.76   +11.15   +10.63       +10.64    sign-off
-``g_link[1].u_rx.low_half[48]/SI``   +12.28   +11.03   +10.68       +10.70    sign-off
-``g_link[0].u_rdctl.beat[29]/SI``    +11.71   +14.46   +13.48       +10.70    sign-off
-``g_link[1].u_rx.low_half[75]/SI``   +13.12   +11.57   +11.12       +11.12    sign-off
-``g_link[1].u_rx.low_half[55]/SI``   +12.76   +11.64   +11.19       +11.20    sign-off
-``g_link[1].u_qm.tail[48]/SI``       +10.94   +12.07   +11.21       +11.20    sign-off
-``g_link[1].u_rx.low_half[91]/SI``   +13.12   +12.26   +11.43       +11.44    sign-off
-``g_link[1].u_rx.low_half[43]/SI``   +13.34   +11.81   +11.53       +11.54    sign-off
-``g_link[7].u_rdctl.beat[109]/SI``   -4.99    +18.06   +18.83       +18.80    report
-``g_link[0].u_sram/wd_in[93]``       -10.51   +21.82   +20.69       +19.89    report
-``g_link[7].u_rdctl.beat[108]/SI``   -4.99    +19.05   +20.08       +20.05    report
-``g_link[7].u_rdctl.beat[112]/SI``   -4.99    +20.63   +21.30       +21.28    report
-``g_link[2].u_rx.beat_valid/D``      -7.80    +29.04   +27.32       +24.50    report
-``g_link[4].u_sram/wd_in[91]``       -7.70    +25.13   +26.18       +25.37    report
-``g_link[4].u_sram/wd_in[59]``       -7.70    +30.74   +26.28       +25.44    report
-``g_link[4].u_sram/wd_in[90]``       -9.36    +28.93   +29.17       +28.37    report
-``g_link[4].u_sram/wd_in[67]``       -7.36    +29.85   +29.26       +28.47    report
-``g_link[5].u_rx.beat_valid/D``      -11.53   +67.25   +61.33       +58.46    report
-===================================  =======  =======  ===========  ========  ==========
+==================================  ======  =======  ===========  ========  ========
+end                                 report  flow RC  sign-off RC  sign-off  worst of
+==================================  ======  =======  ===========  ========  ========
+``g_link[9].u_rx.high_half[3]/SI``  +13.82  +10.36   +10.38       +10.36    sign-off
+``g_link[6].u_qm.next_buf[76]/SI``  +7.19   +11.39   +10.62       +10.62    sign-off
+``g_link[1].u_rx.low_half[6]/SI``   +12.76  +11.15   +10.63       +10.64    sign-off
+``g_link[1].u_rx.low_half[48]/SI``  +12.28  +11.03   +10.68       +10.70    sign-off
+``g_link[0].u_rdctl.beat[29]/SI``   +11.71  +14.46   +13.48       +10.70    sign-off
+``g_link[1].u_rx.low_half[75]/SI``  +13.12  +11.57   +11.12       +11.12    sign-off
+``g_link[1].u_rx.low_half[55]/SI``  +12.76  +11.64   +11.19       +11.20    sign-off
+``g_link[1].u_qm.tail[48]/SI``      +10.94  +12.07   +11.21       +11.20    sign-off
+``g_link[1].u_rx.low_half[91]/SI``  +13.12  +12.26   +11.43       +11.44    sign-off
+``g_link[1].u_rx.low_half[43]/SI``  +13.34  +11.81   +11.53       +11.54    sign-off
+``g_link[7].u_rdctl.beat[109]/SI``  -4.99   +18.06   +18.83       +18.80    report
+``g_link[0].u_sram/wd_in[93]``      -10.51  +21.82   +20.69       +19.89    report
+``g_link[7].u_rdctl.beat[108]/SI``  -4.99   +19.05   +20.08       +20.05    report
+``g_link[7].u_rdctl.beat[112]/SI``  -4.99   +20.63   +21.30       +21.28    report
+``g_link[2].u_rx.beat_valid/D``     -7.80   +29.04   +27.32       +24.50    report
+``g_link[4].u_sram/wd_in[91]``      -7.70   +25.13   +26.18       +25.37    report
+``g_link[4].u_sram/wd_in[59]``      -7.70   +30.74   +26.28       +25.44    report
+``g_link[4].u_sram/wd_in[90]``      -9.36   +28.93   +29.17       +28.37    report
+``g_link[4].u_sram/wd_in[67]``      -7.36   +29.85   +29.26       +28.47    report
+``g_link[5].u_rx.beat_valid/D``     -11.53  +67.25   +61.33       +58.46    report
+==================================  ======  =======  ===========  ========  ========
 
 Route 12:
 
-=========================================  =======  =======  ===========  ========  ==========
-end                                        report   flow RC  sign-off RC  sign-off  worst of
-=========================================  =======  =======  ===========  ========  ==========
-``g_link[9].u_rdctl.beat[57]/SI``          +9.82    +12.07   +11.16       +11.15    sign-off
-``g_link[9].u_rdctl.beat[38]/SI``          +9.82    +11.27   +11.23       +11.22    sign-off
-``g_link[0].u_qm.alloc_buf[2]/SI``         +9.62    +11.76   +11.25       +11.24    sign-off
-``g_link[0].u_rx.cell_dest[3]/SI``         +9.83    +11.95   +11.56       +11.55    sign-off
-``g_link[7].u_qm.match_copy_dest[2]/SI``   +9.89    +11.91   +11.66       +11.65    sign-off
-``u_regs...g_link[1].value[26]/SI``        +13.72   +12.15   +11.88       +11.87    sign-off
-``g_link[4].u_qm.voq_status[15]/SI``       +9.65    +13.21   +12.04       +12.03    sign-off
-``g_link[3].u_qm.tail[47]/SI``             +9.36    +12.35   +12.10       +12.10    sign-off
-``g_link[2].u_rx.low_half[33]/SI``         +3.94    +12.60   +12.12       +12.13    sign-off
-``g_link[0].u_rdctl.beat[11]/SI``          +12.48   +12.94   +12.20       +12.21    sign-off
-``g_link[2].u_rx.beat[126]/D``             -9.80    +22.96   +21.35       +23.01    report
-``g_link[4].u_sram/wd_in[92]``             -10.11   +29.61   +27.48       +27.42    report
-``g_link[5].u_sram/addr_in[5]``            -9.52    +31.06   +28.71       +28.97    report
-``g_link[4].u_sram/wd_in[91]``             -10.11   +31.32   +30.02       +29.96    report
-``g_link[4].u_sram/wd_in[85]``             -10.11   +36.11   +30.17       +30.12    report
-``g_link[4].u_sram/wd_in[87]``             -10.11   +35.67   +30.27       +30.25    report
-``g_link[4].u_sram/wd_in[76]``             -10.11   +32.40   +31.70       +31.68    report
-``g_link[6].u_rx.beat[118]/D``             -11.08   +31.71   +31.00       +32.64    report
-``g_link[4].u_sram/wd_in[60]``             -9.74    +39.56   +35.69       +35.68    report
-``g_link[4].u_sram/wd_in[96]``             -9.92    +39.31   +36.74       +36.75    report
-=========================================  =======  =======  ===========  ========  ==========
+========================================  ======  =======  ===========  ========  ========
+end                                       report  flow RC  sign-off RC  sign-off  worst of
+========================================  ======  =======  ===========  ========  ========
+``g_link[9].u_rdctl.beat[57]/SI``         +9.82   +12.07   +11.16       +11.15    sign-off
+``g_link[9].u_rdctl.beat[38]/SI``         +9.82   +11.27   +11.23       +11.22    sign-off
+``g_link[0].u_qm.alloc_buf[2]/SI``        +9.62   +11.76   +11.25       +11.24    sign-off
+``g_link[0].u_rx.cell_dest[3]/SI``        +9.83   +11.95   +11.56       +11.55    sign-off
+``g_link[7].u_qm.match_copy_dest[2]/SI``  +9.89   +11.91   +11.66       +11.65    sign-off
+``u_regs...g_link[1].value[26]/SI``       +13.72  +12.15   +11.88       +11.87    sign-off
+``g_link[4].u_qm.voq_status[15]/SI``      +9.65   +13.21   +12.04       +12.03    sign-off
+``g_link[3].u_qm.tail[47]/SI``            +9.36   +12.35   +12.10       +12.10    sign-off
+``g_link[2].u_rx.low_half[33]/SI``        +3.94   +12.60   +12.12       +12.13    sign-off
+``g_link[0].u_rdctl.beat[11]/SI``         +12.48  +12.94   +12.20       +12.21    sign-off
+``g_link[2].u_rx.beat[126]/D``            -9.80   +22.96   +21.35       +23.01    report
+``g_link[4].u_sram/wd_in[92]``            -10.11  +29.61   +27.48       +27.42    report
+``g_link[5].u_sram/addr_in[5]``           -9.52   +31.06   +28.71       +28.97    report
+``g_link[4].u_sram/wd_in[91]``            -10.11  +31.32   +30.02       +29.96    report
+``g_link[4].u_sram/wd_in[85]``            -10.11  +36.11   +30.17       +30.12    report
+``g_link[4].u_sram/wd_in[87]``            -10.11  +35.67   +30.27       +30.25    report
+``g_link[4].u_sram/wd_in[76]``            -10.11  +32.40   +31.70       +31.68    report
+``g_link[6].u_rx.beat[118]/D``            -11.08  +31.71   +31.00       +32.64    report
+``g_link[4].u_sram/wd_in[60]``            -9.74   +39.56   +35.69       +35.68    report
+``g_link[4].u_sram/wd_in[96]``            -9.92   +39.31   +36.74       +36.75    report
+========================================  ======  =======  ===========  ========  ========
 
 The ``u_regs`` end of route 12 is ``u_regs.g_counter[2].g_used.g_link[1].value[26]/SI``.
 

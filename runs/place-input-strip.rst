@@ -20,15 +20,15 @@ So a region here also keeps out the cells of no group. Run 4 keeps the strip alo
 only content is the port registers, and sizes it from their scan area at a density of
 0.62 (3.33 um).
 
-=======================  ============  ==============  ===========
-figure                   run 2         run 3           run 4
-=======================  ============  ==============  ===========
-regions                  none          strip and east  strip
-WNS / TNS (ns)           +0.077 / 0    +0.054 / 0      +0.059 / 0
-port registers in strip  845 of 1240   1270 of 1270    1273 of 1273
-om_ drivers in the east  1263 of 1300  882 of 1300     1295 of 1300
-strip / east density     50% / 40%     63% / 0%        63% / 39%
-=======================  ============  ==============  ===========
+===========================  ============  ==============  ============
+figure                       run 2         run 3           run 4
+===========================  ============  ==============  ============
+regions                      none          strip and east  strip
+WNS / TNS (ns)               +0.077 / 0    +0.054 / 0      +0.059 / 0
+port registers in strip      845 of 1240   1270 of 1270    1273 of 1273
+``om_`` drivers in the east  1263 of 1300  882 of 1300     1295 of 1300
+strip / east density         50% / 40%     63% / 0%        63% / 39%
+===========================  ============  ==============  ============
 
 Input paths keep more than 240 ps of slack either way, so the strip costs nothing in
 timing. The counts of port registers differ between runs because repair puts buffers on

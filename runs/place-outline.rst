@@ -32,17 +32,17 @@ the west strip, 1,621 um2 of receivers and read control of the seven links of co
 and b in the shared channel, 5,427 um2 in the middle (queue managers, arbiter, register
 file and the receivers of column c) and 1,525 um2 of crossbar and transmitters in the east.
 
-====================  ===============  ===============
-figure                run 1            run 2
-====================  ===============  ===============
-area_growth           1.08             1.12
-die (um)              183.762 x 229.770  185.814 x 232.200
-aspect                1.2504           1.2496
-channel a-b (um)      12.99            13.36
-middle (um)           43.48            44.72
-WNS / TNS (ns)        +0.056 / 0       +0.077 / 0
-utilization placed    43.20%           42.66%
-====================  ===============  ===============
+==================  =================  =================
+figure              run 1              run 2
+==================  =================  =================
+area_growth         1.08               1.12
+die (um)            183.762 x 229.770  185.814 x 232.200
+aspect              1.2504             1.2496
+channel a-b (um)    12.99              13.36
+middle (um)         43.48              44.72
+WNS / TNS (ns)      +0.056 / 0         +0.077 / 0
+utilization placed  43.20%             42.66%
+==================  =================  =================
 
 Region densities in run 1 were 46% (strip), 51% (channel), 51% (middle) and 45% (east),
 and the global route left one track of overflow. The worst path ran from

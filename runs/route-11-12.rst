@@ -40,18 +40,18 @@ Each trial ran the base from synthesis to global route in a scratch work tree (f
 threads), the edges and the tightest window being the router's figures after the
 incremental route that ends the stage. Setup is the stage's last estimate at SS.
 
-======================================  ======  ==========  ======  ==========  ========  ========
-placement                               base    tightest    final   tightest    setup     setup
-                                        edges               edges               base ps   final ps
-======================================  ======  ==========  ======  ==========  ========  ========
-routes 9 and 10 (density 0.60)          4       103%        16      104%        +29.6     +47.9
-padding 1 site, ``u_tx`` and ``u_xbar`` 5       102%        n/a     n/a         +118.1    n/a
-padding 2 sites                         14      105%        n/a     n/a         +78.5     n/a
-``-routability_driven``                 4       103%        n/a     n/a         +29.6     n/a
-density 0.52                            6       98%         11      99%         +69.9     +44.2
-swelling at 0.9, density 0.60           6       98%         n/a     n/a         +53.3     n/a
-swelling at 0.9, density 0.52           3       97%         12      96%         +108.6    +23.7
-======================================  ======  ==========  ======  ==========  ========  ========
+========================================  ======  ==========  ======  ==========  ========  ========
+placement                                 base    tightest    final   tightest    setup     setup
+                                          edges               edges               base ps   final ps
+========================================  ======  ==========  ======  ==========  ========  ========
+routes 9 and 10 (density 0.60)            4       103%        16      104%        +29.6     +47.9
+padding 1 site, ``u_tx`` and ``u_xbar``   5       102%        n/a     n/a         +118.1    n/a
+padding 2 sites                           14      105%        n/a     n/a         +78.5     n/a
+``-routability_driven``                   4       103%        n/a     n/a         +29.6     n/a
+density 0.52                              6       98%         11      99%         +69.9     +44.2
+swelling at 0.9, density 0.60             6       98%         n/a     n/a         +53.3     n/a
+swelling at 0.9, density 0.52             3       97%         12      96%         +108.6    +23.7
+========================================  ======  ==========  ======  ==========  ========  ========
 
 Padding the 9,905 crossbar and transmit cells spread the slices but stretched their
 shared input nets, so the count rose with the padding. The placer's routability mode at
