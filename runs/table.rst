@@ -65,6 +65,14 @@ full sign-off, route 12     yapok_fe_crc  sign-off      +0.085    0        +0.01
 record run, route 11        yapok_fe      sign-off      +0.126    0        +0.010         n/a         n/a    10,646 (44.31%)        ``signoff-release1.rst``
 release run 1, route 11     yapok_fe      sign-off      +0.126    0        +0.010         n/a         0      10,646 (44.31%)        ``signoff-release1.rst``
 release run 1, route 12     yapok_fe_crc  sign-off      +0.085    0        +0.011         n/a         0      11,484 (47.80%)        ``signoff-release1.rst``
+timing only, route 11       yapok_fe      sign-off      +0.126    0        +0.010         n/a         n/a    10,646 (44.31%)        ``hold-correlation.rst``
+timing only, route 12       yapok_fe_crc  sign-off      +0.085    0        +0.011         n/a         n/a    11,484 (47.80%)        ``hold-correlation.rst``
+DRC seeds 2 to 5, route 11  yapok_fe      sign-off      n/a       n/a      n/a            n/a         0      10,646 (44.31%)        ``drc-seeds.rst``
+preset ECO, first attempt   crc_preset    eco           n/a       n/a      n/a            n/a         0      11,494 (47.84%)        ``crc-preset-eco.rst``
+preset ECO on route 12      crc_preset    eco           +0.075    0        +0.011         n/a         0      11,494 (47.84%)        ``crc-preset-eco.rst``
+record run, preset ECO      crc_preset    sign-off      +0.085    0        +0.011         n/a         0      11,494 (47.84%)        ``crc-preset-eco.rst``
+faults only, base, 1.1      yapok_fe      sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``crc-preset-eco.rst``
+faults only, preset ECO     crc_preset    sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``crc-preset-eco.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -82,4 +90,9 @@ judged only the checks whose figures they renewed. The faults-only runs failed o
 each (the floorplan check printed nothing on failure, fixed since). The release run with
 ``--record`` was refused by the sign-off command, and the first start of the base's release
 run was stopped after five minutes because its clone had no locked files beside it (lock
-N/A).
+N/A). In the release 1.1 rows, ``crc_preset`` is the configuration
+``yapok_fe_crc_preset``. The preset ECO's first attempt failed equivalence on one register,
+and its row's figures are the flow report's with the wires read back. The record run of the
+preset ECO passed every check but ``faults``, whose entries had no names yet, and the two
+faults-only runs then caught every fault (16 of 16 in the base, after the floorplan
+check's change and before its band fault was added, and 2 of 2 in the preset ECO).
