@@ -56,6 +56,10 @@ the flow's extraction of it, and for each link:
    so the net is the decode and not its inverse);
 4. stops with the link's number if any of these is not found exactly once.
 
+Run on route 11, which has no CRC units, the script stopped at once, as it must::
+
+   Error: layout.tcl, 240 link 0: no flop g_link[0].u_rx.g_crc.u_crc.partial[0]$_DFFE_PP_
+
 The new gates start at their mux and are legalised with every other cell locked, then the
 wires of the 130 nets whose pins changed (60 remainder nets, 60 new nets and 10 decode nets)
 are taken up and routed again: incremental global route, then detailed route. Fill,
