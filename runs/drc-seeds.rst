@@ -53,11 +53,37 @@ windows that the release run had not checked.
 ECO layout of the final revision
 --------------------------------
 
-The ECO layout of the final revision is to be checked with the same four seeds (2, 3, 4
-and 5), each into a folder of its own under ``build/signoff/``.
+Release 1.1's preset ECO on route 12 (``preset.def`` and ``preset.gds`` of commit 26dbf5e)
+was checked with the same four seeds, two runs at a time with two workers each, beside the
+clean release run::
+
+   signoff run signoff/yapok_fe_crc_preset.toml --only drc --seed N -j 2 --out build/signoff/drc-preset-seedN
+
+=========  =========  =======  ======  ==============  ===========  ===========
+seed       DRC check  windows  judged  stock markers   stock rules  check time
+=========  =========  =======  ======  ==============  ===========  ===========
+default    pass       88       0       38,080          13           3,466 s
+2          pass       88       0       39,289          13           3,252 s
+3          pass       88       0       37,669          13           3,178 s
+4          pass       88       0       37,892          13           3,314 s
+5          pass       88       0       39,116          13           3,420 s
+=========  =========  =======  ======  ==============  ===========  ===========
+
+The default row is the ECO's record run (``preset-record``). No marker lies outside the
+rules that stock blocks break. Every draw, the default one included, holds ``V1.S.4``, and
+its markers are again inside the three first-stage reset synchroniser flops
+(``DFFHQNx1_ASAP7_75t_R``), which are placed elsewhere in route 12 than in route 11::
+
+   V1.S.4 128.572 37.96175 128.592 37.98025   u_rst_core.u_sync.meta
+   V1.S.4 127.044 3.40175 127.064 3.42025     u_rst_reg.u_sync.meta
+   V1.S.4 127.384 4.48175 127.404 4.50025     u_rst_handshake.u_sync.meta
+
+The four seeds share 23 to 35 windows with the default draw, and the five draws together
+checked 233 of the 437 windows. None of the 60 new cells' windows was singled out: the
+draws are the sign-off command's own.
 
 Not checked
 -----------
 
 * Route 12 as released, on any seed but the default.
-* The 205 windows that no draw reached.
+* The 205 windows of route 11 and the 204 of the preset ECO that no draw reached.
