@@ -5,7 +5,9 @@ Release 1.1
 -----------
 
 Release 1.1 changes the final revision only: its CRC-8 register is preset to 0xFF, so a
-cell of zeros fails the check. The base revision is release 1.0's, unchanged. The final
+cell of zeros fails the check. Release run 2 built it from an empty build folder at commit
+87fb5fd and signed off all three configurations with the release bars: SIGNOFF PASS each
+(``runs/signoff-release2.rst``). The base revision is release 1.0's, unchanged. The final
 revision's new layout is an ECO on route 12 and not a new route, and release 1.0's RTL,
 scripts and routes 11 and 12 are still what ``make`` builds.
 

@@ -94,7 +94,8 @@ The ECO's figures come from its record run (``signoff run
 signoff/yapok_fe_crc_preset.toml --record``, folder ``preset-record``, commit 26dbf5e).
 Route 12's come from release run 1, and its slacks, to the picosecond, from a timing-only
 run of the same layout at commit c69248c (``timing-route12``), since the release run's
-report was not kept.
+report was not kept. Release run 2 (``runs/signoff-release2.rst``) later gave both
+configurations the same figures, route 12's power to the hundredth as 83.84 mW.
 
 ===============================  ===================  ========================
 figure                           route 12             preset ECO
@@ -150,6 +151,15 @@ Hand-off
 
 Every port group at SS and FF agreed within 2.2 ps between the routed block and a top that
 holds its abstract and Liberty view.
+
+Release run
+-----------
+
+In release run 2, from a fresh clone of commit 87fb5fd with an empty build folder, ``make
+signoff SIGNOFF_FLAGS="--release -j 12"`` made the ECO on the rebuilt route 12 (the same
+``preset.def`` by hash) and its release run ended ``SIGNOFF PASS yapok_fe_crc_preset: 31
+passed``, with the faults 2 of 2 and the record 18 of 18. Its hand-off was read back with
+the LEF and pin order equal to route 12's (``runs/signoff-release2.rst``).
 
 The proof
 ---------

@@ -6,11 +6,40 @@ its own 64x256 SRAM under ten virtual output queues, a two-iteration request-gra
 arbiter matches inputs to outputs once every four-cycle slot, and a 10x10, 128-bit
 crossbar drains the matched cells to ten output-module links at the east edge. It is one
 flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisions:
-`yapok_fe` and `yapok_fe_crc`, which adds a CRC-8 check on every arriving cell.
+`yapok_fe` and `yapok_fe_crc`, which adds a CRC-8 check on every arriving cell. Release 1.1
+presets that check to all ones, as an ECO on the final revision's routed layout.
 
 <img src="doc/images/yapok_fe_routed.png" width="240" alt="yapok_fe routed: SRAM columns of 4, 3 and 3 in the west two thirds, the crossbar and transmitters in the east">
 
 The routed base (route 11), drawn by `make readme-picture` from `eco.def` and scaled down.
+
+## Release 1.1
+
+**Release 1.1 is the ECO revision of `yapok_fe_crc`, with release 1.0's base unchanged.**
+The final revision's CRC-8 register is preset to 0xFF before byte 0, so that a cell of
+zeros from a link stuck low fails the check (interface note, cell format). Route 12 is the
+database the chip team holds, so the change is an ECO on it (`make crc-preset`,
+`eco/crc_preset/layout.tcl`): 60 XOR2 cells in free sites, six in each link's CRC unit,
+154 nets routed again, nothing moved or removed, no flop added, and the LEF and pin order
+byte for byte route 12's. The RTL, model and bench of release 1.1 are release 1.0's with
+`eco/crc_preset/*.patch` applied in a copy under `build/crc_preset`, so `make` still
+rebuilds routes 11 and 12 of release 1.0 unchanged. `signoff/yapok_fe_crc_preset.toml`
+judges the ECO with the final revision's locked limits, proves the hand edit against the
+patched RTL's netlist, and holds pins, pin order, outline, clock tree and placement to
+route 12 (`runs/crc-preset-eco.rst`). Release 1.1 is the commit that adds this section
+(tag `v1.1`); `doc/release_notes.rst` lists what it holds and what changed since 1.0.
+
+Release run 2 (`runs/signoff-release2.rst`) built release 1.1 from a fresh clone of commit
+87fb5fd with an empty build folder, in one `make signoff SIGNOFF_FLAGS="--release -j 12"`:
+routes 11 and 12 came out with the same DEFs as release 1.0's, then the ECO, the own
+checks, and the three sign-off runs one after another with the release bars. All three
+ended **SIGNOFF PASS**: `yapok_fe` with 30 checks, `yapok_fe_crc` with 31 and
+`yapok_fe_crc_preset` with 31, every fault caught (17, 15 and 2), and the hand-off views of
+all three were written and read back. `signoff/pending` is empty. The ECO's figures below
+name release run 2 and come from that commit; the ECO's own record run (commit 26dbf5e)
+gave the same figures. The commits after 87fb5fd change records, documents and the flow's
+report scripts (which now read their extraction back), not the layouts or any sign-off
+input.
 
 ## Release 1.0
 
@@ -40,29 +69,32 @@ um, core 177.498 x 223.020 um, region boxes and SRAM places), which both revisio
 
 Figures name the run that made them; runs are listed in `runs/table.rst`. Release run 1 is
 `runs/signoff-release1.rst`, on routes 11 (base) and 12 (final revision), built from an
-empty build folder at commit ac43c08.
+empty build folder at commit ac43c08. Release run 2 is `runs/signoff-release2.rst`, the
+whole of release 1.1 from an empty build folder at commit 87fb5fd, which gave the same
+figures for routes 11 and 12.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | setup slack +0.126 ns (base) and +0.085 ns (final), func at SS; positive in both modes at SS, TT and FF | release run 1 |
-| hold at FF, 8 ps uncertainty | +0.010 ns (base) and +0.011 ns (final), positive in both modes at every corner | release run 1 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps uncertainty | setup slack +0.126 ns (base) and +0.085 ns (final), func at SS; positive in both modes at SS, TT and FF. Release 1.1 ECO: +0.085 ns | release runs 1 and 2; ECO: release run 2 |
+| hold at FF, 8 ps uncertainty | +0.010 ns (base) and +0.011 ns (final), positive in both modes at every corner. ECO: +0.011 ns | release runs 1 and 2; ECO: release run 2 |
 | output slots carrying a cell, uniform full load: at least 93% | 93.72% in the bench (seed 1, both revisions); 93.27% to 93.90% on bench seeds 1 to 20; 93.60% in the model over sixteen seeds of 40,000 slots (lowest 93.49%) | release run 1, `runs/model-slot-use.rst` |
 | latency, first beat in to first beat out: at most 24 cycles | 20 | release run 1, bench run `latency` |
-| about 50,000 cells (54,000 with the CRC check) | 59,614 and 63,333 at synthesis with `CELLS_PER_LINK` = 26; 73,841 and 79,960 routed | release run 1, `runs/route-11-12.rst` |
+| about 50,000 cells (54,000 with the CRC check) | 59,614 and 63,333 at synthesis with `CELLS_PER_LINK` = 26; 73,841 and 79,960 routed; 80,020 in the ECO | release run 1, `runs/route-11-12.rst`; `make crc-preset` |
 | utilization 44.5% with the base netlist | 44.31% | route 11, `make targets` |
-| at most 48% with the final drop | 47.80% | route 12, `make targets-crc` |
+| at most 48% with the final drop | 47.80%; 47.84% in the ECO | route 12, `make targets-crc`; `make targets-preset` |
 | outline 1.25 times taller than wide, fixed at RTL freeze | die 181.818 x 227.340 um (41,334.5 um2), 1.2504, from `flow/floorplan_frozen.tcl` | `make targets`, sign-off goals |
 | one outline, pin order, SRAM places and grid in both revisions | sign-off's `[frozen]` check of route 12 against route 11: 0 changes in outline, pins and pin order; `make compare-revisions`: 10 SRAMs and 81,484 grid wires equal | release run 1, `make signoff` |
 | SLVT at most 25% of cells | 3.78% (base), 3.68% (final) | `make targets`, `make targets-crc` |
 | pins: links west and east on M4/M6, the rest south on M5/M7; signals M1 to M7 | 2,737 pins on their edges and layers; sign-off routing passes with M8 and M9 for power only | `make targets`, release run 1 |
-| static IR drop at most 3% per rail, 3 mW a SRAM | 0.82% and 0.78% (base), 0.82% and 0.87% (final), VDD and VSS | release run 1 |
-| DRC and LVS | pass in both revisions | release run 1 |
-| clock-pin slew at TT at most 60 ps (ASAP7) | 54.2 ps (base), 54.9 ps (final) | release run 1 |
-| clock insertion and skew (own report, SS and FF) | clk_core mean 184.9 and 115.0 ps (base), 163.4 and 101.2 ps (final); port registers within 28.8 and 24.5 ps of the mean | `clocks_eco.txt` of routes 11 and 12 |
-| power of the workload (the bench's uniform full load) | 81.9 mW (base), 83.8 mW (final) at TT | release run 1 |
-| equivalence, gate-level simulation, mutants, coverage | pass; mutants 29 of 30 in each revision, 20 of 20 control mutants; 100% of lines, 99.3% of branches | release run 1 |
-| faults planted by sign-off (review cases and own checks) | 16 of 16 (base) and 15 of 15 (final) caught: the RTL patches of the design review cases fail their bench runs, and damaged inputs make the own checks print their failure lines | release run 1 |
-| hand-off views read back as a top would | every port group within 2.2 ps at SS and FF (5 ps allowed); GDS and LEF agree in outline, 2,770 pin shapes and 2,739 labels | `make readback`, `make readback-crc` |
+| static IR drop at most 3% per rail, 3 mW a SRAM | 0.82% and 0.78% (base), 0.82% and 0.87% (final and ECO), VDD and VSS | release runs 1 and 2; ECO: release run 2 |
+| DRC and LVS | pass in both revisions and the ECO; four further window draws of route 11 and of the ECO: no marker beyond the stock rules | release runs 1 and 2; ECO: release run 2; `runs/drc-seeds.rst` |
+| clock-pin slew at TT at most 60 ps (ASAP7) | 54.2 ps (base), 54.9 ps (final and ECO) | release runs 1 and 2; ECO: release run 2 |
+| clock insertion and skew (own report, SS and FF) | clk_core mean 307.8 and 193.6 ps (base), 273.2 and 171.5 ps (final and ECO); port registers within 16.4 and 15.1 ps of the mean at SS. Release 1.0's report had timed the tree without wires (184.9 and 163.4 ps at SS) | `clocks_eco.txt` of routes 11 and 12 and `clocks_preset.txt`, made again at commit 5f669e4 |
+| power of the workload (the bench's uniform full load) | 81.9 mW (base), 83.8 mW (final), 83.9 mW (ECO) at TT | release runs 1 and 2; ECO: release run 2 |
+| equivalence, gate-level simulation, mutants, coverage | pass; mutants 29 of 30 in each revision and in the ECO's patched RTL, 20 of 20 control mutants; 100% of lines, 99.3% of branches. The ECO's hand edit is proved against the patched RTL's netlist (14,804 registers) | release runs 1 and 2; ECO: release run 2 |
+| faults planted by sign-off (review cases and own checks) | 17 of 17 (base, with the floorplan band) and 15 of 15 (final) caught: the RTL patches of the design review cases fail their bench runs, and damaged inputs make the own checks print their failure lines. ECO: 2 of 2, link 4's edit left out fails equivalence and release 1.0's RTL fails the bench | release run 2 |
+| hand-off views read back as a top would | every port group within 2.2 ps at SS and FF (5 ps allowed); GDS and LEF agree in outline, 2,770 pin shapes and 2,739 labels; the ECO's LEF and pin order equal route 12's | `make readback`, `make readback-crc`, `make readback-preset` |
+| ECO on route 12 (release 1.1): at most 120 cells added, none moved or removed, at most 1,000 nets rerouted | 60 added, 0 moved, 0 removed, 0 resized, 154 nets rerouted; outline, pins, pin order, clock tree and placement unchanged | ECO: release run 2, sign-off `[frozen]` and goals |
 
 ## Layout of the repository
 
@@ -78,6 +110,7 @@ empty build folder at commit ac43c08.
 | `signoff/` | sign-off configurations, the locked limits and `pending`, the list of open items |
 | `doc/` | specification notes, interface note, integration notes, design review table, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | release 1.1's preset ECO: the patches of the RTL, model and bench, the patched copy's make include and design description, and the layout ECO script |
 | `tools/` | everything that names a particular tool: make includes, the synthesis script, the equivalence job, log excerpts; `tools/README.rst` says which tool runs each step |
 
 ## Use
@@ -89,7 +122,7 @@ OpenROAD-flow-scripts, and the sign-off command `signoff`, which it does not shi
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (about 10 minutes on four threads): lint; the sign-off tool's lock, design and bench checks of both revisions, and the base revision's mutants and coverage; synthesis; the flow through placement; the placed-database check; equivalence of the placed netlist; the floorplan check; the early sign-off of both revisions |
+| `make test` | what CI runs (12 minutes on four threads at commit 57f7255, beside other runs): lint; the sign-off tool's lock, design and bench checks of both revisions and of release 1.1's patched copy, and the base revision's mutants and coverage; synthesis; the flow through placement; the placed-database check; equivalence of the placed netlist; the floorplan check; the early sign-off of both revisions |
 | `make bench` | both revisions' testbench runs in the simulator |
 | `make synth`, `make synth-crc` | synthesis of each revision |
 | `make place`, `make eco` | the base through placement, or through routing and the ECO stage |
@@ -97,10 +130,14 @@ OpenROAD-flow-scripts, and the sign-off command `signoff`, which it does not shi
 | `make compare-revisions COMPARE_LAYOUT=eco` | SRAM places and orientations and the power grid of both revisions (sign-off compares outline, pins and pin order) |
 | `make -f tools/sim.mk scan-shift`, `four-state` | the scan-shift and four-state benches |
 | `make -f model/model.mk model`, `model-seeds` | the Murphi models, and the slot-use model over sixteen seeds (outside CI) |
-| `make signoff SIGNOFF_FLAGS=...` | both revisions to GDS, the project's own checks, the sign-off command on each revision in turn (`--record` or `--release` passed through), then the hand-off views and their read-back |
-| `make targets`, `make targets-crc` | utilization, SLVT share, outline and pin edges against the specification |
-| `make handoff`, `make handoff-crc` | hand-off views in `build/flow/NAME/handoff/`: LEF, GDS, netlist, pin order, SPEF for each corner, Liberty and resolved SDC for each mode (functional, scan shift) and corner, and a manifest with sizes, hashes, the commit and the source database |
-| `make readback`, `make readback-crc` | the views read back as a top level would: the Liberty view's boundary slacks against the routed block's, and the GDS against the LEF |
+| `make crc-preset` | release 1.1: route 12 brought up to date, the preset ECO on it (`build/flow/yapok_fe_crc_preset/preset.*`), its GDS, extraction, timing and clock reports |
+| `make crc-preset-src`, `crc-preset-synth`, `crc-preset-bench` | the patched copy of the checkout in `build/crc_preset`, its synthesis and its bench runs |
+| `make signoff SIGNOFF_FLAGS=...` | both revisions to GDS and the preset ECO on route 12, the project's own checks, the sign-off command on each of the three configurations in turn (`--record` or `--release` passed through), then the hand-off views and their read-back |
+| `make signoff-preset` | the same for the preset ECO alone |
+| `make targets`, `make targets-crc`, `make targets-preset` | utilization, SLVT share, outline and pin edges against the specification |
+| `make handoff`, `make handoff-crc`, `make handoff-preset` | hand-off views in `build/flow/NAME/handoff/`: LEF, GDS, netlist, pin order, SPEF for each corner, Liberty and resolved SDC for each mode (functional, scan shift) and corner, and a manifest with sizes, hashes, the commit and the source database |
+| `make readback`, `make readback-crc`, `make readback-preset` | the views read back as a top level would: the Liberty view's boundary slacks against the routed block's, and the GDS against the LEF; for the ECO also its LEF and pin order against route 12's |
+| `make hold-correlation` | the ECO stage's fast-corner hold in the flow's parasitic views against sign-off's FF run (`runs/hold-correlation.rst`) |
 | `make readme-picture` | the layout picture above, from the routed base |
 
 ## Open items
@@ -128,3 +165,11 @@ empty. The project's own open points:
   its groups, and does not read the netlist or SPEF at a top (`runs/handoff-readback.rst`).
 * SRAM timing, power and IR drop rest on the macro's typical-only view and the assumed 3 mW,
   so those figures are estimates.
+* Release 1.1: the `ID` register reads the same as in release 1.0, so software cannot tell
+  the two presets apart by it. The model's CRC follows the preset but no test reads it,
+  since the bench builds its own cells. Equivalence of the ECO covers functional mode only;
+  shift mode rests on the scan-shift bench on the ECO's netlist.
+* The floorplan check's top for the final revision (44.41%) is met by route 12's placement
+  with 0.03 points to spare, and its band fault is planted for the base only.
+* Sign-off's DRC has judged 232 of the die's 437 windows of route 11 over five draws, and
+  233 of the ECO layout's; the rest were never checked (`runs/drc-seeds.rst`).
