@@ -73,6 +73,7 @@ preset ECO on route 12      crc_preset    eco           +0.075    0        +0.01
 record run, preset ECO      crc_preset    sign-off      +0.085    0        +0.011         n/a         0      11,494 (47.84%)        ``crc-preset-eco.rst``
 faults only, base, 1.1      yapok_fe      sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``crc-preset-eco.rst``
 faults only, preset ECO     crc_preset    sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``crc-preset-eco.rst``
+DRC seeds 2 to 5, preset    crc_preset    sign-off      n/a       n/a      n/a            n/a         0      11,494 (47.84%)        ``drc-seeds.rst``
 release run 2, route 11     yapok_fe      sign-off      +0.126    0        +0.010         n/a         0      10,646 (44.31%)        ``signoff-release2.rst``
 release run 2, route 12     yapok_fe_crc  sign-off      +0.085    0        +0.011         n/a         0      11,484 (47.80%)        ``signoff-release2.rst``
 release run 2, preset ECO   crc_preset    sign-off      +0.085    0        +0.011         n/a         0      11,494 (47.84%)        ``signoff-release2.rst``
