@@ -1,4 +1,5 @@
-set options [dict create -revision yapok_fe -out "" -package "" -threads 4 -slvt_price 0.3 -effort medium]
+set options [dict create -revision yapok_fe -out "" -package "" -threads 4 -slvt_price 0.3 -effort medium \
+  -sdc yapok_fe.func.sdc -aim 0.9]
 foreach {name value} $argv {
   if {![dict exists $options $name]} { error "synth.tcl: unknown option $name" }
   dict set options $name $value
@@ -53,12 +54,12 @@ set_keep_hierarchy -all -across
 # SLVT counts as this much larger than its twins, so it goes only where timing needs it.
 # Paths are mapped against 90% of the period: left to the full period, the area recovery fills
 # every path to it and placement has nothing left to spend.
-set_layout_estimate -figures [list leak_price [dict get $options -slvt_price] aim 0.9]
+set_layout_estimate -figures [list leak_price [dict get $options -slvt_price] aim [dict get $options -aim]]
 
 # CONSTRAINTS
 
 set sdc_dir [file join $root constraints]
-read_sdc -read_dir /opt/signoff [file join $sdc_dir yapok_fe.func.sdc]
+read_sdc -read_dir /opt/signoff [file join $sdc_dir [dict get $options -sdc]]
 
 # The instantiated clock gates stay, also one whose enable is constant.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
@@ -130,8 +131,14 @@ close $channel
 
 write_register_record -flat $out/reports/registers.tsv
 
-# The SDC as one file, in the mode that synthesis used.
-set channel [open [file join $sdc_dir yapok_fe.common.sdc] r]
+# The SDC as one file, in the mode that synthesis used: the mode file's common part.
+set channel [open [file join $sdc_dir [dict get $options -sdc]] r]
+set mode_text [read $channel]
+close $channel
+if {![regexp {([A-Za-z0-9_]+\.common\.sdc)} $mode_text -> common_sdc]} {
+  error "synth.tcl: [dict get $options -sdc] sources no common SDC"
+}
+set channel [open [file join $sdc_dir $common_sdc] r]
 set common [read $channel]
 close $channel
 set channel [open $out/synth.sdc w]

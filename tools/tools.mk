@@ -30,6 +30,31 @@ $(SYNTH_REVISIONS:%=$(SYNTH_DIR)/%/synth.v): $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR
 	@grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/$*/synth.log | cut -c1-200
 	@cat $(SYNTH_DIR)/$*/reports/vt.txt
 
+# SPEED GRADES
+# The 1 GHz grade of the final revision: its RTL against the grade's constraints. Run in
+# release 1.1's patched copy (make synth-crc-1ghz there), whose RTL the grade keeps.
+SYNTH_GRADE_1GHZ_SDC = constraints/yapok_fe.func_1ghz.sdc constraints/yapok_fe_1ghz.common.sdc
+SYNTH_GRADE_1GHZ_OPTIONS = -revision yapok_fe_crc -sdc yapok_fe.func_1ghz.sdc -slvt_price 0.3 -aim 0.9
+
+.PHONY: synth-crc-1ghz
+synth-crc-1ghz: $(SYNTH_DIR)/yapok_fe_crc_1ghz/synth.v
+
+$(SYNTH_DIR)/yapok_fe_crc_1ghz/inputs.sha256: synth-stamp-FORCE
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; echo "options $(SYNTH_GRADE_1GHZ_OPTIONS)"; \
+	   sha256sum $(SYNTH_INPUTS) $(SYNTH_GRADE_1GHZ_SDC); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/yapok_fe_crc_1ghz/synth.v: $(SYNTH_DIR)/yapok_fe_crc_1ghz/inputs.sha256
+	rm -f $@
+	$(GATESYN) tools/synth.tcl $(SYNTH_GRADE_1GHZ_OPTIONS) -out $(SYNTH_DIR)/yapok_fe_crc_1ghz -threads $(SYNTH_THREADS) \
+	  > $(SYNTH_DIR)/yapok_fe_crc_1ghz/synth.log 2>&1 \
+	  || { grep -m 20 'ERROR' $(SYNTH_DIR)/yapok_fe_crc_1ghz/synth.log || true; \
+	       echo "synthesis of yapok_fe_crc_1ghz failed: $(SYNTH_DIR)/yapok_fe_crc_1ghz/synth.log"; exit 1; }
+	@grep -q 'FLOW-040' $(SYNTH_DIR)/yapok_fe_crc_1ghz/synth.log || { echo "yapok_fe_crc_1ghz: no FLOW-040 summary in synth.log"; exit 1; }
+	@grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/yapok_fe_crc_1ghz/synth.log | cut -c1-200
+	@cat $(SYNTH_DIR)/yapok_fe_crc_1ghz/reports/vt.txt
+
 # EQUIVALENCE
 
 # The netlist under proof; the layout's netlist goes here once it exists. With scan chains stitched,
