@@ -1,0 +1,2 @@
+set yapok_fe_mode shift
+source [file join [file dirname [info script]] yapok_fe_1ghz.common.sdc]
