@@ -1,7 +1,5 @@
-# The 1 GHz speed grade of the final revision. Times in ps and loads in fF, as in the ASAP7
-# Liberty. The grade's mode files (yapok_fe.func_1ghz.sdc, yapok_fe.shift_1ghz.sdc) set
-# yapok_fe_mode and source this one. It holds the released constraints of
-# yapok_fe.common.sdc with the grade's clock and link budgets, which stand together here.
+# Times in ps and loads in fF, as in the ASAP7 Liberty. The grade's mode files set yapok_fe_mode and
+# source this one, which is yapok_fe.common.sdc with the grade's clock and link budgets.
 
 # GRADE
 # clk_core runs at 1 GHz. The link partners run at 1 GHz too, and each side of a link keeps

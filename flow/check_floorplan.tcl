@@ -77,7 +77,7 @@ if {$frozen_floorplan ne ""} {
   # The final revision routes up to the 48% ceiling rather than the base's 44.5%,
   # so its top is that ceiling over the growth still to come after placement
   # (area_growth without its placement repair share of 1.05), 44.41%.
-  if {$design eq "yapok_fe_crc"} {
+  if {[string match yapok_fe_crc* $design]} {
     set high [expr {min($high, $utilization_ceiling * 1.05 / $area_growth)}]
   }
 } else {

@@ -11,13 +11,18 @@ OPENROAD     ?= openroad
 
 FLOW_FROZEN     ?=
 FLOW_DIE_WIDTH  ?=
+# A speed grade reads flow/settings_$(FLOW_GRADE).tcl and flow/settings_route_$(FLOW_GRADE).tcl
+# after the released settings, and its constraints' common part.
+FLOW_GRADE      ?=
+FLOW_SDC_COMMON ?= constraints/yapok_fe.common.sdc
 
-export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_FROZEN FLOW_DIE_WIDTH
+export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_FROZEN FLOW_DIE_WIDTH FLOW_GRADE
 export FLOW_OUT = $(FLOW_DIR)
 
-FLOW_COMMON  = flow/settings.tcl flow/units.tcl flow/load_stage.tcl tools/pnr.mk
+FLOW_COMMON  = flow/settings.tcl flow/units.tcl flow/load_stage.tcl tools/pnr.mk \
+               $(if $(FLOW_GRADE),flow/settings_$(FLOW_GRADE).tcl)
 FLOW_INPUTS_floorplan    = flow/setup.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_NETLIST) \
-                           $(FLOW_SDC) constraints/yapok_fe.common.sdc /opt/signoff/sdc.tcl \
+                           $(FLOW_SDC) $(FLOW_SDC_COMMON) /opt/signoff/sdc.tcl \
                            flow/floorplan_frozen.tcl $(filter-out derive,$(FLOW_FROZEN))
 FLOW_INPUTS_pdn          = flow/pdn.tcl
 FLOW_INPUTS_scan_swap    = flow/scan_swap.tcl
@@ -26,7 +31,8 @@ FLOW_INPUTS_scan_stitch  = flow/scan_stitch.tcl
 FLOW_INPUTS_place        = flow/place.tcl
 FLOW_INPUTS_report_place = flow/report_place.tcl
 FLOW_INPUTS_picture      = flow/picture.tcl
-FLOW_LATE    = flow/settings_route.tcl flow/load_corners.tcl
+FLOW_LATE    = flow/settings_route.tcl flow/load_corners.tcl \
+               $(if $(FLOW_GRADE),flow/settings_route_$(FLOW_GRADE).tcl)
 FLOW_INPUTS_cts          = flow/cts.tcl $(FLOW_LATE)
 FLOW_INPUTS_grt          = flow/grt.tcl $(FLOW_LATE)
 FLOW_INPUTS_route        = flow/route.tcl $(FLOW_LATE)
@@ -182,7 +188,7 @@ FLOW_HANDOFF ?= $(FLOW_DIR)/handoff
 FLOW_READBACK = $(dir $(FLOW_HANDOFF))readback
 FLOW_HANDOFF_CORNERS = slow fast
 FLOW_HANDOFF_MODES = func shift
-FLOW_HANDOFF_SDC = $(notdir $(wildcard constraints/*.sdc))
+FLOW_HANDOFF_SDC ?= yapok_fe.common.sdc yapok_fe.func.sdc yapok_fe.shift.sdc
 FLOW_HANDOFF_VIEWS = $(FLOW_DESIGN).lef $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FLOW_DESIGN).pins \
   $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_DESIGN).$(corner).spef \
     $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_DESIGN).$(mode).$(corner).lib $(FLOW_DESIGN).$(mode).$(corner).sdc)) \
@@ -235,7 +241,7 @@ handoff: pins $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).gds $(FLOW_DIR)/$(FLOW_HANDOFF_S
 	done
 	@cp $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).gds $(FLOW_HANDOFF)/$(FLOW_DESIGN).gds
 	@cp $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).v $(FLOW_HANDOFF)/$(FLOW_DESIGN).v
-	@cp $(FLOW_DIR)/$(FLOW_DESIGN).pins constraints/*.sdc $(FLOW_HANDOFF)/
+	@cp $(FLOW_DIR)/$(FLOW_DESIGN).pins $(addprefix constraints/,$(FLOW_HANDOFF_SDC)) $(FLOW_HANDOFF)/
 	@for view in $(FLOW_HANDOFF_VIEWS); do \
 	  test -s $(FLOW_HANDOFF)/$$view || { echo "flow: hand-off view $(FLOW_HANDOFF)/$$view is missing or empty"; exit 1; }; \
 	done

@@ -127,3 +127,12 @@ set reg_chain     12
 set place_density 0.52
 set place_route_target 0.9
 set setup_margin  0.0
+
+# SPEED GRADE
+# A speed grade of a released configuration (FLOW_GRADE, such as 1ghz) reads its own
+# settings last, flow/settings_GRADE.tcl here and flow/settings_route_GRADE.tcl after the
+# route settings. With FLOW_GRADE unset or empty, nothing changes.
+set flow_grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+if {$flow_grade ne ""} {
+  source [file join [file dirname [info script]] settings_$flow_grade.tcl]
+}

@@ -18,7 +18,12 @@ switch -- $corner {
   fast { set libs $fast_libs }
   default { error "FLOW_HANDOFF_CORNER must be slow or fast, not '$corner'" }
 }
-set mode_sdc [file join [file dirname $sdc_func] $top.$mode.sdc]
+# The mode's file beside the functional one, of the same grade: yapok_fe.shift.sdc beside
+# yapok_fe.func.sdc, yapok_fe.shift_1ghz.sdc beside yapok_fe.func_1ghz.sdc.
+if {![regsub {\.func(_[A-Za-z0-9]+)?\.sdc$} [file tail $sdc_func] ".$mode\\1.sdc" mode_name]} {
+  error "$sdc_func is no functional mode file (NAME.func.sdc or NAME.func_GRADE.sdc)"
+}
+set mode_sdc [file join [file dirname $sdc_func] $mode_name]
 if {![file isfile $mode_sdc]} {
   error "no constraints for mode '$mode' at $mode_sdc"
 }
