@@ -54,6 +54,8 @@ lint:
 -include flow/flow.mk
 -include eco/crc_preset/copy.mk
 -include eco/crc_preset/layout.mk
+-include flow/grade_1ghz.mk
+-include tests/model/model_crc.mk
 
 # CI LAYOUT CHECKS
 # The placed design against its constraints, macros and supplies. A constraint that matches
@@ -130,7 +132,7 @@ CI_DIR = $(BUILD)/ci
 test ci:
 	@mkdir -p $(CI_DIR)
 	$(MAKE) lint
-	$(MAKE) crc-preset-src
+	$(MAKE) model-crc
 	signoff run signoff/yapok_fe.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/yapok_fe \
 	  > $(CI_DIR)/function-yapok_fe.log 2>&1 & base=$$!; \
 	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc \
