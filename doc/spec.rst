@@ -469,6 +469,69 @@ result of beat 3 (in the port register in cycle ``t``) is registered in the chec
 The check sits in the channels beside the receivers, fed from the port registers in the
 west strip.
 
+1 GHz speed grade
+-----------------
+
+A faster grade of the fabric-element chip runs every block at 1 GHz. Its yapok-fe is the final
+revision with release 1.1's function (CRC-8 preset 0xFF), laid out anew from its own netlist as
+a drop-in for release 1.1: the same outline, pins, pin order, SRAM places and orientations and
+power grid. At 1 GHz one element moves 1.28 Tb/s (ten links, one 64-byte cell a link every four
+cycles) and sixteen planes 20.5 Tb/s, against 1.15 and 18.4 Tb/s at 900 MHz. Latency and slot
+use in cycles are those of release 1.1.
+
+``clk_core`` has 1.000 ns at SS, 0.63 V, 100 C with 5% OCV, 33 ps of setup and 8 ps of hold
+uncertainty, and hold is also met at FF. ``clk_reg`` and scan shift keep their 10 ns. The link
+partners run at 1 GHz too, and each side of a link keeps its 900 MHz share of the cycle, rounded
+to 10 ps. The inside budgets follow as at 900 MHz (period less outside delay less 33 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 12 12
+
+   * - ports
+     - 900 MHz outside
+     - share of 1,111 ps
+     - outside
+     - inside
+   * - ``im_valid``, ``im_sop``, ``im_data``
+     - 500 ps
+     - 45.0%
+     - 450 ps
+     - 517 ps
+   * - ``im_credit``
+     - 500 ps
+     - 45.0%
+     - 450 ps
+     - 517 ps
+   * - ``om_valid``, ``om_sop``, ``om_data``
+     - 555 ps
+     - 50.0%
+     - 500 ps
+     - 467 ps
+   * - ``om_credit``
+     - 445 ps
+     - 40.1%
+     - 400 ps
+     - 567 ps
+   * - register port, scan ports (shift)
+     - 4 ns
+     - of 10 ns
+     - 4 ns
+     - 5.967 ns
+
+In functional mode the scan ports take the input-module budget of 450 ps. Paths between the
+two clocks and from the resets are bounded to one core period, 1,000 ps.
+
+Each critical path above has 1,000 - 33 = 967 ps before clock-to-output, setup and OCV, 111 ps
+less than at 900 MHz. The SRAM read keeps its 240 ps of derated clock-to-output, so 727 ps
+remain for the wire, the beat-select mux and setup. Each SRAM at full access is taken as
+3.34 mW for IR drop (3 mW at 900 MHz scaled by 1,000/900 at the same energy per access),
+4.8 mA at 0.7 V. The static drop limit stays at 3% a rail. Every other target of the final
+revision holds unchanged: at most 108,000 cells, SLVT at most 25% of cells (LVT is
+unrestricted), utilization at most 48% in the released outline, pins on their edges and layers,
+signals on M1 to M7, at least 93% slot use under uniform full load and at most 24 cycles of
+latency.
+
 Floorplan
 ---------
 
