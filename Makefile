@@ -8,7 +8,8 @@ THREADS ?= 4
 RTL_FILES := rtl/yapok_fe_pkg.sv $(filter-out rtl/yapok_fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all help test ci ci-layout lint bench signoff signoff-crc signoff-preset early check-place equiv-place clean
+.PHONY: all help test ci ci-layout lint bench signoff signoff-crc signoff-preset signoff-1ghz early check-place \
+  equiv-place clean
 
 all: bench synth place
 
@@ -22,7 +23,8 @@ help:
 	@echo "make place        floorplan, grid, scan, placement"
 	@echo "make crc-preset   release 1.1: the CRC preset ECO on route 12 (crc-preset-src, -synth"
 	@echo "                  and -bench for the patched copy of the checkout)"
-	@echo "make signoff      the full sign-off of both revisions and of the preset ECO"
+	@echo "make signoff      the full sign-off of both revisions, of the preset ECO and of the 1 GHz grade"
+	@echo "make eco-1ghz     the 1 GHz grade of the final revision (signoff-1ghz signs it off alone)"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a fresh
@@ -106,6 +108,18 @@ signoff: synth synth-crc
 	signoff run signoff/yapok_fe_crc_preset.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc_preset
 	$(MAKE) handoff handoff-crc handoff-preset
 	$(MAKE) readback readback-crc readback-preset
+	$(MAKE) signoff-1ghz
+
+# The 1 GHz grade of the final revision, laid out anew on the released floorplan. Route 12
+# and its hand-off views are brought up to date first, since the grade is compared with them.
+signoff-1ghz: synth-crc
+	$(MAKE) eco-crc
+	$(MAKE) pins-crc handoff-crc
+	$(MAKE) eco-1ghz
+	$(MAKE) check-floorplan-1ghz compare-grade targets-1ghz scan-shift-1ghz four-state-1ghz
+	signoff run signoff/yapok_fe_crc_1ghz.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc_1ghz
+	$(MAKE) handoff-1ghz
+	$(MAKE) readback-1ghz
 
 signoff-crc: synth-crc
 	$(MAKE) eco
@@ -139,21 +153,30 @@ test ci:
 	  > $(CI_DIR)/function-yapok_fe_crc.log 2>&1 & crc=$$!; \
 	signoff run signoff/yapok_fe_crc_preset.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc_preset \
 	  > $(CI_DIR)/function-yapok_fe_crc_preset.log 2>&1 & preset=$$!; \
+	signoff run signoff/yapok_fe_crc_1ghz.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc_1ghz \
+	  > $(CI_DIR)/function-yapok_fe_crc_1ghz.log 2>&1 & grade=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
-	wait $$base; base=$$?; wait $$crc; crc=$$?; wait $$preset; preset=$$?; \
-	cat $(CI_DIR)/function-yapok_fe.log $(CI_DIR)/function-yapok_fe_crc.log $(CI_DIR)/function-yapok_fe_crc_preset.log; \
-	echo "function checks: yapok_fe exit $$base, yapok_fe_crc exit $$crc, yapok_fe_crc_preset exit $$preset; layout exit $$layout"; \
-	test $$base = 0 && test $$crc = 0 && test $$preset = 0 && test $$layout = 0
+	wait $$base; base=$$?; wait $$crc; crc=$$?; wait $$preset; preset=$$?; wait $$grade; grade=$$?; \
+	cat $(CI_DIR)/function-yapok_fe.log $(CI_DIR)/function-yapok_fe_crc.log $(CI_DIR)/function-yapok_fe_crc_preset.log \
+	  $(CI_DIR)/function-yapok_fe_crc_1ghz.log; \
+	echo "function checks: yapok_fe exit $$base, yapok_fe_crc exit $$crc, yapok_fe_crc_preset exit $$preset," \
+	  "yapok_fe_crc_1ghz exit $$grade; layout exit $$layout"; \
+	test $$base = 0 && test $$crc = 0 && test $$preset = 0 && test $$grade = 0 && test $$layout = 0
 
-# The final revision's early run reads its netlist, so it starts once synthesis is done.
+# The final revision's early run reads its netlist, so it starts once synthesis is done. The
+# 1 GHz grade is placed beside the base, with its floorplan check and early run.
 ci-layout:
 	$(MAKE) synth synth-crc
 	signoff run signoff/yapok_fe_crc.toml --early $(BUILD)/synth/yapok_fe_crc/synth.v --out $(CI_DIR)/early-yapok_fe_crc \
 	  > $(CI_DIR)/early-yapok_fe_crc.log 2>&1 & crc=$$!; \
+	{ $(MAKE) place-1ghz && signoff run signoff/yapok_fe_crc_1ghz.toml --early $(BUILD)/flow/yapok_fe_crc_1ghz/placed.def \
+	    --out $(CI_DIR)/early-yapok_fe_crc_1ghz; } > $(CI_DIR)/layout-yapok_fe_crc_1ghz.log 2>&1 & grade=$$!; \
 	$(MAKE) place check-place equiv-place check-floorplan \
 	  && signoff run signoff/yapok_fe.toml --early $(BUILD)/flow/yapok_fe/placed.def --out $(CI_DIR)/early-yapok_fe; \
-	base=$$?; wait $$crc; crc=$$?; cat $(CI_DIR)/early-yapok_fe_crc.log; \
-	echo "layout: yapok_fe exit $$base, early yapok_fe_crc exit $$crc"; test $$base = 0 && test $$crc = 0
+	base=$$?; wait $$crc; crc=$$?; wait $$grade; grade=$$?; \
+	cat $(CI_DIR)/early-yapok_fe_crc.log $(CI_DIR)/layout-yapok_fe_crc_1ghz.log; \
+	echo "layout: yapok_fe exit $$base, early yapok_fe_crc exit $$crc, yapok_fe_crc_1ghz placement exit $$grade"; \
+	test $$base = 0 && test $$crc = 0 && test $$grade = 0
 
 clean:
 	rm -rf $(BUILD)/stamps

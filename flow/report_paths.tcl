@@ -102,7 +102,7 @@ foreach path_end $ends {
   set class [path_class $start $end]
   lappend rows [list $class $slack $depth $wire_pct [dict get $vt R] [dict get $vt L] [dict get $vt SL] $start $end]
   if {![dict exists $classes $class]} {
-    dict set classes $class [dict create count 0 worst 0.0 tns 0.0 depth 0 wire 0.0 R 0 L 0 SL 0]
+    dict set classes $class [dict create count 0 worst 1e9 tns 0.0 depth 0 wire 0.0 R 0 L 0 SL 0]
   }
   set entry [dict get $classes $class]
   dict incr entry count
