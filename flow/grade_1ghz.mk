@@ -58,3 +58,16 @@ scan-shift-1ghz:
 four-state-1ghz: synth-1ghz
 	$(MAKE) -C $(CRC_PRESET_DIR) -f tools/sim.mk four-state four-state-netlist REVISION=crc \
 	  FOUR_SYNTH=build/synth/yapok_fe_crc_1ghz/synth.v
+
+# PICTURE
+# The grade's routed layout, drawn from its ECO stage's DEF and scaled down for the README.
+GRADE_1GHZ_PICTURE = doc/images/yapok_fe_crc_1ghz_routed.png
+
+.PHONY: picture-1ghz
+picture-1ghz:
+	@test -s $(GRADE_1GHZ_DIR)/eco.def || { echo "no $(GRADE_1GHZ_DIR)/eco.def (make eco-1ghz)"; exit 1; }
+	@FLOW_PICTURE_DEF=$(GRADE_1GHZ_DIR)/eco.def FLOW_PICTURE=$(GRADE_1GHZ_DIR)/eco.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl > $(GRADE_1GHZ_DIR)/picture_eco.log 2>&1 \
+	  || { tail -n 20 $(GRADE_1GHZ_DIR)/picture_eco.log; exit 1; }
+	convert $(GRADE_1GHZ_DIR)/eco.png -resize 320x400 -colors 256 $(GRADE_1GHZ_PICTURE)
+	@test -s $(GRADE_1GHZ_PICTURE)
