@@ -111,9 +111,10 @@ fails = "bench:run/test=registers,seed=1"
 
 # Own checks on the grade, each on a damaged copy of its input. The layout files are taken
 # as built (make -o), since the copy holds none of the stages behind them.
+# The grade's crossbar muxes alone leave it at 40.90%, inside the band, so the AO32 cells go too.
 [[fault]]
 name = "utilization_under_band"
-build = "make -f tests/cases/faults/damage.mk cells-removed DESIGN=yapok_fe_crc_1ghz STAGE=placed"
+build = "make -f tests/cases/faults/damage.mk cells-removed DESIGN=yapok_fe_crc_1ghz STAGE=placed CELLS='OA332x1_ASAP7_75t_R AO32x1_ASAP7_75t_R'"
 command = "make check-floorplan FLOW_DESIGN=yapok_fe_crc_1ghz FLOW_GRADE=1ghz -o build/flow/yapok_fe_crc_1ghz/placed.def"
 says = "FAIL utilization:"
 needs = ["build/flow/yapok_fe_crc_1ghz/placed.def"]
