@@ -31,6 +31,22 @@ yapok_fe_crc,setup_slack_ns,0.09344
 yapok_fe_crc,synth_cells,62561
 yapok_fe_crc,timed_endpoints,66957
 yapok_fe_crc,wire_length_um,820615
+yapok_fe_crc_1ghz,bench_latency_cycles,20
+yapok_fe_crc_1ghz,bench_slot_use_pct,93.44
+yapok_fe_crc_1ghz,cell_area_um2,11490.5
+yapok_fe_crc_1ghz,core_area_um2,39585.6
+yapok_fe_crc_1ghz,die_area_um2,41334.5
+yapok_fe_crc_1ghz,excepted_endpoints,324
+yapok_fe_crc_1ghz,exceptions,9
+yapok_fe_crc_1ghz,hold_slack_ns,0.011097
+yapok_fe_crc_1ghz,max_delays_ns,1
+yapok_fe_crc_1ghz,outline_aspect,1.25037
+yapok_fe_crc_1ghz,period_ns,1
+yapok_fe_crc_1ghz,power_mw,92.1837
+yapok_fe_crc_1ghz,setup_slack_ns,0.0713
+yapok_fe_crc_1ghz,synth_cells,63277
+yapok_fe_crc_1ghz,timed_endpoints,67437
+yapok_fe_crc_1ghz,wire_length_um,825651
 yapok_fe_crc_preset,bench_latency_cycles,20
 yapok_fe_crc_preset,bench_slot_use_pct,93.72
 yapok_fe_crc_preset,cell_area_um2,11494.5
