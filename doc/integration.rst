@@ -516,6 +516,75 @@ utilization                     47.80%           47.84%
 Timing at the ports is unchanged: the read-back of the ECO's views puts every port group
 within 2.2 ps of the block's own port timing (tolerance 5 ps), as for route 12.
 
+Release 1.2: the 1 GHz grade
+----------------------------
+
+``yapok_fe_crc_1ghz`` is the final revision with release 1.1's function, signed off at
+1 GHz for the faster grade of the fabric-element chip. It is a new layout from its own
+netlist, and it takes release 1.1's site unchanged.
+
+Budgets. ``clk_core`` is 1.000 ns at SS with 33 ps of setup and 8 ps of hold uncertainty;
+``clk_reg`` and scan shift stay at 10 ns. The link partners must meet the outside delays
+below, each side's 900 MHz share of the cycle (specification, 1 GHz speed grade). The
+grade's constraints are ``yapok_fe.func_1ghz.sdc`` and ``yapok_fe.shift_1ghz.sdc``, which
+source ``yapok_fe_1ghz.common.sdc``, and the hand-off's resolved SDC and Liberty views are
+written from them.
+
+================================  =========  ========  ========
+ports                             direction  outside   inside
+================================  =========  ========  ========
+``im_valid``, ``im_sop``,         in         450 ps    517 ps
+``im_data``
+``im_credit``                     out        450 ps    517 ps
+``om_valid``, ``om_sop``,         out        500 ps    467 ps
+``om_data``
+``om_credit``                     in         400 ps    567 ps
+register port                     both       4 ns      5.967 ns
+================================  =========  ========  ========
+
+What stays as in release 1.1:
+
+* The abstract: the grade's LEF and pin order are byte for byte route 12's (``make
+  readback-1ghz`` compares them), with the same full-outline obstructions on every layer,
+  so the site, pins and blockages at the top do not change.
+* The SRAM places and orientations and the power grid (81,484 special wires), equal to
+  route 12's by ``make compare-grade``, so the chip's top-level grid connects as before.
+* The scan chains: 16 chains of the same lengths, flushed by the scan-shift bench on the
+  grade's netlist. The ``ID`` register reads ``0x59461a01``, as in releases 1.0 and 1.1.
+
+Every other view (GDS, netlist, SPEF, Liberty, resolved SDC) is new and must be taken from
+``make handoff-1ghz``. Figures that moved, against release 1.1's preset layout:
+
+====================================  ===================  ===================
+figure                                release 1.1          1 GHz grade
+====================================  ===================  ===================
+``clk_core`` period                   1.111 ns             1.000 ns
+setup slack, func, SS / TT / FF       +0.085 / +0.262 /    +0.071 / +0.242 /
+                                      +0.335 ns            +0.298 ns
+hold slack, func, SS / TT / FF        +0.026 / +0.019 /    +0.022 / +0.017 /
+                                      +0.011 ns            +0.011 ns
+``clk_core`` mean arrival, SS / FF    280.1 / 176.2 ps     342.1 / 212.0 ps
+clock skew, sign-off                  24.5 ps              35.8 ps
+port registers from the mean, SS      14.5 ps              20.3 ps
+clock-pin slew, TT (at most 60)       54.9 ps              58.5 ps
+standard cells                        80,020               79,967
+utilization                           47.84%               47.83%
+LVT / SLVT share of cells             4.36% / 3.67%        5.17% / 4.51%
+leakage at TT                         1.349 mW             1.355 mW
+power of the workload, TT             83.9 mW              92.2 mW
+IR drop VDD / VSS                     0.82% / 0.87%        0.94% / 1.11%
+====================================  ===================  ===================
+
+The grade's figures come from its record run (``runs/grade-1ghz.rst``), release 1.1's from
+release run 2. The mean arrival is what a top balances its own registers to, as for the
+other releases. It is 62 ps later at SS than in release 1.1: the grade's tree was built
+anew on its own placement, with clusters of 20 sinks for the clock-pin slew. The SRAM
+power is the
+assumed 3.34 mW at 1 GHz, so power and IR drop are estimates.
+
+Timing at the ports: the read-back of the grade's views puts every port group within
+2.1 ps of the block's own port timing at SS and FF (tolerance 5 ps).
+
 Open points
 -----------
 

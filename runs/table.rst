@@ -77,6 +77,15 @@ DRC seeds 2 to 5, preset    crc_preset    sign-off      n/a       n/a      n/a  
 release run 2, route 11     yapok_fe      sign-off      +0.126    0        +0.010         n/a         0      10,646 (44.31%)        ``signoff-release2.rst``
 release run 2, route 12     yapok_fe_crc  sign-off      +0.085    0        +0.011         n/a         0      11,484 (47.80%)        ``signoff-release2.rst``
 release run 2, preset ECO   crc_preset    sign-off      +0.085    0        +0.011         n/a         0      11,494 (47.84%)        ``signoff-release2.rst``
+1 GHz gap, preset layout    grade_1ghz    eco           -0.036    -0.601   +0.011         n/a         n/a    11,494 (47.84%)        ``grade-1ghz.rst``
+1 GHz gap, sign-off timing  grade_1ghz    sign-off      -0.026    -0.263   pass           n/a         n/a    n/a                    ``grade-1ghz.rst``
+grade attempt 1             grade_1ghz    placement     +0.093    0        n/a            24 tracks   n/a    10,641 (44.29%)        ``grade-1ghz.rst``
+grade attempt 1             grade_1ghz    global route  +0.028    0        +0.012         4 tracks    n/a    n/a                    ``grade-1ghz.rst``
+grade attempt 1             grade_1ghz    eco           +0.041    0        +0.011         n/a         0      11,391 (47.41%)        ``grade-1ghz.rst``
+record run 1, grade         grade_1ghz    sign-off      +0.048    0        +0.011         n/a         0      11,391 (47.41%)        ``grade-1ghz.rst``
+clusters of 20 sinks        grade_1ghz    global route  +0.048    0        +0.012         4 tracks    n/a    n/a                    ``grade-1ghz.rst``
+clusters of 20 sinks        grade_1ghz    eco           +0.067    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
+record run 2, grade         grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -100,3 +109,9 @@ and its row's figures are the flow report's with the wires read back. The record
 preset ECO passed every check but ``faults``, whose entries had no names yet, and the two
 faults-only runs then caught every fault (16 of 16 in the base, after the floorplan
 check's change and before its band fault was added, and 2 of 2 in the preset ECO).
+In the release 1.2 rows, ``grade_1ghz`` is the configuration ``yapok_fe_crc_1ghz``, and
+the two gap rows time release 1.1's preset layout at the grade's limits. The gap's
+sign-off run judged only slack, clocks, electrical and sdc, and its clocks and sdc checks
+were stopped unfinished. TNS in the sign-off gap row is the sum of the 24 failing
+endpoints' slacks that sign-off reports. Record run 1 of the grade failed clock-pin slew at
+TT and its band fault, and record run 2 passed every check (``grade-1ghz.rst``).
