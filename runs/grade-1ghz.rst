@@ -220,7 +220,52 @@ rules. The grade's views were written by ``make handoff-1ghz`` and read back by 
 readback-1ghz``: the LEF and pin order are byte for byte route 12's, and every port group
 agrees within 2.1 ps.
 
-RELEASE_RUN_3
+Release run 3
+-------------
+
+A fresh clone of commit 1b049a5, with an empty build folder and the locked limits beside
+it, ran the released routes and the grade from nothing and then the grade's release run
+(``make signoff-1ghz SIGNOFF_FLAGS="--release -j 8" THREADS=4``):
+
+==================================================  ========  ==================================
+step                                                finished  result
+==================================================  ========  ==================================
+synthesis of both revisions                         00:53     same netlists as the working build
+route 11 (``make eco``)                             01:10     DEF ``e25ded83``, as released
+route 12 (``make eco-crc``)                         01:27     DEF ``5ddbd928``, as released
+patched copy, its synthesis, preset ECO             01:31     DEF ``04a4d31e``, as released
+grade (``make eco-1ghz``) and its own checks        01:52     DEF ``f9d6ffe4``, as in record run 2
+``yapok_fe_crc_1ghz`` release run                   03:08     30 passed, ``record`` failed
+==================================================  ========  ==================================
+
+Every check passed but ``record``, which in a release run needs the configuration's row in
+the committed ``runs/signoff.csv``, and at 1b049a5 the row was not yet committed (record
+run 2 wrote it there, and commit 00afeca holds it):
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for yapok_fe_crc_1ghz: run once with --record, and commit it
+   SIGNOFF FAIL yapok_fe_crc_1ghz (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The clone was then moved forward to commit b44805e, whose commits since 1b049a5 add the
+row, the records and a log excerpt and change no input of synthesis, layout or sign-off,
+and the release run was made again on the same build folder. Make rebuilt nothing.
+
+The second release run (03:15 to 04:28, ``-j 12``) then ended SIGNOFF PASS, with every
+figure of record run 2 within the record's 2%:
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 588 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS yapok_fe_crc_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make handoff-1ghz`` wrote the grade's 17 views and manifest, and ``make readback-1ghz``
+found the LEF and pin order equal to route 12's, the GDS and LEF in agreement (2,770 pin
+shapes, 2,739 labels) and every port group within 2.05 ps of the block's own timing at SS
+and FF (tolerance 5 ps). The three released configurations were not signed off again,
+since none of their sign-off inputs moved (README, release 1.2).
 
 Not checked
 -----------

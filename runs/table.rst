@@ -86,6 +86,8 @@ record run 1, grade         grade_1ghz    sign-off      +0.048    0        +0.01
 clusters of 20 sinks        grade_1ghz    global route  +0.048    0        +0.012         4 tracks    n/a    n/a                    ``grade-1ghz.rst``
 clusters of 20 sinks        grade_1ghz    eco           +0.067    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
 record run 2, grade         grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
+release run 3, 1b049a5      grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
+release run 3, b44805e      grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -114,4 +116,6 @@ the two gap rows time release 1.1's preset layout at the grade's limits. The gap
 sign-off run judged only slack, clocks, electrical and sdc, and its clocks and sdc checks
 were stopped unfinished. TNS in the sign-off gap row is the sum of the 24 failing
 endpoints' slacks that sign-off reports. Record run 1 of the grade failed clock-pin slew at
-TT and its band fault, and record run 2 passed every check (``grade-1ghz.rst``).
+TT and its band fault, and record run 2 passed every check (``grade-1ghz.rst``). Release
+run 3 at 1b049a5 failed only ``record``, whose row was committed later, and passed at
+b44805e on the same build.
