@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1 GHz speed grade of the final revision, ``yapok_fe_crc_1ghz``, as a
+drop-in for release 1.1. It has release 1.1's function (CRC-8 preset 0xFF) and bench, and
+is laid out anew from its own netlist on the committed floorplan, with route 12's outline,
+pins, pin order, SRAM places and orientations and power grid. Releases 1.0 and 1.1 are
+unchanged, and ``make`` still rebuilds routes 11 and 12 and the preset ECO with their
+released DEFs. The grade's record run at commit 1b049a5 and its release run on a build from
+an empty folder ended SIGNOFF PASS (``runs/grade-1ghz.rst``).
+
+===========================  ======================================================================
+item                         ``yapok_fe_crc_1ghz`` release 1.2
+===========================  ======================================================================
+targets                      the specification's section on the 1 GHz grade and the locked
+                             ``signoff/yapok_fe_crc_1ghz.limits.toml``: ``clk_core`` 1.000 ns,
+                             link budgets at each side's 900 MHz share, SRAMs at 3.34 mW
+RTL, model and bench         release 1.1's (the patched copy under ``build/crc_preset``)
+constraints                  ``constraints/yapok_fe.func_1ghz.sdc``, ``yapok_fe.shift_1ghz.sdc``
+                             and ``yapok_fe_1ghz.common.sdc``
+netlist                      synthesised against the grade's constraints (``make synth-1ghz``)
+layout                       the released flow and floorplan with the grade's settings files
+                             (``make eco-1ghz``), which set clock clusters of 20 sinks
+sign-off                     ``signoff/yapok_fe_crc_1ghz.toml``, with ``[frozen]`` holding pins,
+                             pin order and outline to route 12
+hand-off views               ``make handoff-1ghz``, ``make readback-1ghz``; LEF and pin order
+                             equal route 12's
+===========================  ======================================================================
+
+Changes since release 1.1:
+
+* The 1 GHz grade (``runs/grade-1ghz.rst``). Release 1.1's layout missed 1 ns by 26 ps at
+  SS on the arbiter's and the CRC check's gate-bound paths. A netlist and layout built
+  against the grade's own constraints closed it at the first attempt, with no RTL change
+  and no new timing exception. The grade's clock tree has clusters of 20 sinks, where the
+  released flow has 24, since one leaf of 24 broke sign-off's clock-pin slew at TT by
+  1.5 ps.
+* Speed grades in the flow: ``FLOW_GRADE`` reads ``flow/settings_GRADE.tcl`` and
+  ``flow/settings_route_GRADE.tcl`` after the released settings. Synthesis takes the mode
+  file (``-sdc``) and mapping aim (``-aim``) as options. The released netlists and routes
+  came out the same by hash.
+* ``flow/report_paths.tcl`` groups failing paths by class, and
+  ``flow/report_thresholds.py`` counts threshold flavours by kind of cell and by unit.
+* ``tests/model/check_crc.py`` checks each release's model CRC-8 against the interface
+  note's check values (``make model-crc``, in ``make test``). Run against the other
+  release's values it fails on all four.
+* The floorplan check's band fault is planted in the grade's configuration as well.
+* Tag ``v1.1`` names release 1.1's commit again (92356c9). It had been moved to a later
+  commit that only added records.
+* CI adds the grade's lock, design and bench checks, and places it with its floorplan check
+  and early sign-off.
+
 Release 1.1
 -----------
 

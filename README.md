@@ -7,11 +7,56 @@ arbiter matches inputs to outputs once every four-cycle slot, and a 10x10, 128-b
 crossbar drains the matched cells to ten output-module links at the east edge. It is one
 flat block in ASAP7 at 900 MHz with ten `fakeram7_64x256` macros, in two revisions:
 `yapok_fe` and `yapok_fe_crc`, which adds a CRC-8 check on every arriving cell. Release 1.1
-presets that check to all ones, as an ECO on the final revision's routed layout.
+presets that check to all ones, as an ECO on the final revision's routed layout, and release
+1.2 adds a 1 GHz grade of the final revision that drops into release 1.1's site.
 
 <img src="doc/images/yapok_fe_routed.png" width="240" alt="yapok_fe routed: SRAM columns of 4, 3 and 3 in the west two thirds, the crossbar and transmitters in the east">
 
 The routed base (route 11), drawn by `make readme-picture` from `eco.def` and scaled down.
+
+## Release 1.2
+
+**Release 1.2 adds the 1 GHz grade of the final revision, `yapok_fe_crc_1ghz`; releases
+1.0 and 1.1 are unchanged.** The faster grade of the fabric-element chip runs every block at
+1 GHz (specification, 1 GHz speed grade). The grade has release 1.1's function (CRC-8
+preset 0xFF), RTL and bench, synthesised against its own constraints
+(`constraints/yapok_fe.func_1ghz.sdc`, link budgets at each side's 900 MHz share of the
+cycle) and laid out anew on the committed floorplan by `make eco-1ghz`. It is a drop-in
+for release 1.1: its LEF and pin order are byte for byte route 12's, and its SRAM places,
+orientations and power grid equal route 12's. `make` still rebuilds routes 11 and 12 and
+the preset ECO with their released DEFs (by hash).
+
+<img src="doc/images/yapok_fe_crc_1ghz_routed.png" width="240" alt="yapok_fe_crc_1ghz routed: the same SRAM columns and grid as route 12, with the grade's own placement and routing">
+
+The routed grade, drawn by `make picture-1ghz` from its `eco.def` and scaled down.
+
+Release 1.1's layout missed 1 ns by 26 ps at SS on the arbiter's and the CRC check's
+gate-bound paths. A netlist and layout built against the grade's own constraints closed
+timing at the first attempt, with more LVT and SLVT on those paths and no RTL change or new
+timing exception. Its first record run then failed sign-off's clock-pin slew at TT by
+1.5 ps on one leaf, which clock clusters of 20 sinks cured (`runs/grade-1ghz.rst`).
+`signoff/yapok_fe_crc_1ghz.toml` judges the grade with its locked limits and keeps route
+12's pins, pin order and outline under `[frozen]`.
+
+Release run 3 (`runs/grade-1ghz.rst`) built everything from a fresh clone of commit 1b049a5
+with an empty build folder: routes 11 and 12 and the preset ECO came out with their released
+DEFs (by hash), the grade with the DEF of its record run, and the grade's own checks
+passed. Its release run passed 30 checks and failed `record`, since the row that record run
+2 wrote was committed after 1b049a5. On the same build folder, moved to commit b44805e,
+which adds that row, records and a log excerpt and no input of synthesis, layout or
+sign-off, make rebuilt nothing and `signoff run signoff/yapok_fe_crc_1ghz.toml --release`
+ended **SIGNOFF PASS** (31 checks, faults 4 of 4, record 18 of 18); the grade's hand-off
+views were written and read back.
+The three released configurations were not signed off again, since none of their sign-off
+inputs moved: their netlists and DEFs are the released ones by hash, and their
+configurations, limits, constraints, RTL and bench are unchanged. Of the scripts that their
+faults call, only the floorplan check changed, and for them only in how it names the final
+revision (by prefix, so that the grade gets the same 44.41% top). `signoff/pending` is
+empty.
+
+Release 1.2 is the commit that adds this section (tag `v1.2`); `doc/release_notes.rst`
+lists what it holds and what changed since 1.1, and `doc/integration.rst` has the chip
+team's notes on the grade. Tag `v1.1` names release 1.1's commit (92356c9) again.
 
 ## Release 1.1
 
@@ -71,7 +116,8 @@ Figures name the run that made them; runs are listed in `runs/table.rst`. Releas
 `runs/signoff-release1.rst`, on routes 11 (base) and 12 (final revision), built from an
 empty build folder at commit ac43c08. Release run 2 is `runs/signoff-release2.rst`, the
 whole of release 1.1 from an empty build folder at commit 87fb5fd, which gave the same
-figures for routes 11 and 12.
+figures for routes 11 and 12. The 1 GHz grade's figures come from its record run 2 at
+commit 1b049a5 and release run 3 (`runs/grade-1ghz.rst`).
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -95,6 +141,13 @@ figures for routes 11 and 12.
 | faults planted by sign-off (review cases and own checks) | 17 of 17 (base, with the floorplan band) and 15 of 15 (final) caught: the RTL patches of the design review cases fail their bench runs, and damaged inputs make the own checks print their failure lines. ECO: 2 of 2, link 4's edit left out fails equivalence and release 1.0's RTL fails the bench | release run 2 |
 | hand-off views read back as a top would | every port group within 2.2 ps at SS and FF (5 ps allowed); GDS and LEF agree in outline, 2,770 pin shapes and 2,739 labels; the ECO's LEF and pin order equal route 12's | `make readback`, `make readback-crc`, `make readback-preset` |
 | ECO on route 12 (release 1.1): at most 120 cells added, none moved or removed, at most 1,000 nets rerouted | 60 added, 0 moved, 0 removed, 0 resized, 154 nets rerouted; outline, pins, pin order, clock tree and placement unchanged | ECO: release run 2, sign-off `[frozen]` and goals |
+| 1 GHz grade (release 1.2): `clk_core` 1.000 ns at SS, 33 ps setup and 8 ps hold uncertainty | setup +0.071 ns (func, SS), +0.242 at TT, +0.298 at FF; hold +0.011 ns at FF; positive in both modes at every corner | grade record run 2, `runs/grade-1ghz.rst` |
+| grade link budgets: `im_` 450 ps both ways, `om_` cells out 500 ps, credits in 400 ps | every port path met in sign-off; read-back within 2.1 ps at SS and FF | grade record run 2, `make readback-1ghz` |
+| grade: at most 108,000 cells, SLVT at most 25%, utilization at most 48% | 63,277 at synthesis, 79,967 routed; SLVT 4.51%, LVT 5.17%; 47.83% | grade record run 2, `make targets-1ghz` |
+| grade: drop-in for release 1.1 (outline, pins, pin order, SRAM places, grid) | sign-off `[frozen]` against route 12: outline, pins and pin order unchanged; `make compare-grade`: 10 SRAMs and 81,484 grid wires equal; LEF and pin order byte for byte route 12's | grade record run 2, `make readback-1ghz` |
+| grade: IR drop at most 3% per rail, SRAMs at 3.34 mW; DRC, LVS, equivalence, scan | 0.94% (VDD) and 1.11% (VSS); DRC and LVS pass; equivalence and gate-level simulation pass; 16 chains shift | grade record run 2, `make scan-shift-1ghz` |
+| grade: slot use at least 93%, latency at most 24 cycles (release 1.1's bench at 1.0 ns) | 93.44%, 20 cycles | grade record run 2 |
+| grade: power of the workload, clock insertion | 92.2 mW at TT (leakage 1.355 mW); `clk_core` mean 342.1 ps at SS, skew 35.8 ps, clock-pin slew 58.5 ps at TT | grade record run 2 |
 
 ## Layout of the repository
 
@@ -102,11 +155,12 @@ figures for routes 11 and 12.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `yapok_fe_pkg.sv` holds the sizes and `CELLS_PER_LINK` |
 | `sim/` | behavioural models of the SRAM macro and the clock-gate cell for simulation |
+| `designs/` | design descriptions of the final revision and of the 1 GHz grade (the base's is `design.json`) |
 | `tb/` | the self-checking top-level testbench and its runs |
 | `tests/` | bench cases generated by the reference model (`cases/`), the faults that sign-off plants (`cases/faults/`), the scan-shift and four-state benches |
 | `model/` | the cycle-exact reference model, the slot-use study and two Murphi models |
-| `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | layout scripts by stage, the committed floorplan (`floorplan_frozen.tcl`), the pin plan (`pins.tcl`), the floorplan and revision checks, the hand-off views and their read-back |
+| `constraints/` | SDC of the functional and scan-shift modes, at 900 MHz and for the 1 GHz grade (`*_1ghz.sdc`) |
+| `flow/` | layout scripts by stage, the committed floorplan (`floorplan_frozen.tcl`), the pin plan (`pins.tcl`), the floorplan and revision checks, the hand-off views and their read-back, the 1 GHz grade's settings and targets (`settings_1ghz.tcl`, `settings_route_1ghz.tcl`, `grade_1ghz.mk`) |
 | `signoff/` | sign-off configurations, the locked limits and `pending`, the list of open items |
 | `doc/` | specification notes, interface note, integration notes, design review table, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -122,7 +176,7 @@ OpenROAD-flow-scripts, and the sign-off command `signoff`, which it does not shi
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (12 minutes on four threads at commit 57f7255, beside other runs): lint; the sign-off tool's lock, design and bench checks of both revisions and of release 1.1's patched copy, and the base revision's mutants and coverage; synthesis; the flow through placement; the placed-database check; equivalence of the placed netlist; the floorplan check; the early sign-off of both revisions |
+| `make test` | what CI runs (`.ci/run` from a fresh clone with an empty build folder: 14 minutes on four threads at commit b44805e, beside a sign-off run): lint; the model's CRC-8 check; the sign-off tool's lock, design and bench checks of both revisions, of release 1.1's patched copy and of the 1 GHz grade, and the base revision's mutants and coverage; synthesis; the flow through placement of the base and of the grade; the placed-database check; equivalence of the placed netlist; the floorplan checks; the early sign-off of both revisions and of the grade |
 | `make bench` | both revisions' testbench runs in the simulator |
 | `make synth`, `make synth-crc` | synthesis of each revision |
 | `make place`, `make eco` | the base through placement, or through routing and the ECO stage |
@@ -134,6 +188,10 @@ OpenROAD-flow-scripts, and the sign-off command `signoff`, which it does not shi
 | `make crc-preset-src`, `crc-preset-synth`, `crc-preset-bench` | the patched copy of the checkout in `build/crc_preset`, its synthesis and its bench runs |
 | `make signoff SIGNOFF_FLAGS=...` | both revisions to GDS and the preset ECO on route 12, the project's own checks, the sign-off command on each of the three configurations in turn (`--record` or `--release` passed through), then the hand-off views and their read-back |
 | `make signoff-preset` | the same for the preset ECO alone |
+| `make eco-1ghz`, `place-1ghz`, `synth-1ghz` | release 1.2: the 1 GHz grade of the final revision, synthesised in the patched copy and laid out anew on the committed floorplan (`build/flow/yapok_fe_crc_1ghz/`) |
+| `make signoff-1ghz SIGNOFF_FLAGS=...` | route 12 and its views brought up to date, the grade built, its own checks (floorplan, compare with route 12, targets, scan shift, four-state), its sign-off, hand-off views and read-back |
+| `make compare-grade`, `targets-1ghz`, `handoff-1ghz`, `readback-1ghz` | the grade's SRAM places and grid against route 12's, its targets, its hand-off views, and their read-back with its LEF and pin order against route 12's |
+| `make model-crc` | the model's CRC-8 of each release against the check values of the interface note |
 | `make targets`, `make targets-crc`, `make targets-preset` | utilization, SLVT share, outline and pin edges against the specification |
 | `make handoff`, `make handoff-crc`, `make handoff-preset` | hand-off views in `build/flow/NAME/handoff/`: LEF, GDS, netlist, pin order, SPEF for each corner, Liberty and resolved SDC for each mode (functional, scan shift) and corner, and a manifest with sizes, hashes, the commit and the source database |
 | `make readback`, `make readback-crc`, `make readback-preset` | the views read back as a top level would: the Liberty view's boundary slacks against the routed block's, and the GDS against the LEF; for the ECO also its LEF and pin order against route 12's |
@@ -165,11 +223,21 @@ empty. The project's own open points:
   its groups, and does not read the netlist or SPEF at a top (`runs/handoff-readback.rst`).
 * SRAM timing, power and IR drop rest on the macro's typical-only view and the assumed 3 mW,
   so those figures are estimates.
-* Release 1.1: the `ID` register reads the same as in release 1.0, so software cannot tell
-  the two presets apart by it. The model's CRC follows the preset but no test reads it,
-  since the bench builds its own cells. Equivalence of the ECO covers functional mode only;
-  shift mode rests on the scan-shift bench on the ECO's netlist.
+* Release 1.1: the `ID` register reads the same as in release 1.0 (and in the 1 GHz grade),
+  so software cannot tell the presets or grades apart by it. Equivalence of the ECO covers
+  functional mode only; shift mode rests on the scan-shift bench on the ECO's netlist. The
+  model's CRC-8 is now checked against the interface note's values by `make model-crc`,
+  outside the bench, which builds its own cells.
 * The floorplan check's top for the final revision (44.41%) is met by route 12's placement
-  with 0.03 points to spare, and its band fault is planted for the base only.
+  with 0.03 points to spare and by the grade's with 0.12. Its band fault is planted in the
+  base's and the grade's configurations, not in `yapok_fe_crc`'s, whose sign-off inputs we
+  left as released (the check was seen failing on that revision's DEF by hand).
+* The 1 GHz grade's worst register clock pin reads 58.6 ps at TT against sign-off's 60 ps,
+  by our own timing with sign-off's TT extraction. The flow times only SS and FF, and
+  `flow/report_clock_slew.tcl` holds the pins to 76 ps at SS as a stand-in, which is a
+  ratio read off one layout, not a rule.
+* The grade's utilization is 47.83%, 0.17 points under the 48% ceiling, after the smaller
+  clock clusters that its clock-pin slew needed (`runs/grade-1ghz.rst`).
 * Sign-off's DRC has judged 232 of the die's 437 windows of route 11 over five draws, and
-  233 of the ECO layout's; the rest were never checked (`runs/drc-seeds.rst`).
+  233 of the ECO layout's; the rest were never checked (`runs/drc-seeds.rst`). The grade's
+  layout had the default draw of 88 windows, and no further draws were made.
