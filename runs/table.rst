@@ -83,6 +83,7 @@ grade attempt 1             grade_1ghz    placement     +0.093    0        n/a  
 grade attempt 1             grade_1ghz    global route  +0.028    0        +0.012         4 tracks    n/a    n/a                    ``grade-1ghz.rst``
 grade attempt 1             grade_1ghz    eco           +0.041    0        +0.011         n/a         0      11,391 (47.41%)        ``grade-1ghz.rst``
 record run 1, grade         grade_1ghz    sign-off      +0.048    0        +0.011         n/a         0      11,391 (47.41%)        ``grade-1ghz.rst``
+sink-slew aim 65 ps         grade_1ghz    final         +0.041    0        +0.006         4 tracks    0      11,389 (47.41%)        ``grade-1ghz.rst``
 clusters of 20 sinks        grade_1ghz    global route  +0.048    0        +0.012         4 tracks    n/a    n/a                    ``grade-1ghz.rst``
 clusters of 20 sinks        grade_1ghz    eco           +0.067    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
 record run 2, grade         grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
@@ -118,4 +119,9 @@ were stopped unfinished. TNS in the sign-off gap row is the sum of the 24 failin
 endpoints' slacks that sign-off reports. Record run 1 of the grade failed clock-pin slew at
 TT and its band fault, and record run 2 passed every check (``grade-1ghz.rst``). Release
 run 3 at 1b049a5 failed only ``record``, whose row was committed later, and passed at
-b44805e on the same build.
+b44805e on the same build. The sink-slew aim of 65 ps gave the first tree again, and its
+run was stopped at the sign-off extraction. Two further runs were stopped without a
+verdict: a first release run from a clone of 843fbf1, once record run 1 had shown that
+layout's clock-pin slew to fail, and a sign-off run of the clocks check alone on the
+layout with clusters of 20, since that check waits for the hour-long SDC audit and record
+run 2 gave its answer as soon.
