@@ -11,16 +11,21 @@ OPENROAD     ?= openroad
 
 FLOW_FROZEN     ?=
 FLOW_DIE_WIDTH  ?=
-# A speed grade reads flow/settings_$(FLOW_GRADE).tcl and flow/settings_route_$(FLOW_GRADE).tcl
-# after the released settings, and its constraints' common part.
+# A variant laid out anew on the released floorplan reads flow/settings_$(FLOW_VARIANT).tcl and
+# flow/settings_route_$(FLOW_VARIANT).tcl where they exist, after the released settings. The
+# 1 GHz grade's sign-off configuration names it FLOW_GRADE. A stage script of the variant's
+# own comes in through FLOW_EXTRA_place or FLOW_EXTRA_cts.
 FLOW_GRADE      ?=
+FLOW_VARIANT    ?= $(FLOW_GRADE)
 FLOW_SDC_COMMON ?= constraints/yapok_fe.common.sdc
+FLOW_EXTRA_place ?=
+FLOW_EXTRA_cts   ?=
 
-export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_FROZEN FLOW_DIE_WIDTH FLOW_GRADE
+export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_FROZEN FLOW_DIE_WIDTH FLOW_VARIANT
 export FLOW_OUT = $(FLOW_DIR)
 
 FLOW_COMMON  = flow/settings.tcl flow/units.tcl flow/load_stage.tcl tools/pnr.mk \
-               $(if $(FLOW_GRADE),flow/settings_$(FLOW_GRADE).tcl)
+               $(if $(FLOW_VARIANT),$(wildcard flow/settings_$(FLOW_VARIANT).tcl))
 FLOW_INPUTS_floorplan    = flow/setup.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_NETLIST) \
                            $(FLOW_SDC) $(FLOW_SDC_COMMON) /opt/signoff/sdc.tcl \
                            flow/floorplan_frozen.tcl $(filter-out derive,$(FLOW_FROZEN))
@@ -28,12 +33,12 @@ FLOW_INPUTS_pdn          = flow/pdn.tcl
 FLOW_INPUTS_scan_swap    = flow/scan_swap.tcl
 FLOW_INPUTS_global_place = flow/global_place.tcl
 FLOW_INPUTS_scan_stitch  = flow/scan_stitch.tcl
-FLOW_INPUTS_place        = flow/place.tcl
+FLOW_INPUTS_place        = flow/place.tcl $(FLOW_EXTRA_place)
 FLOW_INPUTS_report_place = flow/report_place.tcl
 FLOW_INPUTS_picture      = flow/picture.tcl
 FLOW_LATE    = flow/settings_route.tcl flow/load_corners.tcl \
-               $(if $(FLOW_GRADE),flow/settings_route_$(FLOW_GRADE).tcl)
-FLOW_INPUTS_cts          = flow/cts.tcl $(FLOW_LATE)
+               $(if $(FLOW_VARIANT),$(wildcard flow/settings_route_$(FLOW_VARIANT).tcl))
+FLOW_INPUTS_cts          = flow/cts.tcl $(FLOW_LATE) $(FLOW_EXTRA_cts)
 FLOW_INPUTS_grt          = flow/grt.tcl $(FLOW_LATE)
 FLOW_INPUTS_route        = flow/route.tcl $(FLOW_LATE)
 FLOW_INPUTS_final        = flow/final.tcl $(FLOW_LATE)

@@ -2,7 +2,7 @@
 # Release 1.1's function (the patched copy under build/crc_preset), synthesised against the
 # grade's constraints and laid out anew on the committed floorplan with the grade's settings.
 GRADE_1GHZ_NETLIST = $(CRC_PRESET_DIR)/build/synth/yapok_fe_crc_1ghz/synth.v
-GRADE_1GHZ = FLOW_DESIGN=yapok_fe_crc_1ghz FLOW_GRADE=1ghz FLOW_NETLIST=$(GRADE_1GHZ_NETLIST) \
+GRADE_1GHZ = FLOW_DESIGN=yapok_fe_crc_1ghz FLOW_VARIANT=1ghz FLOW_NETLIST=$(GRADE_1GHZ_NETLIST) \
   FLOW_SDC=constraints/yapok_fe.func_1ghz.sdc FLOW_SDC_COMMON=constraints/yapok_fe_1ghz.common.sdc \
   FLOW_HANDOFF_SDC="yapok_fe_1ghz.common.sdc yapok_fe.func_1ghz.sdc yapok_fe.shift_1ghz.sdc"
 

@@ -128,11 +128,13 @@ set place_density 0.52
 set place_route_target 0.9
 set setup_margin  0.0
 
-# SPEED GRADE
-# A speed grade of a released configuration (FLOW_GRADE, such as 1ghz) reads its own
-# settings last, flow/settings_GRADE.tcl here and flow/settings_route_GRADE.tcl after the
-# route settings. With FLOW_GRADE unset or empty, nothing changes.
-set flow_grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
-if {$flow_grade ne ""} {
-  source [file join [file dirname [info script]] settings_$flow_grade.tcl]
+# VARIANTS
+# A configuration laid out anew on the released floorplan (FLOW_VARIANT, such as 1ghz or
+# spares) may keep settings of its own, read after the released ones: flow/settings_VARIANT.tcl
+# here and flow/settings_route_VARIANT.tcl after the route settings. Either file is optional.
+# With FLOW_VARIANT unset or empty, nothing changes.
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
+set variant_settings [file join [file dirname [info script]] settings_$flow_variant.tcl]
+if {$flow_variant ne "" && [file exists $variant_settings]} {
+  source $variant_settings
 }

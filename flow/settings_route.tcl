@@ -65,7 +65,8 @@ set clock_layers      M4-M7
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# SPEED GRADE
-if {$flow_grade ne ""} {
-  source [file join [file dirname [info script]] settings_route_$flow_grade.tcl]
+# VARIANTS
+set variant_settings [file join [file dirname [info script]] settings_route_$flow_variant.tcl]
+if {$flow_variant ne "" && [file exists $variant_settings]} {
+  source $variant_settings
 }
