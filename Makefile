@@ -54,9 +54,13 @@ lint:
 -include tools/pnr.mk
 -include model/model.mk
 -include flow/flow.mk
+-include eco/copy.mk
 -include eco/crc_preset/copy.mk
 -include eco/crc_preset/layout.mk
+-include eco/spares/copy.mk
 -include flow/grade_1ghz.mk
+-include flow/spares.mk
+-include flow/hold_buffers.mk
 -include tests/model/model_crc.mk
 
 # CI LAYOUT CHECKS
