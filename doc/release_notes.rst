@@ -4,13 +4,21 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 adds a 1 GHz speed grade of the final revision, ``yapok_fe_crc_1ghz``, as a
-drop-in for release 1.1. It has release 1.1's function (CRC-8 preset 0xFF) and bench, and
-is laid out anew from its own netlist on the committed floorplan, with route 12's outline,
-pins, pin order, SRAM places and orientations and power grid. Releases 1.0 and 1.1 are
-unchanged, and ``make`` still rebuilds routes 11 and 12 and the preset ECO with their
-released DEFs. The grade's record run at commit 1b049a5 and its release run on a build from
-an empty folder ended SIGNOFF PASS (``runs/grade-1ghz.rst``).
+Release 1.2 is commit fcb918f (tag ``v1.2``). It adds a 1 GHz speed grade of the final
+revision, ``yapok_fe_crc_1ghz``, for the chip's faster grade, which runs every block at
+1 GHz. The grade is a drop-in for release 1.1. It has release 1.1's function (CRC-8 preset
+0xFF), RTL and bench, and is laid out anew from its own netlist on the committed floorplan,
+with route 12's outline, pins, pin order, SRAM places and orientations and power grid.
+Releases 1.0 and 1.1 are unchanged, and ``make`` still rebuilds routes 11 and 12 and the
+preset ECO with their released DEFs (by hash). ``doc/integration.rst`` has the chip team's
+notes on the grade.
+
+.. image:: images/yapok_fe_crc_1ghz_routed.png
+   :width: 240px
+   :alt: yapok_fe_crc_1ghz routed: the same SRAM columns and grid as route 12, with the grade's own placement and routing
+
+The routed grade (the layout of record run 2, commit 1b049a5), drawn by ``make
+picture-1ghz`` from its ``eco.def`` and scaled down.
 
 ===========================  ======================================================================
 item                         ``yapok_fe_crc_1ghz`` release 1.2
@@ -27,17 +35,35 @@ layout                       the released flow and floorplan with the grade's se
 sign-off                     ``signoff/yapok_fe_crc_1ghz.toml``, with ``[frozen]`` holding pins,
                              pin order and outline to route 12
 hand-off views               ``make handoff-1ghz``, ``make readback-1ghz``; LEF and pin order
-                             equal route 12's
+                             byte for byte route 12's
 ===========================  ======================================================================
+
+Record run 2 at commit 1b049a5 ended SIGNOFF PASS, and every figure of the grade comes from
+it or from release run 3 (``runs/grade-1ghz.rst``). Release run 3 built everything from a
+fresh clone of 1b049a5 with an empty build folder. Routes 11 and 12 and the preset ECO came
+out with their released DEFs (by hash), the grade with the DEF of its record run, and the
+grade's own checks passed. Its release run passed 30 checks and failed ``record``, because
+the row that record run 2 wrote was committed after 1b049a5. The same build folder was then
+moved to commit b44805e, which adds that row, records and a log excerpt and no input of
+synthesis, layout or sign-off. Make rebuilt nothing, and ``signoff run
+signoff/yapok_fe_crc_1ghz.toml --release`` ended SIGNOFF PASS (31 checks, faults 4 of 4,
+record 18 of 18). The grade's hand-off views were written and read back.
+
+The three released configurations were not signed off again, since none of their sign-off
+inputs moved. Their netlists and DEFs are the released ones by hash, and their
+configurations, limits, constraints, RTL and bench are unchanged. Of the scripts that their
+faults call, only the floorplan check changed, and for them only in how it names the final
+revision (by prefix, so that the grade gets the same 44.41% top). ``signoff/pending`` is
+empty.
 
 Changes since release 1.1:
 
-* The 1 GHz grade (``runs/grade-1ghz.rst``). Release 1.1's layout missed 1 ns by 26 ps at
-  SS on the arbiter's and the CRC check's gate-bound paths. A netlist and layout built
-  against the grade's own constraints closed it at the first attempt, with no RTL change
-  and no new timing exception. The grade's clock tree has clusters of 20 sinks, where the
-  released flow has 24, since one leaf of 24 broke sign-off's clock-pin slew at TT by
-  1.5 ps.
+* The 1 GHz grade. Release 1.1's layout missed 1 ns by 26 ps at SS on the arbiter's and
+  the CRC check's gate-bound paths. A netlist and layout built against the grade's own
+  constraints closed it at the first attempt, with more LVT and SLVT on those paths, no RTL
+  change and no new timing exception. The grade's clock tree has clusters of 20 sinks,
+  where the released flow has 24, since in the first record run one leaf of 24 broke
+  sign-off's clock-pin slew at TT by 1.5 ps.
 * Speed grades in the flow: ``FLOW_GRADE`` reads ``flow/settings_GRADE.tcl`` and
   ``flow/settings_route_GRADE.tcl`` after the released settings. Synthesis takes the mode
   file (``-sdc``) and mapping aim (``-aim``) as options. The released netlists and routes
@@ -48,20 +74,30 @@ Changes since release 1.1:
   note's check values (``make model-crc``, in ``make test``). Run against the other
   release's values it fails on all four.
 * The floorplan check's band fault is planted in the grade's configuration as well.
-* Tag ``v1.1`` names release 1.1's commit again (92356c9). It had been moved to a later
-  commit that only added records.
+* Tag ``v1.1`` names release 1.1's commit again. It had been moved to a later commit that
+  only added records.
 * CI adds the grade's lock, design and bench checks, and places it with its floorplan check
   and early sign-off.
 
 Release 1.1
 -----------
 
-Release 1.1 changes the final revision only: its CRC-8 register is preset to 0xFF, so a
-cell of zeros fails the check. Release run 2 built it from an empty build folder at commit
-87fb5fd and signed off all three configurations with the release bars: SIGNOFF PASS each
-(``runs/signoff-release2.rst``). The base revision is release 1.0's, unchanged. The final
-revision's new layout is an ECO on route 12 and not a new route, and release 1.0's RTL,
-scripts and routes 11 and 12 are still what ``make`` builds.
+Release 1.1 is commit 92356c9 (tag ``v1.1``). It changes the final revision only, whose
+CRC-8 register is preset to 0xFF before byte 0, so a cell of zeros from a link stuck low
+fails the check. The base revision is release 1.0's, unchanged. Route 12 is the database
+the chip team holds, so the final revision's new layout is an ECO on route 12 and not a new
+route, and release 1.0's RTL, scripts and routes 11 and 12 are still what ``make`` builds.
+
+Release run 2 (``runs/signoff-release2.rst``) built release 1.1 from a fresh clone of commit
+87fb5fd with an empty build folder, in one ``make signoff SIGNOFF_FLAGS="--release -j 12"``.
+Routes 11 and 12 came out with release 1.0's DEFs, followed by the ECO, the own checks and
+the three sign-off runs one after another with the release bars. All three ended SIGNOFF
+PASS, ``yapok_fe`` with 30 checks, ``yapok_fe_crc`` with 31 and ``yapok_fe_crc_preset`` with
+31, and every fault was caught (17, 15 and 2). The hand-off views of all three were written
+and read back, and ``signoff/pending`` is empty. The ECO's figures in the README name
+release run 2 and come from that commit, and the ECO's own record run (commit 26dbf5e) gave
+the same figures. The commits after 87fb5fd change records, documents and the flow's report
+scripts (which now read their extraction back), not the layouts or any sign-off input.
 
 ===========================  ======================================================================
 item                         ``yapok_fe_crc`` release 1.1
@@ -69,12 +105,15 @@ item                         ``yapok_fe_crc`` release 1.1
 RTL, model and bench         release 1.0's with ``eco/crc_preset/*.patch`` applied, in the copy
                              that ``make crc-preset-src`` writes to ``build/crc_preset``
 layout                       route 12 with the ECO of ``eco/crc_preset/layout.tcl``
-                             (``make crc-preset``): 60 XOR2 cells, 154 nets routed again
+                             (``make crc-preset``): 60 XOR2 cells in free sites, six in each
+                             link's CRC unit, 154 nets routed again, nothing moved or removed
+                             and no flop added
 sign-off                     ``signoff/yapok_fe_crc_preset.toml``, the final revision's locked
                              limits, with ``[frozen]`` holding pins, pin order, outline, clock
-                             tree and placement to route 12, and the ECO's cell and net goals
+                             tree and placement to route 12, and the ECO's cell and net goals;
+                             the hand edit is proved against the patched RTL's netlist
 hand-off views               ``make handoff-preset``, ``make readback-preset``; LEF and pin order
-                             equal route 12's
+                             byte for byte route 12's
 ===========================  ======================================================================
 
 Changes since release 1.0:
@@ -96,8 +135,20 @@ Changes since release 1.0:
 Release 1.0
 -----------
 
-Release 1.0 is the commit that adds these notes, with layouts built at commit ac43c08. Both revisions share one outline, pin order, SRAM places
-and power grid, so a chip reserves one site and takes either revision into it.
+Release 1.0 is the commit that adds these notes (a07745e, tag ``v1.0``). Both revisions
+share one outline, pin order, SRAM places and power grid, so a chip reserves one site and
+takes either revision into it. They are laid out on one committed floorplan as routes 11
+(base, 44.31%) and 12 (final revision, 47.80%), built from an empty build folder at commit
+ac43c08 (``runs/route-11-12.rst``). Release run 1 judged them with the release bars
+(``signoff run --release``) at commits 3bbd223 (base) and d970ead (final revision), whose
+layout inputs are those of ac43c08, and every sign-off figure of release 1.0 comes from it
+(``runs/signoff-release1.rst``). ``signoff/pending`` is empty.
+
+The release holds the sources, scripts, sign-off configurations and the records in
+``runs/``. The views that a chip team takes (GDS, LEF, netlist, SPEF, Liberty and resolved
+SDC for each mode and corner, pin order, manifest) are not committed. ``make signoff``
+writes them into ``build/flow/NAME/handoff/`` and reads them back. ``doc/integration.rst``
+has the notes for placing, connecting, timing, testing and programming the block.
 
 What each revision holds:
 
@@ -114,15 +165,18 @@ layout                       route 11                                        rou
 sign-off                     ``signoff/yapok_fe.toml``                       ``signoff/yapok_fe_crc.toml``, whose
                                                                              ``[frozen]`` table holds outline, pins and
                                                                              pin order to the base
-sign-off result              SIGNOFF PASS, release run 1                     SIGNOFF PASS, release run 1
+sign-off result              SIGNOFF PASS, 30 checks, release run 1          SIGNOFF PASS, 31 checks, release run 1
 hand-off views               ``make handoff``, ``make readback``             ``make handoff-crc``, ``make readback-crc``
 ===========================  ==============================================  ==============================================
 
 Changes since the sign-off of routes 9 and 10:
 
-* ``CELLS_PER_LINK`` is 26, for slot-use margin over 93% (``runs/model-slot-use.rst``).
-* The floorplan is a committed input, and neither revision derives it from its netlist
-  (``runs/floorplan-frozen.rst``).
+* The RTL was frozen at commit 960fd4c, and one change has been made since.
+  ``CELLS_PER_LINK`` went from 24 to 26 (commit 769d766), because the bench's slot use fell
+  below 93% on six of twenty seeds at 24 (``runs/model-slot-use.rst``).
+* The floorplan of the frozen netlist is a committed input, ``flow/floorplan_frozen.tcl``
+  (die 181.818 x 227.340 um, core 177.498 x 223.020 um, region boxes and SRAM places), which
+  both revisions read and neither derives from its netlist (``runs/floorplan-frozen.rst``).
 * Placement swells cells where the router's estimate passes 0.9 of capacity, at a target
   density of 0.52. Clock-tree leaves drive at most 24 sinks, and the SRAMs are clocked one
   tree level ahead of the registers (``runs/route-11-12.rst``).

@@ -136,6 +136,10 @@ ps, and the port registers lie within 20.0 ps of the mean (30 allowed). Utilizat
 endpoints within 100 ps) are the arbiter's ``in_flight`` counters (+67 ps, depth 17, 75%
 LVT and SLVT), one CRC check and one event counter (+98 ps).
 
+``make picture-1ghz`` draws this layout from its ``eco.def`` into
+``doc/images/yapok_fe_crc_1ghz_routed.png``, the picture in the release notes under release
+1.2.
+
 Thresholds
 ~~~~~~~~~~
 
@@ -265,7 +269,7 @@ figure of record run 2 within the record's 2%:
 found the LEF and pin order equal to route 12's, the GDS and LEF in agreement (2,770 pin
 shapes, 2,739 labels) and every port group within 2.05 ps of the block's own timing at SS
 and FF (tolerance 5 ps). The three released configurations were not signed off again,
-since none of their sign-off inputs moved (README, release 1.2).
+since none of their sign-off inputs moved (release notes, release 1.2).
 
 Not checked
 -----------
