@@ -109,10 +109,11 @@ $(FLOW_DIR)/%_report.txt: $(FLOW_DIR)/%.odb flow/report_route.tcl $(FLOW_LATE)
 	  || { tail -n 20 $(FLOW_DIR)/report_$*.log; echo "flow: report of $* failed"; exit 1; }
 	@cat $@
 
-$(FLOW_DIR)/clocks_%.txt: $(FLOW_DIR)/%.odb flow/report_clocks.tcl $(FLOW_LATE)
+# Clock pins are also timed at TT against sign-off's clock-pin slew limit.
+$(FLOW_DIR)/clocks_%.txt: $(FLOW_DIR)/%.odb flow/report_clocks.tcl flow/units.tcl signoff/$(FLOW_DESIGN).toml $(FLOW_LATE)
 	@echo "flow: clocks of $*"
 	@FLOW_REPORT_STAGE=$* $(PNR) $(PNR_FLAGS) flow/report_clocks.tcl > $(FLOW_DIR)/report_clocks_$*.log 2>&1 \
-	  || { tail -n 5 $(FLOW_DIR)/report_clocks_$*.log; cat $@; echo "flow: clocks of $* outside the window"; exit 1; }
+	  || { tail -n 5 $(FLOW_DIR)/report_clocks_$*.log; cat $@; echo "flow: clocks of $* outside the window or over the slew limit"; exit 1; }
 	@cat $@
 
 # GDS
