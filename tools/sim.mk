@@ -13,7 +13,8 @@ TB_THREADS ?= 4
 TB_TOP     := yapok_fe_tb
 TB_FILES   := tb/yapok_fe_tb_pkg.sv tb/yapok_fe_tb.sv
 RTL_FILES  := rtl/yapok_fe_pkg.sv $(filter-out rtl/yapok_fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
+TIE_MODELS := sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv
+SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv $(TIE_MODELS)
 TB_RUNS    := workload latency idle_beats core_reset reg_reset link_enable protocol limits hot_flows \
               queues registers trace
 
@@ -117,10 +118,11 @@ scan-shift-bad: $(SCAN_DIR)/netlist.v
 #   make -f tools/sim.mk four-state-bad               a copy without the om_valid reset, which must fail
 FOUR_DIR   := build/verif/fourstate/$(REVISION)
 FOUR_FILES := tb/yapok_fe_tb_pkg.sv tests/fourstate/fourstate_tb.sv
+FOUR_MODELS = $(SIM_MODELS)
 
 define FOUR_RUN
 	mkdir -p $(FOUR_DIR)
-	printf '%s\n' $(TB_DEFINES) $(1) $(SIM_MODELS) $(FOUR_FILES) > $(2).f
+	printf '%s\n' $(TB_DEFINES) $(1) $(FOUR_MODELS) $(FOUR_FILES) > $(2).f
 	status=0; poppy sim -f $(2).f --top fourstate_tb --seed $(TB_SEED) --threads $(TB_THREADS) \
 	  > $(2).log 2>&1 || status=$$?; echo "exit $$status" >> $(2).log
 	@grep -E '^(ID|FOURSTATE)' $(2).log | head -n 12
@@ -145,6 +147,9 @@ four-state-bad: $(FOUR_FILES) $(RTL_FILES) $(SIM_MODELS)
 	  || { echo "four-state-bad: the missing reset was not caught"; exit 1; }
 	@echo "four-state-bad: the missing om_valid reset was caught"
 
+# The simulator takes a module from the project's files ahead of the kit's library, so the
+# tie-cell models are left out here and the netlist's tie cells run on the kit's own models.
+four-state-netlist: FOUR_MODELS = $(filter-out $(TIE_MODELS),$(SIM_MODELS))
 four-state-netlist: $(FOUR_FILES) $(FOUR_SYNTH) tests/scan/flops.v
 	mkdir -p $(FOUR_DIR)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(FOUR_SYNTH) > $(FOUR_DIR)/synth.v

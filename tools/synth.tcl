@@ -65,6 +65,11 @@ read_sdc -read_dir /opt/signoff [file join $sdc_dir [dict get $options -sdc]]
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# So do instantiated tie cells. Without this the tie-high of each revision code pair, whose output is
+# open, is removed, and the metal change that sets the bit has no cell to connect to.
+set ties [get_cells -hierarchical -filter "ref_name =~ TIEHI* || ref_name =~ TIELO*"]
+if {[llength $ties]} { set_dont_touch $ties }
+
 # SYNTHESIS
 
 synthesize -effort [dict get $options -effort] -stages $out/stages
