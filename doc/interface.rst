@@ -246,7 +246,7 @@ of link ``n`` are at the base plus ``n``, for ``n`` from 0 to 9.
 ==========  =====================  ======  =====  ===================================================================
 address     name                   access  reset  function
 ==========  =====================  ======  =====  ===================================================================
-0x000       ``ID``                 RO      see    0x5946 in bits 31:16, ``CELLS_PER_LINK`` in bits 15:8, bit 0 set in the final revision
+0x000       ``ID``                 RO      see    identity, revision code and CRC check, as given below
 0x001       ``LINK_ENABLE``        RW      0      bits 9:0, input link enables
 0x002       ``OUT_ENABLE``         RW      0      bits 9:0, output link enables
 0x010+n     ``OUT_CREDIT_LIMIT``   RW      0      bits 5:0, cells in flight allowed to output ``n``
@@ -266,6 +266,35 @@ A write to ``LINK_ENABLE`` takes effect in the core cycle of the access; announc
 starts in the next cycle. A write to ``OUT_ENABLE`` clears or frees the in-flight count from
 the next core cycle, and changes matches from the next slot's match. A credit limit written
 while cells are in flight takes effect at the next slot's match.
+
+``ID`` has the following fields. A write to it is ignored.
+
+=====  ==================  ==================================================================
+bits   field               value
+=====  ==================  ==================================================================
+31:16  identity            0x5946
+15:8   ``CELLS_PER_LINK``  26 (0x1A)
+7:1    revision code       metal revision code, 0 in every base layout
+0      CRC check           1 in the final revision, 0 in the base revision
+=====  ==================  ==================================================================
+
+The revision code comes from tie cells in the layout, not from registers. A later change to
+the metal layers alone can move any of its bits to 1, so software can tell such a change
+apart from the base layout it was made on. The code was added in release 1.3, and bits 7:1
+read 0 in every earlier release. The releases read the following values at 0x000.
+
+=======  =========================  ===============  =============  ===============
+release  configuration              ``CRC_CHECK``    revision code  ``ID``
+=======  =========================  ===============  =============  ===============
+1.0      ``yapok_fe`` (base)        0                0              0x59461A00
+1.0      ``yapok_fe_crc`` (final)   1                0              0x59461A01
+1.1      ``yapok_fe_crc_preset``    1                0              0x59461A01
+1.2      ``yapok_fe_crc_1ghz``      1                0              0x59461A01
+1.3      ``yapok_fe_crc_spares``    1                0              0x59461A01
+=======  =========================  ===============  =============  ===============
+
+Every release of the final revision so far reads 0x59461A01. ``ID`` does not show the CRC
+preset or the speed grade, and the revision code of release 1.3 is 0.
 
 Meeting requests
 ----------------

@@ -532,6 +532,48 @@ unrestricted), utilization at most 48% in the released outline, pins on their ed
 signals on M1 to M7, at least 93% slot use under uniform full load and at most 24 cycles of
 latency.
 
+Metal revision and spare cells
+------------------------------
+
+Release 1.3 of the final revision (``yapok_fe_crc_spares``) prepares the block for later
+changes made in metal alone. It keeps release 1.1's function and adds a revision code that
+software reads, and spare cells that such a change can wire in.
+
+Revision cells. Bits 7:1 of ``ID`` are the metal revision code. Each bit is read from a pair
+of cells placed side by side, a tie-high (``TIEHIx1_ASAP7_75t_R``, output ``H``) and a
+tie-low (``TIELOx1_ASAP7_75t_R``, output ``L``). The bit's net is on one cell of the pair and
+the other cell's output is left open. To set a bit, a metal change moves its net from the
+tie-low to the tie-high beside it. In this base layout every net is on its tie-low, so the
+code is 0.
+
+* The seven pairs are in ``fe_revision``, instance ``u_regs.u_revision``, as
+  ``g_bit[0].u_high`` and ``g_bit[0].u_low`` up to ``g_bit[6]``. Bit ``n`` of the code is
+  ``ID`` bit ``n+1``.
+* The pairs are placed beside the register file's read path, where the read mux takes them
+  to ``core_rdata[7:1]``.
+* All fourteen cells are kept (dont_touch) through synthesis and layout, so that no
+  tie-low is folded into the read mux as a constant and no tie-high is removed for its
+  open output.
+* In the four-state simulation, on the RTL and on the synthesized netlist, every bit of
+  ``ID`` must read 0 or 1 after reset.
+
+Spare cells. One spare group is placed in every 20 x 20 um tile of standard-cell area. The
+core less the SRAM footprints is about 24,000 um2 (39,585.6 - 15,561 um2), so the die holds
+about 60 groups. Each group contains:
+
+* two NAND2, two NOR2 and two inverters
+* one AOI22
+* one XOR2, since the preset ECO of release 1.1 needed XOR2 cells
+* one buffer
+* one flip-flop
+
+The inputs of a group, the flop's data input among them, are tied to a tie-low cell of the
+same group, and the outputs are left open. The flop's clock pin alone is on ``clk_core``, and
+is left free for the tree builder to take into the clock tree. Spare flops are plain
+(non-scan) flops placed after the scan chains are stitched, so they stay out of the chains.
+The groups are kept (dont_touch) through every stage after they are placed. The spares serve
+later metal-only changes and take no part in the function.
+
 Floorplan
 ---------
 
