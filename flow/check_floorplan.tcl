@@ -77,8 +77,10 @@ if {$frozen_floorplan ne ""} {
   # The final revision routes up to the 48% ceiling rather than the base's 44.5%,
   # so its top is that ceiling over the growth still to come after placement
   # (area_growth without its placement repair share of 1.05), 44.41%.
+  # A variant that holds a lower utilization of its own uses that limit instead.
   if {[string match yapok_fe_crc* $design]} {
-    set high [expr {min($high, $utilization_ceiling * 1.05 / $area_growth)}]
+    set routed_limit [expr {[info exists utilization_limit] ? $utilization_limit : $utilization_ceiling}]
+    set high [expr {min($high, $routed_limit * 1.05 / $area_growth)}]
   }
 } else {
   set low 0.0
@@ -278,7 +280,7 @@ result [expr {[llength $order_problems] == 0}] pin_order \
 # Each chain is traced from scan_in through SI and QN to scan_out, across the
 # buffers and inverters that repair may have put on the way.
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 proc next_in_chain {net port depth} {
   if {$depth > 24} {
@@ -357,7 +359,8 @@ set missing {}
 set misplaced {}
 foreach inst $flops {
   set name [plain_name [$inst getName]]
-  set excluded [scan_excluded [$inst getName]]
+  # Spare flops come after the stitch and must stay out of every chain.
+  set excluded [expr {[scan_excluded [$inst getName]] || ([info exists spare_tile] && [string match spare_* $name])}]
   if {$excluded && [dict exists $in_chain [$inst getName]]} {
     lappend misplaced $name
   } elseif {!$excluded && ![dict exists $in_chain [$inst getName]]} {

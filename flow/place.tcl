@@ -1,6 +1,13 @@
 set previous_stage scan_stitch
 source [file join [file dirname [info script]] load_stage.tcl]
 
+# SPARE AND REVISION CELLS
+# A variant that sets spare_tile gets its spare groups here, after the chains are stitched, so
+# that no spare flop joins a chain, and its revision cells are paired.
+if {[info exists spare_tile]} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # DESIGN REPAIR
 # Slew, load and fanout first, which also builds the scan enable tree.
 estimate_parasitics -placement

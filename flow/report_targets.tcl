@@ -85,6 +85,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare and revision cells are counted apart from the function's cells, and stay in the
+# utilization, since they occupy sites.
+set spare_cells 0
+set spare_area 0.0
+set revision_cells 0
+foreach inst [$block getInsts] {
+  set name [plain_name [$inst getName]]
+  if {[string match spare_* $name]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+  } elseif {[info exists revision_pattern] && $revision_pattern ne "" &&
+            [regexp $revision_pattern [string map {/ .} $name]]} {
+    incr revision_cells
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+  }
+}
+
 set free_area [expr {$core_area - $sram_area}]
 if {$cells == 0 || $free_area <= 0} {
   result 0 utilization [format "%d cells, core less SRAMs %.1f um2" $cells $free_area]
@@ -97,9 +114,20 @@ if {$cells == 0 || $free_area <= 0} {
   } else {
     set against [format "ceiling %.1f%%" $ceiling]
   }
-  result [expr {$utilization <= $ceiling}] utilization \
+  # A variant may hold itself under the ceiling, as the spares layout does at route 12's figure.
+  set limit $ceiling
+  if {[info exists utilization_limit]} {
+    set limit [expr {100.0 * $utilization_limit}]
+    append against [format ", this layout at most %.2f%%" $limit]
+  }
+  result [expr {$utilization <= $limit}] utilization \
     [format "%.2f%% (%.1f um2 of cells in %.1f um2 of core less SRAMs), %s" $utilization $cell_area $free_area $against]
   puts $report [format "  %d standard cells, core %.1f um2, SRAMs %.1f um2" $cells $core_area $sram_area]
+  if {$spare_cells + $revision_cells > 0} {
+    puts $report [format "  of them %d spare cells and %d revision cells (%.1f um2, %.2f points), %d for the function" \
+      $spare_cells $revision_cells $spare_area [expr {100.0 * $spare_area / $free_area}] \
+      [expr {$cells - $spare_cells - $revision_cells}]]
+  }
 }
 
 # Every standard cell must carry one of the three threshold suffixes, so cells

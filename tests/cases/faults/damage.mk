@@ -7,7 +7,7 @@ export FLOW_DESIGN = $(DESIGN)
 export FLOW_OUT = $(FLOW_DIR)
 export FLOW_THREADS = $(THREADS)
 
-.PHONY: scan-chain-cut reset-dropped pin-off-edge sram-moved grid-wire-dropped cells-removed
+.PHONY: scan-chain-cut reset-dropped pin-off-edge spare-output-used sram-moved grid-wire-dropped cells-removed
 
 # ROUTED NETLIST
 CHAIN ?= 12
@@ -30,6 +30,12 @@ LOCATION ?= 20 10
 pin-off-edge:
 	FAULT_PIN='$(PIN)' FAULT_LOCATION='$(LOCATION)' $(PNR) $(PNR_FLAGS) tests/cases/faults/move_pin.tcl \
 	  > $(FLOW_DIR)/fault_pin.log 2>&1 || { tail -n 5 $(FLOW_DIR)/fault_pin.log; exit 1; }
+
+# A spare NAND2 of the variant with spare cells is put to use, in the database that the
+# spare check reads.
+spare-output-used:
+	FAULT_STAGE='$(STAGE)' $(PNR) $(PNR_FLAGS) tests/cases/faults/use_spare_output.tcl \
+	  > $(FLOW_DIR)/fault_spare.log 2>&1 || { tail -n 5 $(FLOW_DIR)/fault_spare.log; exit 1; }
 
 # LAYOUT DEF
 STAGE    ?= eco
