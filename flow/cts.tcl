@@ -123,6 +123,13 @@ foreach pair $sram_clocks {
 global_connect
 detailed_placement
 
+# SCAN ORDER BY LEAF
+# The chains were stitched before the tree existed. A variant that sets scan_order_by_leaf
+# restitches them here, so that neighbours in a chain share a leaf buffer where they can.
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -177,10 +184,22 @@ for {set round 0} {$round < $port_hold_rounds} {incr round} {
   if {![llength $short]} {
     break
   }
+  # A variant that lists port_hold_steps (cells with their delay at FF, smallest first) takes
+  # the smallest cell that covers what a pin still lacks, rather than one more of the largest.
   foreach item $short {
     lassign $item iterm pin
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $port_hold_cell -load_pins $pin -buffer_name port_hold -net_name port_hold \
+    set cell $port_hold_cell
+    if {[info exists port_hold_steps]} {
+      set lacking [expr {$hold_margin - [get_property $pin slack_min]}]
+      foreach {step delay} $port_hold_steps {
+        set cell $step
+        if {$delay >= $lacking} {
+          break
+        }
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold -net_name port_hold \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr chained
   }
