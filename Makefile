@@ -8,10 +8,10 @@ THREADS ?= 4
 RTL_FILES := rtl/yapok_fe_pkg.sv $(filter-out rtl/yapok_fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all help test ci ci-layout lint bench signoff signoff-crc signoff-preset signoff-1ghz early check-place \
+.PHONY: all help test ci ci-layout lint bench signoff signoff-crc signoff-preset signoff-1ghz signoff-spares early check-place \
   equiv-place clean
 
-all: bench synth place
+all: bench synth place eco-spares
 
 help:
 	@echo "make test         what CI runs: lock, design and bench checks of both revisions, mutants and"
@@ -23,8 +23,10 @@ help:
 	@echo "make place        floorplan, grid, scan, placement"
 	@echo "make crc-preset   release 1.1: the CRC preset ECO on route 12 (crc-preset-src, -synth"
 	@echo "                  and -bench for the patched copy of the checkout)"
-	@echo "make signoff      the full sign-off of both revisions, of the preset ECO and of the 1 GHz grade"
+	@echo "make signoff      the full sign-off of both revisions, of the preset ECO, of the 1 GHz grade and"
+	@echo "                  of release 1.3"
 	@echo "make eco-1ghz     the 1 GHz grade of the final revision (signoff-1ghz signs it off alone)"
+	@echo "make eco-spares   release 1.3: spare cells and metal revision bits (signoff-spares alone)"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a fresh
@@ -113,6 +115,7 @@ signoff: synth synth-crc
 	$(MAKE) handoff handoff-crc handoff-preset
 	$(MAKE) readback readback-crc readback-preset
 	$(MAKE) signoff-1ghz
+	$(MAKE) signoff-spares
 
 # The 1 GHz grade of the final revision, laid out anew on the released floorplan. Route 12
 # and its hand-off views are brought up to date first, since the grade is compared with them.
@@ -124,6 +127,17 @@ signoff-1ghz: synth-crc
 	signoff run signoff/yapok_fe_crc_1ghz.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc_1ghz
 	$(MAKE) handoff-1ghz
 	$(MAKE) readback-1ghz
+
+# Release 1.3: the final revision with spare cells and metal revision bits, laid out anew on
+# the released floorplan and compared with route 12 and its hand-off views.
+signoff-spares: synth-crc
+	$(MAKE) eco-crc
+	$(MAKE) pins-crc handoff-crc
+	$(MAKE) eco-spares
+	$(MAKE) check-floorplan-spares compare-spares targets-spares check-spares scan-shift-spares four-state-spares
+	signoff run signoff/yapok_fe_crc_spares.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc_spares
+	$(MAKE) handoff-spares
+	$(MAKE) readback-spares
 
 signoff-crc: synth-crc
 	$(MAKE) eco
@@ -141,8 +155,8 @@ early: $(BUILD)/flow/yapok_fe/placed.def
 	signoff run signoff/yapok_fe.toml --early $<
 
 # CI
-# The function checks of both revisions and of release 1.1's patched copy run beside the
-# layout steps. Mutants take about seven minutes a revision, so CI draws them and measures
+# The function checks of both revisions, of the 1 GHz grade and of the patched copies of
+# releases 1.1 and 1.3 run beside the layout steps. Mutants take about seven minutes a revision, so CI draws them and measures
 # coverage in the base revision, which holds every unit but the CRC check; make signoff-crc
 # covers the final revision's. Each sign-off run gets its own folder, since a run empties
 # the folder it writes.
@@ -151,6 +165,7 @@ test ci:
 	@mkdir -p $(CI_DIR)
 	$(MAKE) lint
 	$(MAKE) model-crc
+	$(MAKE) crc-spares-src
 	signoff run signoff/yapok_fe.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/yapok_fe \
 	  > $(CI_DIR)/function-yapok_fe.log 2>&1 & base=$$!; \
 	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc \
@@ -159,28 +174,36 @@ test ci:
 	  > $(CI_DIR)/function-yapok_fe_crc_preset.log 2>&1 & preset=$$!; \
 	signoff run signoff/yapok_fe_crc_1ghz.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc_1ghz \
 	  > $(CI_DIR)/function-yapok_fe_crc_1ghz.log 2>&1 & grade=$$!; \
+	signoff run signoff/yapok_fe_crc_spares.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc_spares \
+	  > $(CI_DIR)/function-yapok_fe_crc_spares.log 2>&1 & spares=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
 	wait $$base; base=$$?; wait $$crc; crc=$$?; wait $$preset; preset=$$?; wait $$grade; grade=$$?; \
+	wait $$spares; spares=$$?; \
 	cat $(CI_DIR)/function-yapok_fe.log $(CI_DIR)/function-yapok_fe_crc.log $(CI_DIR)/function-yapok_fe_crc_preset.log \
-	  $(CI_DIR)/function-yapok_fe_crc_1ghz.log; \
+	  $(CI_DIR)/function-yapok_fe_crc_1ghz.log $(CI_DIR)/function-yapok_fe_crc_spares.log; \
 	echo "function checks: yapok_fe exit $$base, yapok_fe_crc exit $$crc, yapok_fe_crc_preset exit $$preset," \
-	  "yapok_fe_crc_1ghz exit $$grade; layout exit $$layout"; \
-	test $$base = 0 && test $$crc = 0 && test $$preset = 0 && test $$grade = 0 && test $$layout = 0
+	  "yapok_fe_crc_1ghz exit $$grade, yapok_fe_crc_spares exit $$spares; layout exit $$layout"; \
+	test $$base = 0 && test $$crc = 0 && test $$preset = 0 && test $$grade = 0 && test $$spares = 0 && test $$layout = 0
 
 # The final revision's early run reads its netlist, so it starts once synthesis is done. The
-# 1 GHz grade is placed beside the base, with its floorplan check and early run.
+# 1 GHz grade and release 1.3 are placed beside the base, each with its floorplan check and
+# early run, and release 1.3 with its spare-cell check.
 ci-layout:
 	$(MAKE) synth synth-crc
 	signoff run signoff/yapok_fe_crc.toml --early $(BUILD)/synth/yapok_fe_crc/synth.v --out $(CI_DIR)/early-yapok_fe_crc \
 	  > $(CI_DIR)/early-yapok_fe_crc.log 2>&1 & crc=$$!; \
 	{ $(MAKE) place-1ghz && signoff run signoff/yapok_fe_crc_1ghz.toml --early $(BUILD)/flow/yapok_fe_crc_1ghz/placed.def \
 	    --out $(CI_DIR)/early-yapok_fe_crc_1ghz; } > $(CI_DIR)/layout-yapok_fe_crc_1ghz.log 2>&1 & grade=$$!; \
+	{ $(MAKE) place-spares && $(MAKE) check-spares SPARES_CHECK_STAGE=place \
+	  && signoff run signoff/yapok_fe_crc_spares.toml --early $(BUILD)/flow/yapok_fe_crc_spares/placed.def \
+	    --out $(CI_DIR)/early-yapok_fe_crc_spares; } > $(CI_DIR)/layout-yapok_fe_crc_spares.log 2>&1 & spares=$$!; \
 	$(MAKE) place check-place equiv-place check-floorplan \
 	  && signoff run signoff/yapok_fe.toml --early $(BUILD)/flow/yapok_fe/placed.def --out $(CI_DIR)/early-yapok_fe; \
-	base=$$?; wait $$crc; crc=$$?; wait $$grade; grade=$$?; \
-	cat $(CI_DIR)/early-yapok_fe_crc.log $(CI_DIR)/layout-yapok_fe_crc_1ghz.log; \
-	echo "layout: yapok_fe exit $$base, early yapok_fe_crc exit $$crc, yapok_fe_crc_1ghz placement exit $$grade"; \
-	test $$base = 0 && test $$crc = 0 && test $$grade = 0
+	base=$$?; wait $$crc; crc=$$?; wait $$grade; grade=$$?; wait $$spares; spares=$$?; \
+	cat $(CI_DIR)/early-yapok_fe_crc.log $(CI_DIR)/layout-yapok_fe_crc_1ghz.log $(CI_DIR)/layout-yapok_fe_crc_spares.log; \
+	echo "layout: yapok_fe exit $$base, early yapok_fe_crc exit $$crc, yapok_fe_crc_1ghz placement exit $$grade," \
+	  "yapok_fe_crc_spares placement exit $$spares"; \
+	test $$base = 0 && test $$crc = 0 && test $$grade = 0 && test $$spares = 0
 
 clean:
 	rm -rf $(BUILD)/stamps

@@ -198,7 +198,7 @@ FLOW_HANDOFF_SDC ?= yapok_fe.common.sdc yapok_fe.func.sdc yapok_fe.shift.sdc
 FLOW_HANDOFF_VIEWS = $(FLOW_DESIGN).lef $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FLOW_DESIGN).pins \
   $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_DESIGN).$(corner).spef \
     $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_DESIGN).$(mode).$(corner).lib $(FLOW_DESIGN).$(mode).$(corner).sdc)) \
-  $(FLOW_HANDOFF_SDC)
+  $(FLOW_HANDOFF_SDC) $(if $(FLOW_HANDOFF_SPARES),$(FLOW_DESIGN).spares)
 
 .PHONY: targets targets-crc pins pins-crc handoff handoff-crc readback readback-crc
 
@@ -228,7 +228,8 @@ pins-crc:
 	$(MAKE) pins $(FLOW_CRC)
 
 # Abstract, layout, netlist, pin order, and for each corner its parasitics and for each mode
-# and corner its timing view and resolved constraints. Each mode and corner is written in a
+# and corner its timing view and resolved constraints. A layout with spare cells also lists
+# them (FLOW_HANDOFF_SPARES). Each mode and corner is written in a
 # run of its own, the functional mode first, since its run writes the corner's SPEF. The
 # manifest lists every view with its hash, the commit and the database it came from.
 handoff: pins $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).gds $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE)_report.txt
@@ -245,6 +246,12 @@ handoff: pins $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).gds $(FLOW_DIR)/$(FLOW_HANDOFF_S
 	           echo "flow: $$mode $$corner views of $(FLOW_DESIGN) failed"; exit 1; }; \
 	  done; \
 	done
+	@if [ -n "$(FLOW_HANDOFF_SPARES)" ]; then \
+	  FLOW_REPORT_STAGE=$(FLOW_HANDOFF_STAGE) FLOW_SPARES_LIST=$(FLOW_HANDOFF)/$(FLOW_DESIGN).spares \
+	    $(PNR) $(PNR_FLAGS) flow/check_spares.tcl > $(FLOW_DIR)/handoff_spares.log 2>&1 \
+	    || { grep -E '^FAIL' $(FLOW_DIR)/handoff_spares.log || tail -n 5 $(FLOW_DIR)/handoff_spares.log; \
+	         echo "flow: spare cells of $(FLOW_DESIGN) failed their check"; exit 1; }; \
+	fi
 	@cp $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).gds $(FLOW_HANDOFF)/$(FLOW_DESIGN).gds
 	@cp $(FLOW_DIR)/$(FLOW_HANDOFF_STAGE).v $(FLOW_HANDOFF)/$(FLOW_DESIGN).v
 	@cp $(FLOW_DIR)/$(FLOW_DESIGN).pins $(addprefix constraints/,$(FLOW_HANDOFF_SDC)) $(FLOW_HANDOFF)/
