@@ -171,3 +171,69 @@ bench runs are named as in ``tb/README.rst``, and the figures come from the runs
        Software enables the output once its far end is empty, which also brings an output
        back in step after a reset of its far end alone.
      - Covered: the ``limits`` run, second part (output enable).
+
+Release 1.3: metal revision bits and spare cells
+------------------------------------------------
+
+The change of release 1.3 is architectural, since ``ID`` gains a field, so it was reviewed
+against the specification by one reviewer who was given only the specification, the change's
+requirements and the change itself: the RTL patch, the tie-cell models, the block
+specification's section "Metal revision and spare cells", the ``ID`` part of the interface
+note and the spare plan's settings. The reviewer worked cases of one kind at a time (reads of
+``ID``, reset and test modes, what a later metal-only change needs, and what synthesis,
+equivalence and layout do to the cells) and reported five faults, each with its failing case.
+The cases that found nothing were the ``ID`` value and its bit positions, reset, the four-state
+start, scan shift and capture, crossings, timing of the constant paths, and the metal edit of
+a bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix in this design
+     - covered by
+   * - R16
+     - Synthesis keeps the tie cells but passes the tie-low's constant 0 forward into the read
+       mux. The bench and the equivalence proof still pass, while a later metal change of a
+       bit no longer reaches ``ID``.
+     - medium
+     - Synthesis sets dont_touch on the instantiated tie cells. Each tie-low of the netlist
+       drives one inverter into the read mux, and no other constant lies in the cones of
+       ``core_rdata[7:1]``.
+     - Covered: the netlist of the copy was read for the fourteen cells and their loads, and
+       the equivalence proof fails at ``reg_rdata[4]`` when bit 3's net is moved to its
+       tie-high. The spare check requires exactly one loaded cell in each pair of the routed
+       layout.
+   * - R17
+     - With groups only in tiles that are half rows, the input strip's tiles (47% rows) get
+       none, and a change in the receivers must reach a group 20 to 40 um away.
+     - medium
+     - A tile holds a group when a quarter of its area is rows: 65 of 99 tiles, the input
+       strip's among them. The other 34 lie inside SRAM columns and their halos.
+     - Covered: the spare check counts one group in each of the 65 tiles of the routed
+       layout.
+   * - R18
+     - The spare gates were the xp cells that repair may not use, and a metal-only change
+       cannot upsize a cell. A NOR2xp33 driving 40 um of new wire at SS is likely to miss
+       slew or setup.
+     - medium
+     - NAND2x1, NOR2x1, AOI22x1 and XOR2x1, the smallest drives that repair uses.
+     - Covered: the spare check holds each group to the mix of the settings.
+   * - R19
+     - One tie-low holds 18 inputs in each group, and a change that needs a constant 1 must
+       spend a spare inverter on it.
+     - low
+     - Each group has a tie-high of its own, with its output open. The tie-low's 18 pins carry
+       no transitions.
+     - Covered: the group mix in the spare check; sign-off's electrical checks judge the
+       tie nets with the rest.
+   * - R20
+     - The 65 spare flops clock every cycle on the ungated tree and leak with the other spare
+       cells, against a power target equal to release 1.1's 83.9 mW.
+     - low
+     - The hold recovery that pays for the spares' area also removes about 2,500 cells of
+       switching and leakage. The power is measured at sign-off against the goal.
+     - Planned: the sign-off goal ``power_mw`` at most 83.9 in the record run of release 1.3.

@@ -557,22 +557,26 @@ code is 0.
 * In the four-state simulation, on the RTL and on the synthesized netlist, every bit of
   ``ID`` must read 0 or 1 after reset.
 
-Spare cells. One spare group is placed in every 20 x 20 um tile of standard-cell area. The
-core less the SRAM footprints is about 24,000 um2 (39,585.6 - 15,561 um2), so the die holds
-about 60 groups. Each group contains:
+Spare cells. The core is cut into 9 by 11 equal tiles of 19.72 x 20.27 um, and every tile
+with at least a quarter of its area in cell rows holds one spare group, 65 groups in all. The
+34 other tiles lie inside SRAM columns and their halos. Each group contains:
 
-* two NAND2, two NOR2 and two inverters
-* one AOI22
-* one XOR2, since the preset ECO of release 1.1 needed XOR2 cells
-* one buffer
-* one flip-flop
+* two NAND2x1, two NOR2x1 and two INVx1
+* one AOI22x1
+* one XOR2x1, since the preset ECO of release 1.1 needed XOR2 cells
+* one BUFx2
+* one DFFHQNx1
+* one tie-high, a spare constant 1
+* one tie-low, which the group's inputs are tied to
 
-The inputs of a group, the flop's data input among them, are tied to a tie-low cell of the
-same group, and the outputs are left open. The flop's clock pin alone is on ``clk_core``, and
-is left free for the tree builder to take into the clock tree. Spare flops are plain
-(non-scan) flops placed after the scan chains are stitched, so they stay out of the chains.
-The groups are kept (dont_touch) through every stage after they are placed. The spares serve
-later metal-only changes and take no part in the function.
+The gates have the smallest drive that timing repair may use, because a metal-only change
+cannot resize them. The inputs of a group, the flop's data input among them, are tied to the
+group's tie-low, and the outputs are left open. The flop's clock pin alone is on ``clk_core``,
+left free for the tree builder to take into the clock tree. Spare flops are plain (non-scan)
+flops placed after the scan chains are stitched, so they stay out of the chains. Every spare
+cell but the flop is dont_touch from placement on. The spares serve later metal-only changes
+and take no part in the function, and ``make handoff-spares`` lists each one with its cell
+and place.
 
 Floorplan
 ---------
