@@ -585,6 +585,50 @@ assumed 3.34 mW at 1 GHz, so power and IR drop are estimates.
 Timing at the ports: the read-back of the grade's views puts every port group within
 2.1 ps of the block's own port timing at SS and FF (tolerance 5 ps).
 
+Release 1.3: spare cells and metal revision bits
+------------------------------------------------
+
+``yapok_fe_crc_spares`` is the final revision with release 1.1's function, made ready for
+changes in metal alone before the chip's base layers are frozen. It is a new layout of its own
+netlist in release 1.1's site, with spare cells spread through the logic and a revision code
+in ``ID`` that a metal change can set.
+
+What stays as in release 1.1:
+
+* The abstract and pin order (``make readback-spares`` compares the LEF and pin order with
+  route 12's), the SRAM places and orientations and the power grid (``make
+  compare-spares``), so the site, pins, blockages and top-level grid do not change.
+* The function, the bench and the constraints: release 1.1's RTL with the revision cells,
+  at 900 MHz, signed off against the final revision's limits. ``ID`` reads ``0x59461A01``, as
+  in every release of the final revision, because the revision code of this base layout is
+  0.
+* The scan chains: 16 chains of the same lengths through the same flops, stitched in another
+  order (leaf by leaf of the clock tree), with the ends at the same ports. The chain record
+  is written with the layout (``scan_chains.txt``), and the scan-shift bench flushes them.
+
+Every other view is new and must be taken from ``make handoff-spares``, which also writes
+``yapok_fe_crc_spares.spares``: each spare and revision cell with its master, origin,
+orientation and tile.
+
+Metal-only changes. A later change that the spares can absorb is made on this layout's
+routed database in metal alone, as a scripted ECO stage like release 1.1's preset ECO:
+
+* Take the cells from the listing, in the tile of the logic to change or the next one. Each
+  group has two NAND2x1, two NOR2x1, two INVx1, an AOI22x1, an XOR2x1, a BUFx2, a DFFHQNx1
+  on ``clk_core`` and a tie-high, with every input on the group's tie-low.
+* Lift dont_touch from the cells used and from their group's tie net, disconnect their inputs
+  from it, and connect them. Nothing is placed or resized, so only the wires of the touched
+  nets are taken up and routed again.
+* The spare flop is already on the clock tree and out of every chain. A change that uses it
+  adds a register that scan does not reach, which the change's own test must cover.
+* The spare check (``make check-spares``) will then fail on the used cells until it is given
+  their names.
+* Each change also moves at least one revision bit: the bit's net goes from its tie-low
+  (``u_regs.u_revision.g_bit[N].u_low``, pin ``L``) to the tie-high beside it (``u_high``, pin
+  ``H``), so ``ID`` bit N+1 reads 1. The RTL of the change instantiates the bit on the tie-high
+  in the same way, so that equivalence holds. Software tells the revisions apart by
+  ``ID`` bits 7:1 (interface note, section on ``ID``).
+
 Open points
 -----------
 

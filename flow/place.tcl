@@ -14,6 +14,16 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Spare cells keep the sites that legalisation gave them. Left free, the port hold chains
+# pushed a group of the input strip 12 um out of its tile at the tree stage.
+if {[info exists spare_tile]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

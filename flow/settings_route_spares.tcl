@@ -16,5 +16,11 @@ set port_hold_steps {
 # SRAM CLOCK
 # Route 12's SRAM inputs carried 2,828 hold cells for the macro's 50 ps hold and about 13 ps
 # of derates, with the SRAMs clocked no earlier than their write-data registers. Fed two
-# levels above the nearest leaf, they are clocked about 16 ps ahead of them at FF.
+# levels above the nearest leaf, they are clocked 14 to 43 ps ahead of the mean at FF.
 set sram_clock_lead 2
+
+# CLOCK TREE
+# On this variant's first full run one leaf of 24 receiver flops (BUFx4, links 6 and 7) read
+# 62.9 ps at TT, over sign-off's 60 ps at clock pins, as on the 1 GHz grade's first tree, so
+# the clusters are made smaller in the same way.
+set clock_cluster_size 20

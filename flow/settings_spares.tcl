@@ -33,9 +33,9 @@ set revision_pattern {^u_regs\.u_revision\.g_bit(?:\[|_)(\d+)(?:\]|_)?\.u_(high|
 
 # TARGETS
 # The spares are paid for by fewer hold cells, so the layout holds route 12's utilization.
-# With the hold recovery of the route settings, this layout grows by about 1.11 from the
-# netlist to the routed database (placement repair 1.05, then 44.75% placed to 47.30% routed
-# on its first run), where the released flow grows by 1.135, so the floorplan band's top
-# is this limit over that growth.
+# With the hold recovery of the route settings, this layout grows by about 1.10 from the
+# netlist to the routed database (placement repair 1.05, then 1.057 and 1.051 from placed to
+# routed on its first two full runs), where the released flow grows by 1.135, so the
+# floorplan band's top is this limit over that growth.
 set utilization_limit 0.4780
-set area_growth 1.110
+set area_growth 1.100
