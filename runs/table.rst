@@ -89,6 +89,18 @@ clusters of 20 sinks        grade_1ghz    eco           +0.067    0        +0.01
 record run 2, grade         grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
 release run 3, 1b049a5      grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
 release run 3, b44805e      grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
+hold classes, route 12      yapok_fe_crc  eco           n/a       n/a      n/a            n/a         n/a    656.9 of hold cells    ``hold-buffers.rst``
+spares exp0, released       spares        global route  +0.105    0        +0.012         15 tracks   n/a    11,421 (47.54%)        ``spares-recovery.rst``
+spares exp1, chain order    spares        global route  +0.039    0        +0.012         20 tracks   n/a    11,336 (47.18%)        ``spares-recovery.rst``
+spares exp2, port steps     spares        global route  +0.032    0        +0.012         12 tracks   n/a    11,378 (47.36%)        ``spares-recovery.rst``
+spares exp3, SRAM feed      spares        global route  +0.026    0        +0.012         22 tracks   n/a    11,581 (48.20%)        ``spares-recovery.rst``
+spares exp4, SRAM lead 2    spares        global route  +0.057    0        +0.013         12 tracks   n/a    11,302 (47.04%)        ``spares-recovery.rst``
+spares exp5, all three      spares        global route  +0.027    0        +0.012         12 tracks   n/a    11,299 (47.03%)        ``spares-recovery.rst``
+spares run A                spares        eco           +0.044    0        +0.013         n/a         0      11,364 (47.30%)        ``spares-recovery.rst``
+spares run B                spares        eco           +0.032    0        +0.013         n/a         0      11,409 (47.49%)        ``spares-recovery.rst``
+spares run C                spares        eco           +0.049    0        +0.012         n/a         0      11,470 (47.74%)        ``spares-recovery.rst``
+spares run D                spares        global route  +0.039    0        +0.012         13 tracks   n/a    n/a                    ``spares-recovery.rst``
+spares run D                spares        eco           +0.055    0        +0.013         n/a         0      11,371 (47.33%)        ``spares-recovery.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -125,3 +137,9 @@ verdict: a first release run from a clone of 843fbf1, once record run 1 had show
 layout's clock-pin slew to fail, and a sign-off run of the clocks check alone on the
 layout with clusters of 20, since that check waits for the hour-long SDC audit and record
 run 2 gave its answer as soon.
+
+In the release 1.3 rows, ``spares`` is the configuration ``yapok_fe_crc_spares``. The six
+``exp`` runs laid out release 1.1's netlist up to global route on one shared placement, each
+with one recovery setting, and runs A to D the release 1.3 netlist in full
+(``spares-recovery.rst``). Run B failed the flow's clock report at TT and run C the spare
+check and the floorplan band; neither went to sign-off.
