@@ -63,3 +63,19 @@ yapok_fe_crc_preset,setup_slack_ns,0.084799
 yapok_fe_crc_preset,synth_cells,63335
 yapok_fe_crc_preset,timed_endpoints,67437
 yapok_fe_crc_preset,wire_length_um,820731
+yapok_fe_crc_spares,bench_latency_cycles,20
+yapok_fe_crc_spares,bench_slot_use_pct,93.72
+yapok_fe_crc_spares,cell_area_um2,11371.3
+yapok_fe_crc_spares,core_area_um2,39585.6
+yapok_fe_crc_spares,die_area_um2,41334.5
+yapok_fe_crc_spares,excepted_endpoints,324
+yapok_fe_crc_spares,exceptions,9
+yapok_fe_crc_spares,hold_slack_ns,0.012418
+yapok_fe_crc_spares,max_delays_ns,1.111
+yapok_fe_crc_spares,outline_aspect,1.25037
+yapok_fe_crc_spares,period_ns,1.111
+yapok_fe_crc_spares,power_mw,83.8717
+yapok_fe_crc_spares,setup_slack_ns,0.063494
+yapok_fe_crc_spares,synth_cells,63232
+yapok_fe_crc_spares,timed_endpoints,67437
+yapok_fe_crc_spares,wire_length_um,871861
