@@ -234,6 +234,7 @@ a bit.
      - The 65 spare flops clock every cycle on the ungated tree and leak with the other spare
        cells, against a power target equal to release 1.1's 83.9 mW.
      - low
-     - The hold recovery that pays for the spares' area also removes about 2,500 cells of
+     - The hold recovery that pays for the spares' area also removes about 2,700 cells of
        switching and leakage. The power is measured at sign-off against the goal.
-     - Planned: the sign-off goal ``power_mw`` at most 83.9 in the record run of release 1.3.
+     - Covered: the sign-off goal ``power_mw`` at most 83.9 passed at 83.87 mW in the record
+       run of release 1.3 (``runs/release-1.3.rst``), with 0.03 mW to spare.

@@ -610,6 +610,31 @@ Every other view is new and must be taken from ``make handoff-spares``, which al
 ``yapok_fe_crc_spares.spares``: each spare and revision cell with its master, origin,
 orientation and tile.
 
+Figures that moved, against release 1.1's preset layout (``runs/release-1.3.rst``):
+
+====================================  ===================  ===================
+figure                                release 1.1          release 1.3
+====================================  ===================  ===================
+setup slack, func, SS / TT / FF       +0.085 / +0.262 /    +0.063 / +0.263 /
+                                      +0.335 ns            +0.332 ns
+hold slack, func, SS / TT / FF        +0.026 / +0.019 /    +0.036 / +0.023 /
+                                      +0.011 ns            +0.012 ns
+``clk_core`` mean arrival, SS / FF    280.1 / 176.2 ps     275.6 / 174.8 ps
+clock skew, sign-off                  24.5 ps              27.1 ps
+port registers from the mean, SS      14.5 ps              13.6 ps
+SRAM clock pins from the mean, FF     about 0 ps           17 to 25 ps early
+clock-pin slew, TT (at most 60)       54.9 ps              39.9 ps
+standard cells                        80,020               78,579
+utilization                           47.84%               47.33%
+leakage at TT                         1.349 mW             1.343 mW
+power of the workload, TT             83.9 mW              83.9 mW
+IR drop VDD / VSS                     0.82% / 0.87%        1.08% / 1.11%
+====================================  ===================  ===================
+
+The SRAMs are clocked two tree levels above their nearest leaf, ahead of the registers, so
+their inputs need fewer hold cells. A top that times the block flat sees the SRAM clock pins
+earlier than the registers by the amounts above.
+
 Metal-only changes. A later change that the spares can absorb is made on this layout's
 routed database in metal alone, as a scripted ECO stage like release 1.1's preset ECO:
 

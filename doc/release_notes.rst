@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``yapok_fe_crc_spares``, the final revision with release 1.1's function
+(CRC-8 preset 0xFF) made ready for changes in metal alone before the chip's base layers are
+frozen. Spare cells are spread through its logic, and bits 7:1 of ``ID`` become a metal
+revision code on tie-cell pairs, 0 in this base layout, so ``ID`` still reads 0x59461A01. It
+is laid out anew from its own netlist as a drop-in for release 1.1, with route 12's outline,
+pins, pin order, SRAM places and orientations and power grid, and it stays at or under route
+12's 47.80%: the spares are paid for by fewer hold cells. Releases 1.0, 1.1 and 1.2 are
+unchanged, and ``make`` still rebuilds routes 11 and 12, the preset ECO and the 1 GHz grade
+with their released DEFs (by hash). ``doc/integration.rst`` has the chip team's notes on the
+spares and on metal-only changes.
+
+.. image:: images/yapok_fe_crc_spares_routed.png
+   :width: 240px
+   :alt: yapok_fe_crc_spares routed: route 12's SRAM columns and grid, with its own placement and routing
+
+The routed layout of release 1.3, drawn by ``make picture-spares`` from its ``eco.def`` and
+scaled down.
+
+===========================  ======================================================================
+item                         ``yapok_fe_crc_spares`` release 1.3
+===========================  ======================================================================
+targets                      the final revision's locked limits, utilization at most 47.80% with
+                             the spares in (``make targets-spares``), workload power at most
+                             release 1.1's 83.9 mW (a goal of the configuration), release 1.1's
+                             bench unchanged
+RTL, model and bench         release 1.1's with ``eco/spares/1-rtl.patch`` (``fe_revision``), in
+                             the patched copy under ``build/crc_spares``
+netlist                      synthesised in the copy (``make synth-spares``), revision cells kept
+layout                       the released flow and floorplan with the variant's settings
+                             (``flow/settings_spares.tcl``, ``flow/settings_route_spares.tcl``):
+                             spare groups, chains restitched by clock leaf, port hold steps,
+                             SRAMs two tree levels ahead, clusters of 20 sinks
+sign-off                     ``signoff/yapok_fe_crc_spares.toml``, with ``[frozen]`` holding pins,
+                             pin order and outline to route 12, and four faults
+hand-off views               ``make handoff-spares`` (with the spare listing), ``make
+                             readback-spares``; LEF and pin order compared with route 12's
+===========================  ======================================================================
+
+Changes since release 1.2:
+
+* Hold cells of route 12 counted by endpoint class (``make hold-buffers``,
+  ``runs/hold-buffers.rst``), and three of their causes reduced in the spares variant
+  (``runs/spares-recovery.rst``).
+* Spare cells and revision pairs for a variant (``flow/spare_cells.tcl``), the spare check and
+  listing (``flow/check_spares.tcl``, ``make check-spares``), with a fault that uses a spare
+  output.
+* The metal revision code: RTL patch, tie-cell models for the simulator, synthesis keeps
+  instantiated tie cells (the released netlists are unchanged by hash), and the interface
+  note's ``ID`` table of every release.
+* A variant's settings files are optional (``FLOW_VARIANT``, ``FLOW_GRADE`` for the grade), so
+  the grade's empty ``flow/settings_1ghz.tcl`` is gone.
+* The flow's clock report times register clock pins at TT with the platform's TT views and
+  its own extraction, against sign-off's limit, in place of the hand-run 76 ps at SS.
+* The README is short, and the release narratives are here.
+* The design review has rows R16 to R20 for the change, from a one-reviewer review.
+
 Release 1.2
 -----------
 

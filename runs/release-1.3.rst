@@ -1,0 +1,71 @@
+Release 1.3: sign-off of yapok_fe_crc_spares
+=============================================
+
+Release 1.3 is the final revision with release 1.1's function, spare cells and a metal
+revision code, laid out anew on the released floorplan (``runs/spares-recovery.rst``, run D).
+
+Record run
+----------
+
+``signoff run signoff/yapok_fe_crc_spares.toml --record`` ran on the working build, started at
+commit 012fc33 with layout run D (``eco.def`` ``ebfe6739``, ``eco.gds`` ``c8e7d417``, netlist
+``c5aa07c1``, by sha256), and took 78 minutes beside the clean build below and two DRC draws.
+
+::
+
+   PASS  equiv        6 of 6 items passed, 515 s
+   PASS  bench        16 of 16 items passed, 587 s
+   PASS  slack        36 of 36 items passed, 868 s
+   PASS  drc          3 of 3 items passed, 2738 s
+   PASS  ir           2 of 2 items passed, 2861 s
+   PASS  sdc          21 of 21 items passed, 4355 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 685 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS yapok_fe_crc_spares: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The goal on power read ``power_mw | pass | 83.872 (at most 83.9)``, and the faults were
+caught as planned: a used spare output (``FAIL spares: output``), a cut chain (``SCAN FAIL
+chain 7``), a moved SRAM (``FAIL macros``) and release 1.0's preset (``BENCH FAIL`` in the
+registers run). The row was committed as 333a97f.
+
+Against release 1.1
+-------------------
+
+Release 1.1's figures are its preset ECO's sign-off (release run 2) and, for hold cells and
+overflow, route 12, on which that ECO added 60 cells and no hold cell. Release 1.3's come from
+the record run, the flow's reports of run D and ``make hold-buffers``.
+
+==================================  =========================  =========================
+figure                              release 1.1                release 1.3
+==================================  =========================  =========================
+hold cells, scan data inputs        2,686 (158.8 um2)          238 (14.0 um2)
+hold cells, port input paths        2,711 (274.6 um2)          3,746 (297.8 um2)
+hold cells, SRAM input pins         2,828 (220.4 um2)          1,593 (101.7 um2)
+hold cells, other                   56 (3.3 um2)               6 (0.4 um2)
+hold cells, all                     8,281 (656.9 um2)          5,583 (413.9 um2)
+standard cells                      80,020                     78,579
+spare and revision cells            0                          780 and 14 (79.3 um2)
+utilization (core less SRAMs)       47.84%                     47.33%
+cell area                           11,494.5 um2               11,371.3 um2
+setup slack, func, SS / TT / FF     +0.085 / +0.262 / +0.335   +0.063 / +0.263 / +0.332 ns
+hold slack, func, SS / TT / FF      +0.026 / +0.019 / +0.011   +0.036 / +0.023 / +0.012 ns
+workload power at TT                83.87 mW                   83.87 mW
+leakage at TT, clock power          1.349 mW, 5.56 mW          1.343 mW, 5.25 mW
+SRAM power (assumed)                55.71 mW                   55.71 mW
+wire length                         820,731 um                 871,861 um
+``clk_core`` mean arrival, SS / FF  280.1 / 176.2 ps           275.6 / 174.8 ps
+clock skew, port registers (SS)     24.5 ps, 14.5 ps           27.1 ps, 13.6 ps
+clock-pin slew at TT (at most 60)   54.9 ps                    39.9 ps
+IR drop VDD / VSS                   0.82% / 0.87%              1.08% / 1.11%
+global-route overflow               6 edges                    13 edges
+DRC windows judged                  233 of 437 (five draws)    see below
+==================================  =========================  =========================
+
+Power came out at release 1.1's figure (83.8717 against 83.8671 mW), just under the goal of
+83.9 mW. Clock power fell by 0.31 mW and leakage by 0.006 mW with 2,700 fewer hold cells, and the
+logic's own power rose by about as much, while the wire length grew by 6%. The chains
+restitched by leaf jump between leaves, and the SRAMs' clock runs from higher in the tree,
+but we have not measured how much of the wire either one adds. The worst IR drop of either rail lies at a clock buffer at the west
+edge, at a third of the 3% limit. The overflow edges are each one track over the adjusted
+capacity, and detailed routing is clean.

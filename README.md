@@ -14,13 +14,17 @@ The routed base (route 11), drawn by `make readme-picture` from `eco.def` and sc
 
 ## Current release
 
-Release 1.2 (commit fcb918f, tag `v1.2`) adds `yapok_fe_crc_1ghz`, a 1 GHz grade of the
-final revision with release 1.1's function and bench that drops into release 1.1's site. Its
-figures come from record run 2 at commit 1b049a5 and release run 3 (`runs/grade-1ghz.rst`).
-Releases 1.0 and 1.1 are unchanged.
+Release 1.3 (tag `v1.3`) adds `yapok_fe_crc_spares`: the final revision with release 1.1's
+function, made ready for changes in metal alone, with 65 spare-cell groups and a metal
+revision code in `ID` bits 7:1 (0 here, so `ID` reads as in release 1.1). It is laid out
+anew as a drop-in for release 1.1 at 47.33%, under route 12's 47.80%, since the spares are
+paid for by 2,700 fewer hold cells. Its figures come from the record run started at commit
+012fc33 and the release run on a clean build at commit 333a97f (`runs/release-1.3.rst`).
+Releases 1.0 to 1.2 are unchanged: a clean build gives their released DEFs by hash.
 
 | release | configurations | commit | sign-off |
 |---|---|---|---|
+| 1.3 | `yapok_fe_crc_spares`, spares and metal revision bits | `v1.3` | record run 012fc33, release run 333a97f |
 | 1.2 | `yapok_fe_crc_1ghz` | fcb918f (`v1.2`) | record run 2, release run 3 |
 | 1.1 | `yapok_fe_crc_preset`, the CRC-8 preset 0xFF as an ECO on route 12 | 92356c9 (`v1.1`) | release run 2 |
 | 1.0 | `yapok_fe` (route 11), `yapok_fe_crc` (route 12) | a07745e (`v1.0`) | release run 1 |
@@ -28,7 +32,8 @@ Releases 1.0 and 1.1 are unchanged.
 Every configuration ended **SIGNOFF PASS** with the release bars, and `signoff/pending`, the
 list of failing sign-off items, is empty. The project's own open points are listed below.
 [doc/release_notes.rst](doc/release_notes.rst) says what each release holds and how it was
-built, and [doc/integration.rst](doc/integration.rst) has the chip team's notes.
+built, and [doc/integration.rst](doc/integration.rst) has the chip team's notes, metal-only
+changes among them.
 
 ## Targets and results
 
@@ -66,6 +71,11 @@ build folder at commit ac43c08. Release run 2 (`runs/signoff-release2.rst`) buil
 | grade: IR drop at most 3% per rail (SRAMs at 3.34 mW), DRC, LVS, equivalence, scan | 0.94% (VDD), 1.11% (VSS); DRC, LVS, equivalence and gate-level simulation pass; 16 chains shift | grade record run 2, `make scan-shift-1ghz` |
 | grade: slot use and latency (release 1.1's bench at 1.0 ns) | 93.44%, 20 cycles | grade record run 2 |
 | grade: workload power, clock insertion | 92.2 mW at TT (leakage 1.355 mW); `clk_core` mean 342.1 ps at SS, skew 35.8 ps, clock-pin slew 58.5 ps at TT | grade record run 2 |
+| release 1.3: every limit of the final revision | setup +0.063 ns (func, SS), +0.263 at TT, +0.332 at FF; hold +0.012 ns at FF; ports, IR drop (1.08% and 1.11%), clock-pin slew (39.9 ps at TT), DRC, LVS, equivalence, gate-level simulation pass | record run of release 1.3 |
+| release 1.3: utilization at most 47.80% with the spares in | 47.33%; 78,579 cells, of them 780 spare and 14 revision cells (79.3 um2, 0.33 points) | run D, `make targets-spares` |
+| release 1.3: workload power at most release 1.1's 83.9 mW | 83.87 mW at TT (leakage 1.343 mW) | record run of release 1.3, goal `power_mw` |
+| release 1.3: one spare group in every 20 x 20 um tile, kept, tied, open, out of the chains | 65 groups in the 65 tiles of 19.72 x 20.27 um with a quarter of their area in rows; 7 revision pairs side by side | `make check-spares`, `make handoff-spares` |
+| release 1.3: drop-in for release 1.1, bench unchanged, `ID` as in release 1.1 | `[frozen]` against route 12: outline, pins and pin order unchanged; 10 SRAMs and the grid equal; LEF and pin order equal route 12's; bench 16 of 16, `ID` 0x59461A01 | record run, `make compare-spares`, `make readback-spares` |
 
 ## Use
 
@@ -82,15 +92,17 @@ a link to a cache folder.
 | `make synth`, `place`, `eco` (and `-crc`) | the base (or the final revision) through synthesis, placement, or routing and the ECO stage |
 | `make crc-preset` | release 1.1's preset ECO on route 12, after `crc-preset-src`, `crc-preset-synth` and `crc-preset-bench` (the patched copy in `build/crc_preset`) |
 | `make synth-1ghz`, `place-1ghz`, `eco-1ghz` | release 1.2's grade, synthesised in the patched copy and laid out anew (`build/flow/yapok_fe_crc_1ghz/`) |
+| `make synth-spares`, `place-spares`, `eco-spares`, `check-spares` | release 1.3, synthesised in its patched copy (`build/crc_spares`), laid out anew with spares, and its spare check |
+| `make hold-buffers FLOW_DESIGN=NAME` | a routed layout's hold cells by endpoint class (`runs/hold-buffers.rst`) |
 | `make signoff SIGNOFF_FLAGS=...` | both revisions to GDS and the preset ECO, the own checks, the sign-off command on each configuration in turn (`--record` or `--release` passed through), hand-off views and read-back |
-| `make signoff-preset`, `signoff-1ghz` | the same for the preset ECO or for the grade alone |
-| `make targets`, `targets-crc`, `targets-preset`, `targets-1ghz` | utilization, SLVT share, outline and pin edges against the specification |
-| `make compare-revisions COMPARE_LAYOUT=eco`, `compare-grade` | SRAM places, orientations and power grid against route 11, or the grade's against route 12 |
-| `make handoff`, `readback` (and `-crc`, `-preset`, `-1ghz`) | hand-off views in `build/flow/NAME/handoff/`, and their read-back as a top level would |
+| `make signoff-preset`, `signoff-1ghz`, `signoff-spares` | the same for the preset ECO, the grade or release 1.3 alone |
+| `make targets`, `targets-crc`, `targets-preset`, `targets-1ghz`, `targets-spares` | utilization, SLVT share, outline and pin edges against the specification |
+| `make compare-revisions COMPARE_LAYOUT=eco`, `compare-grade`, `compare-spares` | SRAM places, orientations and power grid against route 11, or the grade's or release 1.3's against route 12 |
+| `make handoff`, `readback` (and `-crc`, `-preset`, `-1ghz`, `-spares`) | hand-off views in `build/flow/NAME/handoff/`, and their read-back as a top level would |
 | `make model-crc`; `make -f tools/sim.mk scan-shift`, `four-state` | the model's CRC-8 against the interface note; the scan-shift and four-state benches |
 | `make -f model/model.mk model`, `model-seeds` | the Murphi models, and the slot-use model over sixteen seeds (outside CI) |
 | `make hold-correlation` | the flow's fast-corner hold against sign-off's FF run (`runs/hold-correlation.rst`) |
-| `make readme-picture`, `picture-1ghz` | the pictures of the routed base and of the grade |
+| `make readme-picture`, `picture-1ghz`, `picture-spares` | the pictures of the routed base, the grade and release 1.3 |
 
 ## Open items
 
@@ -108,15 +120,28 @@ a link to a cache folder.
   its groups, and reads no netlist or SPEF at a top (`runs/handoff-readback.rst`).
 * SRAM timing, power and IR drop rest on the macro's typical-only view and the assumed 3 mW
   (3.34 mW in the grade), so those figures are estimates (`doc/integration.rst`).
-* Release 1.1's `ID` register reads as release 1.0's and the grade's, so software cannot
-  tell them apart by it. The ECO's equivalence covers functional mode only, and shift mode
-  rests on the scan-shift bench (`runs/crc-preset-eco.rst`).
+* Every release of the final revision, 1.3 included, reads `ID` 0x59461A01: the CRC preset
+  and the speed grade do not show in it, and release 1.3's revision code is 0 until a metal
+  change sets it (interface note). The preset ECO's equivalence covers functional mode only,
+  and shift mode rests on the scan-shift bench (`runs/crc-preset-eco.rst`).
 * The floorplan check's top for the final revision (44.41%, `flow/check_floorplan.tcl`) is
   met with 0.03 points to spare by route 12 and 0.12 by the grade. The band fault is not
   planted for `yapok_fe_crc`, left as released, and the check was seen failing on its DEF
   by hand.
-* The grade's worst clock pin reads 58.6 ps at TT against 60 ps. The flow's 76 ps at SS is a
-  stand-in read off one layout (`runs/grade-1ghz.rst`).
+* The grade's worst clock pin reads 58.5 ps at TT against 60 ps. The flow's clock report now
+  times clock pins at TT and reads it 59.0 ps, so the margin shows before sign-off.
 * The grade's utilization is 47.83%, 0.17 points under the 48% ceiling (`runs/grade-1ghz.rst`).
 * Sign-off's DRC has judged 232 of route 11's 437 windows over five draws and 233 of the
   ECO's (`runs/drc-seeds.rst`), and 88 of the grade's (`runs/grade-1ghz.rst`).
+* Release 1.3's workload power is 83.87 mW against the goal of 83.9 mW (release 1.1's), with
+  0.03 mW to spare. Clock power fell by 0.31 mW and the wire length grew by 6%
+  (`runs/release-1.3.rst`).
+* Two runs of release 1.3 that differed only in where the spares sat came out 0.41 points
+  apart in utilization (47.74% and 47.33%), more than its margin under 47.80% in the worse
+  one. Release 1.3 holds 0.47 points (`runs/spares-recovery.rst`).
+* Release 1.3's port hold cells grew from route 12's 274.6 to 297.8 um2 with clusters of 20
+  sinks. The flow's 12 ps hold margin at the tree and global route stages was not reduced.
+* The spare check fails on a used spare until it is given the names of the cells that a
+  change used (`doc/integration.rst`).
+* Release 1.3's global route ends with 13 gcell edges one track over (route 12: 6), and its
+  IR drop is 1.11% (route 12: 0.87%), both within limits.
