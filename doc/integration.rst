@@ -622,7 +622,7 @@ hold slack, func, SS / TT / FF        +0.026 / +0.019 /    +0.036 / +0.023 /
 ``clk_core`` mean arrival, SS / FF    280.1 / 176.2 ps     275.6 / 174.8 ps
 clock skew, sign-off                  24.5 ps              27.1 ps
 port registers from the mean, SS      14.5 ps              13.6 ps
-SRAM clock pins from the mean, FF     about 0 ps           17 to 25 ps early
+SRAM clock pins from the mean, FF     7 early to 2 late    17 to 25 ps early
 clock-pin slew, TT (at most 60)       54.9 ps              39.9 ps
 standard cells                        80,020               78,579
 utilization                           47.84%               47.33%
