@@ -2,6 +2,7 @@ import argparse
 import bisect
 import json
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -195,6 +196,13 @@ def report(runs, grid):
     lines.append(f"NEVER JUDGED {len(never)} of {total} windows")
     for window in never:
         lines.append(f"  {name(window)} {format_box(grid.box(*window))}")
+
+    # MAP
+    # North up, one character a window: '#' judged by some run, '.' never.
+    lines.append("MAP north up, columns 0 to {} from west, '#' judged, '.' never".format(grid.columns - 1))
+    for row in reversed(range(grid.rows)):
+        cells = "".join("#" if (column, row) in union else "." for column in range(grid.columns))
+        lines.append(f"  {row:2d} {cells}")
     return lines
 
 
@@ -202,16 +210,20 @@ def main():
     parser = argparse.ArgumentParser(description="Which 10 um windows of the die the sign-off DRC runs judged.")
     parser.add_argument("runs", nargs="+", help="sign-off run folders, each with drc/windowK.gds")
     parser.add_argument("--out", help="text file for the same report")
+    parser.add_argument("--jobs", type=int, default=4, help="run folders read at once")
     arguments = parser.parse_args()
 
-    grid = None
-    runs = []
+    # Each run is read in a process of its own, and all must share one die.
     try:
-        for folder in arguments.runs:
-            grid, windows = read_run(folder, grid)
-            runs.append((folder, windows))
+        with multiprocessing.Pool(min(arguments.jobs, len(arguments.runs))) as pool:
+            results = pool.starmap(read_run, [(folder, None) for folder in arguments.runs])
+        grid = results[0][0]
+        for folder, (run_grid, _) in zip(arguments.runs, results):
+            if run_grid.die != grid.die:
+                raise WindowError(f"{folder}: die {run_grid.die} differs from {grid.die} of {arguments.runs[0]}")
     except WindowError as error:
         sys.exit(f"drc_windows: error: {error}")
+    runs = [(folder, windows) for folder, (_, windows) in zip(arguments.runs, results)]
 
     text = "\n".join(report(runs, grid)) + "\n"
     sys.stdout.write(text)
