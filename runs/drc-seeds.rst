@@ -82,6 +82,36 @@ The four seeds share 23 to 35 windows with the default draw, and the five draws 
 checked 233 of the 437 windows. None of the 60 new cells' windows was singled out: the
 draws are the sign-off command's own.
 
+1 GHz grade
+-----------
+
+The grade's layout (``eco.def`` ``f9d6ffe4``, as released in release 1.2) was checked on four
+more draws, seeds 2 to 5, two runs at a time with four workers each, beside the layout work of
+release 1.3::
+
+   signoff run signoff/yapok_fe_crc_1ghz.toml --only drc --seed N -j 4 --out build/signoff/drc-grade-seedN
+
+=========  =========  =======  ======  ==============  ===========  ===========
+seed       DRC check  windows  judged  stock markers   stock rules  check time
+=========  =========  =======  ======  ==============  ===========  ===========
+default    pass       88       0       39,188          13           2,016 s
+2          pass       88       0       39,103          13           2,000 s
+3          pass       88       0       37,919          13           1,959 s
+4          pass       88       0       38,533          13           1,943 s
+5          pass       88       0       39,160          13           2,023 s
+=========  =========  =======  ======  ==============  ===========  ===========
+
+The default row is the grade's release run 3. No marker lies outside the rules that stock
+blocks break, and every draw holds ``V1.S.4``, as route 12's do. Which windows each draw
+judged was read from its clips by ``flow/drc_windows.py`` (the clips keep the die outline,
+so a window is found by where its shapes lie, on a grid of 19 by 23 windows of 9.569 x
+9.884 um). The four seeds share 20 to 33 windows with the release draw, more than random
+draws would, since the draws favour the denser east side. The five draws judged 238 of the
+437 windows, and 199 were never judged, most of them in columns 1 to 3 and 6 to 12. The
+release draw's GDS differs from today's by hash (both are streamed from the same DEF).
+Route 11's four seeds alone come to 217 windows, and the same seed draws 80 to 83 of the
+same 88 windows on both layouts.
+
 Not checked
 -----------
 

@@ -87,7 +87,7 @@ a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs from a fresh clone with an empty build folder (`.ci/run`, 14 minutes on four threads at commit b44805e): lint, the model's CRC-8, the design and bench checks of every configuration, the base's mutants and coverage, synthesis, placement of the base and the grade, equivalence, the floorplan checks and early sign-off |
+| `make test` | what CI runs from a fresh clone with an empty build folder (`.ci/run`, 25 minutes on four threads at commit 3ca5335 beside a sign-off run and two DRC runs, 14 minutes alone at b44805e before release 1.3's checks): lint, the model's CRC-8, the design and bench checks of every configuration, the base's mutants and coverage, synthesis, placement of the base, the grade and release 1.3, the spare check, equivalence, the floorplan checks and early sign-off |
 | `make bench` | both revisions' testbench runs in the simulator |
 | `make synth`, `place`, `eco` (and `-crc`) | the base (or the final revision) through synthesis, placement, or routing and the ECO stage |
 | `make crc-preset` | release 1.1's preset ECO on route 12, after `crc-preset-src`, `crc-preset-synth` and `crc-preset-bench` (the patched copy in `build/crc_preset`) |
