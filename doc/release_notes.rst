@@ -42,6 +42,16 @@ hand-off views               ``make handoff-spares`` (with the spare listing), `
                              readback-spares``; LEF and pin order compared with route 12's
 ===========================  ======================================================================
 
+A fresh clone of commit 012fc33 with an empty build folder rebuilt routes 11 and 12, the
+preset ECO and the grade with their released DEFs, and release 1.3 with the DEF of its record
+run (``runs/release-1.3.rst``). The released configurations were not signed off again, since
+none of their sign-off inputs moved: their netlists and DEFs are the released ones by hash,
+and their configurations, limits, constraints, RTL and bench are unchanged. Scripts that
+their faults call did change (the floorplan and targets checks, the simulator's make include,
+the patched-copy recipe), so their faults alone were run again on that build: 17 of 17 for
+the base, 15 of 15 for the final revision, 2 of 2 for the preset ECO and 4 of 4 for the
+grade, all caught. ``signoff/pending`` is empty.
+
 Changes since release 1.2:
 
 * Hold cells of route 12 counted by endpoint class (``make hold-buffers``,

@@ -29,6 +29,37 @@ caught as planned: a used spare output (``FAIL spares: output``), a cut chain (`
 chain 7``), a moved SRAM (``FAIL macros``) and release 1.0's preset (``BENCH FAIL`` in the
 registers run). The row was committed as 333a97f.
 
+Clean build and release run
+---------------------------
+
+A fresh clone of commit 012fc33 with an empty build folder (``build`` a link to an empty
+cache folder, ``../shared`` beside it for the lock check) rebuilt everything at four threads,
+one layout at a time: synthesis of both revisions and of the three patched copies' netlists,
+then route 12, release 1.3, route 11, the 1 GHz grade and the preset ECO. Every DEF came out
+as released or as recorded, by sha256:
+
+==========================  ========  ==========================
+layout                      DEF       as
+==========================  ========  ==========================
+route 11 (``make eco``)     e25ded83  released (release 1.0)
+route 12 (``make eco-crc``) 5ddbd928  released (release 1.0)
+preset ECO                  04a4d31e  released (release 1.1)
+1 GHz grade                 f9d6ffe4  released (release 1.2)
+release 1.3                 ebfe6739  the record run's
+==========================  ========  ==========================
+
+Release 1.3's own checks passed on that build: the floorplan check (44.87% placed, in the
+band of 40.50 to 45.50%, chains, keep-outs, pins, layers), ``compare-spares`` (10 SRAMs and
+the grid equal to route 12's), ``targets-spares`` (47.33%), ``check-spares`` (65 groups, 7
+pairs), the scan shift of all 16 chains and the four-state run (``ID 59461a01``). ``make
+handoff-spares`` wrote 18 views, the spare listing among them (794 cells), and ``make
+readback-spares`` found the LEF and pin order equal to route 12's and every port group
+within 2.2 ps at SS and FF.
+
+The clone was then moved to commit 333a97f, which adds the record run's row and documents
+and no input of synthesis, layout or sign-off, and the release run was started on the same
+build folder, with nothing built again.
+
 Against release 1.1
 -------------------
 
