@@ -112,8 +112,89 @@ release draw's GDS differs from today's by hash (both are streamed from the same
 Route 11's four seeds alone come to 217 windows, and the same seed draws 80 to 83 of the
 same 88 windows on both layouts.
 
+Release 1.3
+-----------
+
+Release 1.3's layout (``eco.def`` ``ebfe6739``), meant for tapeout, was checked on ten draws,
+seeds 2 to 11, beside the record and release runs, two runs at a time with three workers for
+seeds 2 to 7, and seeds 8 to 11 four at a time with two workers once the other runs had
+eased::
+
+   signoff run signoff/yapok_fe_crc_spares.toml --only drc --seed N -j 3 --out build/signoff/drc-spares-seedN
+
+=========  =========  =======  ======  ==============  ===========  ===========
+seed       DRC check  windows  judged  stock markers   stock rules  check time
+=========  =========  =======  ======  ==============  ===========  ===========
+default    pass       88       0       40,052          14           2,738 s
+2          pass       88       0       40,669          14           3,552 s
+3          pass       88       0       39,556          14           3,457 s
+4          pass       88       0       39,820          14           2,782 s
+5          pass       88       0       40,855          14           2,901 s
+6          pass       88       0       41,392          14           4,126 s
+7          pass       88       0       40,903          14           4,100 s
+8          pass       88       0       41,804          14           4,293 s
+9          pass       88       0       38,920          14           4,141 s
+10         pass       88       0       40,435          13           4,217 s
+11         pass       88       0       41,029          14           4,356 s
+=========  =========  =======  ======  ==============  ===========  ===========
+
+The default row is release 1.3's record run, whose draw the release run repeats. No marker
+lies outside the rules that stock blocks break. Two stock rules gain markers from the spare
+groups, and sign-off judges neither:
+
+* ``LIG.LISD.S.7`` (164 to 236 markers a draw), which the earlier layouts did not show. Each
+  of seed 2's 236 markers lies within 1.5 um of a spare cell, 212 of them nearest a tie-high
+  or tie-low of a group.
+* ``V1.S.4`` (16 to 29 a draw) lies inside the spare flops (``DFFHQNx1``), as it did inside
+  the plain synchroniser flops of routes 11 and 12.
+
+``flow/drc_windows.py`` finds that the eleven draws judged 290 of the 437 windows. The 147
+never judged lie mostly over SRAM column a (columns 1 to 3) and over the SRAMs of columns b
+and c (columns 6 to 12, rows 0 to 4 and 9 to 13), where the black-box macros leave little
+layout. The map below is the script's output, north up, with '#' for a window judged by some
+draw::
+
+     22 #...#........######
+     21 #...##..#....######
+     20 ##..###..#.########
+     19 #.#.#....#...######
+     18 #...##......#######
+     17 ##################.
+     16 #...###############
+     15 #...#####.#########
+     14 #..################
+     13 #..###.#..#.#######
+     12 #..###.....########
+     11 ##.###.......######
+     10 ##..##.......######
+      9 #...##.#....#######
+      8 #...###############
+      7 ##..###############
+      6 #...###############
+      5 ##.##.#############
+      4 #...##........#####
+      3 #...##.....#.######
+      2 ##..##.#....#######
+      1 #.#.##.......######
+      0 ...####......#####.
+
+The windows never judged, as column_row::
+
+   0_0 1_0 1_1 1_3 1_4 1_6 1_8 1_9 1_12 1_13 1_14 1_15 1_16 1_18
+   1_19 1_21 1_22 2_0 2_2 2_3 2_4 2_5 2_6 2_7 2_8 2_9 2_10 2_11
+   2_12 2_13 2_14 2_15 2_16 2_18 2_20 2_21 2_22 3_1 3_2 3_3 3_4 3_6
+   3_7 3_8 3_9 3_10 3_15 3_16 3_18 3_19 3_20 3_21 3_22 5_5 5_19 5_22
+   6_1 6_2 6_3 6_4 6_9 6_10 6_11 6_12 6_13 6_18 6_19 6_21 6_22 7_0
+   7_1 7_3 7_4 7_10 7_11 7_12 7_18 7_19 7_20 7_21 7_22 8_0 8_1 8_2
+   8_3 8_4 8_9 8_10 8_11 8_12 8_13 8_18 8_19 8_20 8_22 9_0 9_1 9_2
+   9_3 9_4 9_9 9_10 9_11 9_12 9_13 9_15 9_18 9_21 9_22 10_0 10_1 10_2
+   10_3 10_4 10_9 10_10 10_11 10_12 10_18 10_19 10_20 10_21 10_22 11_0 11_1 11_2
+   11_4 11_9 11_10 11_11 11_13 11_18 11_19 11_21 11_22 12_0 12_1 12_3 12_4 12_10
+   12_11 12_19 12_21 12_22 13_4 18_0 18_17
+
 Not checked
 -----------
 
 * Route 12 as released, on any seed but the default.
-* The 205 windows of route 11 and the 204 of the preset ECO that no draw reached.
+* The 205 windows of route 11 and the 204 of the preset ECO that no draw reached, the 199 of
+  the grade and the 147 of release 1.3.

@@ -90,7 +90,7 @@ clock skew, port registers (SS)     24.5 ps, 14.5 ps           27.1 ps, 13.6 ps
 clock-pin slew at TT (at most 60)   54.9 ps                    39.9 ps
 IR drop VDD / VSS                   0.82% / 0.87%              1.08% / 1.11%
 global-route overflow               6 edges                    13 edges
-DRC windows judged                  233 of 437 (five draws)    see below
+DRC windows judged                  233 of 437 (five draws)    290 of 437 (eleven draws)
 ==================================  =========================  =========================
 
 Power came out at release 1.1's figure (83.8717 against 83.8671 mW), just under the goal of

@@ -131,8 +131,9 @@ a link to a cache folder.
 * The grade's worst clock pin reads 58.5 ps at TT against 60 ps. The flow's clock report now
   times clock pins at TT and reads it 59.0 ps, so the margin shows before sign-off.
 * The grade's utilization is 47.83%, 0.17 points under the 48% ceiling (`runs/grade-1ghz.rst`).
-* Sign-off's DRC has judged 232 of route 11's 437 windows over five draws and 233 of the
-  ECO's (`runs/drc-seeds.rst`), and 88 of the grade's (`runs/grade-1ghz.rst`).
+* Sign-off's DRC has judged 232 of route 11's 437 windows over five draws, 233 of the ECO's,
+  238 of the grade's and 290 of release 1.3's over eleven. The 147 that no draw of release
+  1.3 reached lie mostly over the SRAMs (`runs/drc-seeds.rst`).
 * Release 1.3's workload power is 83.87 mW against the goal of 83.9 mW (release 1.1's), with
   0.03 mW to spare. Clock power fell by 0.31 mW and the wire length grew by 6%
   (`runs/release-1.3.rst`).
