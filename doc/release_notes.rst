@@ -42,9 +42,12 @@ hand-off views               ``make handoff-spares`` (with the spare listing), `
                              readback-spares``; LEF and pin order compared with route 12's
 ===========================  ======================================================================
 
-A fresh clone of commit 012fc33 with an empty build folder rebuilt routes 11 and 12, the
-preset ECO and the grade with their released DEFs, and release 1.3 with the DEF of its record
-run (``runs/release-1.3.rst``). The released configurations were not signed off again, since
+Release 1.3's record run, started at commit 012fc33, ended SIGNOFF PASS (30 checks, faults 4
+of 4, power goal 83.87 of 83.9 mW). A fresh clone of commit 012fc33 with an empty build folder
+rebuilt routes 11 and 12, the preset ECO and the grade with their released DEFs, and release
+1.3 with the DEF of its record run (``runs/release-1.3.rst``). Its ``--release`` run on that
+build has no verdict yet: the first was killed by the machine's memory limit after 21 passed
+checks, and the second was stopped by the end of the session after 18. The released configurations were not signed off again, since
 none of their sign-off inputs moved: their netlists and DEFs are the released ones by hash,
 and their configurations, limits, constraints, RTL and bench are unchanged. Scripts that
 their faults call did change (the floorplan and targets checks, the simulator's make include,

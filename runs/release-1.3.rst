@@ -58,7 +58,21 @@ within 2.2 ps at SS and FF.
 
 The clone was then moved to commit 333a97f, which adds the record run's row and documents
 and no input of synthesis, layout or sign-off, and the release run was started on the same
-build folder, with nothing built again.
+build folder, with nothing built again::
+
+   signoff run signoff/yapok_fe_crc_spares.toml --release --out build/signoff/yapok_fe_crc_spares
+
+Release run 1 passed 21 checks, the last of them ``ir`` at 3,690 s, and was then killed by
+the machine's out-of-memory killer (``Out of memory: Killed process 758 (python3)``, 9.1 GB
+resident), while four ``--only faults`` runs of the released configurations and four DRC
+draws ran beside it. It left no verdict. Release run 2 was started on the same build at
+09:55 with nothing else heavy beside it, and had passed 18 checks (``lvs`` at 1,106 s) when
+this release landed at the session's six-hour limit, which stops it. The checks still to
+come were the hour-long SDC audit (``sdc``, ``clocks``, ``constrained``, ``exceptions``),
+``routing``, ``gatesim``, ``drc``, ``mutants``, ``power``, ``ir``, ``goals``, ``faults`` and
+``record``, all of which passed in the record run on a layout of the same hash. Release 1.3
+has therefore no ``--release`` verdict yet. It is the first thing the next session runs,
+on this clean build if it survives, or on a fresh one.
 
 Against release 1.1
 -------------------

@@ -19,17 +19,20 @@ function, made ready for changes in metal alone, with 65 spare-cell groups and a
 revision code in `ID` bits 7:1 (0 here, so `ID` reads as in release 1.1). It is laid out
 anew as a drop-in for release 1.1 at 47.33%, under route 12's 47.80%, since the spares are
 paid for by 2,700 fewer hold cells. Its figures come from the record run started at commit
-012fc33 and the release run on a clean build at commit 333a97f (`runs/release-1.3.rst`).
-Releases 1.0 to 1.2 are unchanged: a clean build gives their released DEFs by hash.
+012fc33, which ended SIGNOFF PASS. A clean build of commit 012fc33 gave release 1.3's DEF of
+that run and the released DEFs of releases 1.0 to 1.2 by hash, but its `--release` run has
+no verdict yet: the first was killed by the machine's memory limit after 21 passed checks,
+and the second was stopped by the session's end (`runs/release-1.3.rst`).
 
 | release | configurations | commit | sign-off |
 |---|---|---|---|
-| 1.3 | `yapok_fe_crc_spares`, spares and metal revision bits | `v1.3` | record run 012fc33, release run 333a97f |
+| 1.3 | `yapok_fe_crc_spares`, spares and metal revision bits | `v1.3` | record run 012fc33 (pass); release run not finished |
 | 1.2 | `yapok_fe_crc_1ghz` | fcb918f (`v1.2`) | record run 2, release run 3 |
 | 1.1 | `yapok_fe_crc_preset`, the CRC-8 preset 0xFF as an ECO on route 12 | 92356c9 (`v1.1`) | release run 2 |
 | 1.0 | `yapok_fe` (route 11), `yapok_fe_crc` (route 12) | a07745e (`v1.0`) | release run 1 |
 
-Every configuration ended **SIGNOFF PASS** with the release bars, and `signoff/pending`, the
+Releases 1.0 to 1.2 ended **SIGNOFF PASS** with the release bars, and release 1.3's record
+run ended **SIGNOFF PASS**; its release run is the open item below. `signoff/pending`, the
 list of failing sign-off items, is empty. The project's own open points are listed below.
 [doc/release_notes.rst](doc/release_notes.rst) says what each release holds and how it was
 built, and [doc/integration.rst](doc/integration.rst) has the chip team's notes, metal-only
@@ -105,6 +108,11 @@ a link to a cache folder.
 | `make readme-picture`, `picture-1ghz`, `picture-spares` | the pictures of the routed base, the grade and release 1.3 |
 
 ## Open items
+
+* Release 1.3's `--release` run has no verdict. Run 1 passed 21 checks and was killed by the
+  machine's memory limit beside four fault runs and four DRC runs, and run 2 had passed 18
+  when the session's six-hour limit stopped it. Every check passed in the record run on a
+  layout of the same hash (`runs/release-1.3.rst`).
 
 * Global routing of routes 11 and 12 ends with 9 and 6 gcell edges one track over the
   adjusted capacity, all at SRAM pin edges and with no 2.3 um window over 100%. Detailed
