@@ -33,8 +33,8 @@ Clean build and release run
 ---------------------------
 
 A fresh clone of commit 012fc33 with an empty build folder (``build`` a link to an empty
-cache folder, ``../shared`` beside it for the lock check) rebuilt everything at four threads,
-one layout at a time: synthesis of both revisions and of the three patched copies' netlists,
+cache folder, the locked limits beside the clone for the lock check) rebuilt everything at
+four threads, one layout at a time: synthesis of both revisions and of the three patched copies' netlists,
 then route 12, release 1.3, route 11, the 1 GHz grade and the preset ECO. Every DEF came out
 as released or as recorded, by sha256:
 
