@@ -25,9 +25,9 @@ class                          buffers  ends   area um2  HB1 / HB2 / HB3 / HB4  
 =============================  =======  =====  ========  ===========================  =========  ==========  ============
 scan data inputs (SI)          2,686    2,168  158.8     2,544 / 140 / 1 / 1          FF         1.8         15.4
 port input paths               2,711    1,368  274.6     47 / 1 / 0 / 2,663           FF and SS  3.5         24.1
-register to register (D)       48       47     2.8      48 / 0 / 0 / 0               none       -1.2        16.9
+register to register (D)       48       47     2.8       48 / 0 / 0 / 0               none       -1.2        16.9
 SRAM input pins                2,828    2,600  220.4     629 / 922 / 951 / 326        FF         1.6         13.5
-other (SI behind inverters)    8        5      0.5      8 / 0 / 0 / 0                none       7.2         17.2
+other (SI behind inverters)    8        5      0.5       8 / 0 / 0 / 0                none       7.2         17.2
 total                          8,281           656.9
 =============================  =======  =====  ========  ===========================  =========  ==========  ============
 

@@ -1,5 +1,5 @@
 Routes 11 and 12: global-route overflow, third attempt
-=====================================================
+======================================================
 
 Routes 9 and 10 ended global routing with 4 (base) and 16 (final revision) gcell edges one
 track over the adjusted capacity, and two trials of the router's layer adjustments had
