@@ -45,9 +45,13 @@ hand-off views               ``make handoff-spares`` (with the spare listing), `
 Release 1.3's record run, started at commit 012fc33, ended SIGNOFF PASS (30 checks, faults 4
 of 4, power goal 83.87 of 83.9 mW). A fresh clone of commit 012fc33 with an empty build folder
 rebuilt routes 11 and 12, the preset ECO and the grade with their released DEFs, and release
-1.3 with the DEF of its record run (``runs/release-1.3.rst``). Its ``--release`` run on that
-build has no verdict yet: the first was killed by the machine's memory limit after 21 passed
-checks, and the second was stopped by the end of the session after 18. The released configurations were not signed off again, since
+1.3 with the DEF of its record run (``runs/release-1.3.rst``). On that build, moved to commit
+750410a (records and documents only, nothing rebuilt), ``signoff run
+signoff/yapok_fe_crc_spares.toml --release`` ended SIGNOFF PASS (release run 3: 31 checks,
+faults 4 of 4, record 18 of 18, setup +0.063 ns, hold +0.012 ns, power 83.872 mW). Two
+earlier release runs left no verdict: the first was killed by the machine's memory limit
+after 21 passed checks, and the second was stopped by the end of a session after 18. The
+released configurations were not signed off again, since
 none of their sign-off inputs moved: their netlists and DEFs are the released ones by hash,
 and their configurations, limits, constraints, RTL and bench are unchanged. Scripts that
 their faults call did change (the floorplan and targets checks, the simulator's make include,

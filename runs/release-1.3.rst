@@ -38,15 +38,15 @@ four threads, one layout at a time: synthesis of both revisions and of the three
 then route 12, release 1.3, route 11, the 1 GHz grade and the preset ECO. Every DEF came out
 as released or as recorded, by sha256:
 
-==========================  ========  ==========================
-layout                      DEF       as
-==========================  ========  ==========================
-route 11 (``make eco``)     e25ded83  released (release 1.0)
-route 12 (``make eco-crc``) 5ddbd928  released (release 1.0)
-preset ECO                  04a4d31e  released (release 1.1)
-1 GHz grade                 f9d6ffe4  released (release 1.2)
-release 1.3                 ebfe6739  the record run's
-==========================  ========  ==========================
+============================  ========  ==========================
+layout                        DEF       as
+============================  ========  ==========================
+route 11 (``make eco``)       e25ded83  released (release 1.0)
+route 12 (``make eco-crc``)   5ddbd928  released (release 1.0)
+preset ECO                    04a4d31e  released (release 1.1)
+1 GHz grade                   f9d6ffe4  released (release 1.2)
+release 1.3                   ebfe6739  the record run's
+============================  ========  ==========================
 
 Release 1.3's own checks passed on that build: the floorplan check (44.87% placed, in the
 band of 40.50 to 45.50%, chains, keep-outs, pins, layers), ``compare-spares`` (10 SRAMs and
@@ -67,12 +67,36 @@ the machine's out-of-memory killer (``Out of memory: Killed process 758 (python3
 resident), while four ``--only faults`` runs of the released configurations and four DRC
 draws ran beside it. It left no verdict. Release run 2 was started on the same build at
 09:55 with nothing else heavy beside it, and had passed 18 checks (``lvs`` at 1,106 s) when
-this release landed at the session's six-hour limit, which stops it. The checks still to
-come were the hour-long SDC audit (``sdc``, ``clocks``, ``constrained``, ``exceptions``),
-``routing``, ``gatesim``, ``drc``, ``mutants``, ``power``, ``ir``, ``goals``, ``faults`` and
-``record``, all of which passed in the record run on a layout of the same hash. Release 1.3
-has therefore no ``--release`` verdict yet. It is the first thing the next session runs,
-on this clean build if it survives, or on a fresh one.
+the session's six-hour limit stopped it.
+
+Release run 3 ran on the same build folder with the clone moved to commit 750410a, which
+adds only records and documents to 333a97f. ``make crc-spares-src synth-spares eco-spares``
+rebuilt nothing first (the patched copy took 12 changed documents, and synthesis and
+layout found their inputs unchanged). The run took 59 minutes from 10:37, its faults included,
+with nothing else heavy beside it (13 to 15 GB of memory in use when looked at)::
+
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  bench        16 of 16 items passed, 388 s
+   PASS  slack        36 of 36 items passed, 556 s
+   PASS  frozen       3 of 3 items passed, 579 s
+   PASS  lvs          7 of 7 items passed, 821 s
+   PASS  drc          3 of 3 items passed, 1533 s
+   PASS  ir           2 of 2 items passed, 1650 s
+   PASS  sdc          21 of 21 items passed, 2916 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 580 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS yapok_fe_crc_spares: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every recorded figure was measured again within its tolerance, and setup, hold, power,
+cell area and exceptions came out equal to the record run's: setup +0.063494 ns, hold
++0.012418 ns, power 83.872 mW (goal: at most 83.9), 11,371 um2 of cells, 9 exceptions on 324
+endpoints. The four faults were caught as in the record run. The netlist it read is
+``c5aa07c1`` and the DEF ``ebfe6739``, by sha256, as recorded. The GDS reads ``2d0cee56``
+against the record run's ``c8e7d417``: the two differ only in the write dates of the
+library and its 207 structures, and with those records' dates zeroed both read ``eb134402``
+(a short Python comparison of the two files, not committed). Release 1.3 is signed off by
+this run.
 
 Against release 1.1
 -------------------
@@ -111,6 +135,6 @@ Power came out at release 1.1's figure (83.8717 against 83.8671 mW), just under 
 83.9 mW. Clock power fell by 0.31 mW and leakage by 0.006 mW with 2,700 fewer hold cells, and the
 logic's own power rose by about as much, while the wire length grew by 6%. The chains
 restitched by leaf jump between leaves, and the SRAMs' clock runs from higher in the tree,
-but we have not measured how much of the wire either one adds. The worst IR drop of either rail lies at a clock buffer at the west
+but how much of the wire either one adds was not measured. The worst IR drop of either rail lies at a clock buffer at the west
 edge, at a third of the 3% limit. The overflow edges are each one track over the adjusted
 capacity, and detailed routing is clean.

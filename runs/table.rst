@@ -101,9 +101,10 @@ spares run B                spares        eco           +0.032    0        +0.01
 spares run C                spares        eco           +0.049    0        +0.012         n/a         0      11,470 (47.74%)        ``spares-recovery.rst``
 spares run D                spares        global route  +0.039    0        +0.012         13 tracks   n/a    n/a                    ``spares-recovery.rst``
 spares run D                spares        eco           +0.055    0        +0.013         n/a         0      11,371 (47.33%)        ``spares-recovery.rst``
-record run, spares           spares        sign-off      +0.063    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.3.rst``
+record run, spares          spares        sign-off      +0.063    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.3.rst``
 release run 1, spares       spares        sign-off      killed    n/a      n/a            n/a         0      11,371 (47.33%)        ``release-1.3.rst``
 release run 2, spares       spares        sign-off      stopped   n/a      n/a            n/a         n/a    11,371 (47.33%)        ``release-1.3.rst``
+release run 3, spares       spares        sign-off      +0.063    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.3.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -147,4 +148,5 @@ with one recovery setting, and runs A to D the release 1.3 netlist in full
 (``spares-recovery.rst``). Run B failed the flow's clock report at TT and run C the spare
 check and the floorplan band; neither went to sign-off. Release run 1 of release 1.3 was
 killed by the machine's memory limit after 21 passed checks, DRC among them, and release
-run 2 was stopped by the end of the session after 18.
+run 2 was stopped by the end of the session after 18. Release run 3, on the same build with
+the clone at commit 750410a, ended SIGNOFF PASS (31 checks).

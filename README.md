@@ -20,19 +20,18 @@ revision code in `ID` bits 7:1 (0 here, so `ID` reads as in release 1.1). It is 
 anew as a drop-in for release 1.1 at 47.33%, under route 12's 47.80%, since the spares are
 paid for by 2,700 fewer hold cells. Its figures come from the record run started at commit
 012fc33, which ended SIGNOFF PASS. A clean build of commit 012fc33 gave release 1.3's DEF of
-that run and the released DEFs of releases 1.0 to 1.2 by hash, but its `--release` run has
-no verdict yet: the first was killed by the machine's memory limit after 21 passed checks,
-and the second was stopped by the session's end (`runs/release-1.3.rst`).
+that run and the released DEFs of releases 1.0 to 1.2 by hash, and on that build, moved to
+commit 750410a, release run 3 (`signoff run signoff/yapok_fe_crc_spares.toml --release`)
+ended SIGNOFF PASS with 31 checks and the record run's figures (`runs/release-1.3.rst`).
 
 | release | configurations | commit | sign-off |
 |---|---|---|---|
-| 1.3 | `yapok_fe_crc_spares`, spares and metal revision bits | `v1.3` | record run 012fc33 (pass); release run not finished |
+| 1.3 | `yapok_fe_crc_spares`, spares and metal revision bits | `v1.3` | record run at 012fc33, release run 3 at 750410a |
 | 1.2 | `yapok_fe_crc_1ghz` | fcb918f (`v1.2`) | record run 2, release run 3 |
 | 1.1 | `yapok_fe_crc_preset`, the CRC-8 preset 0xFF as an ECO on route 12 | 92356c9 (`v1.1`) | release run 2 |
 | 1.0 | `yapok_fe` (route 11), `yapok_fe_crc` (route 12) | a07745e (`v1.0`) | release run 1 |
 
-Releases 1.0 to 1.2 ended **SIGNOFF PASS** with the release bars, and release 1.3's record
-run ended **SIGNOFF PASS**; its release run is the open item below. `signoff/pending`, the
+Releases 1.0 to 1.3 ended **SIGNOFF PASS** with the release bars. `signoff/pending`, the
 list of failing sign-off items, is empty. The project's own open points are listed below.
 [doc/release_notes.rst](doc/release_notes.rst) says what each release holds and how it was
 built, and [doc/integration.rst](doc/integration.rst) has the chip team's notes, metal-only
@@ -74,9 +73,9 @@ build folder at commit ac43c08. Release run 2 (`runs/signoff-release2.rst`) buil
 | grade: IR drop at most 3% per rail (SRAMs at 3.34 mW), DRC, LVS, equivalence, scan | 0.94% (VDD), 1.11% (VSS); DRC, LVS, equivalence and gate-level simulation pass; 16 chains shift | grade record run 2, `make scan-shift-1ghz` |
 | grade: slot use and latency (release 1.1's bench at 1.0 ns) | 93.44%, 20 cycles | grade record run 2 |
 | grade: workload power, clock insertion | 92.2 mW at TT (leakage 1.355 mW); `clk_core` mean 342.1 ps at SS, skew 35.8 ps, clock-pin slew 58.5 ps at TT | grade record run 2 |
-| release 1.3: every limit of the final revision | setup +0.063 ns (func, SS), +0.263 at TT, +0.332 at FF; hold +0.012 ns at FF; ports, IR drop (1.08% and 1.11%), clock-pin slew (39.9 ps at TT), DRC, LVS, equivalence, gate-level simulation pass | record run of release 1.3 |
+| release 1.3: every limit of the final revision | setup +0.063 ns (func, SS), +0.263 at TT, +0.332 at FF; hold +0.012 ns at FF; ports, IR drop (1.08% and 1.11%), clock-pin slew (39.9 ps at TT), DRC, LVS, equivalence, gate-level simulation pass | record run and release run 3 of release 1.3 |
 | release 1.3: utilization at most 47.80% with the spares in | 47.33%; 78,579 cells, of them 780 spare and 14 revision cells (79.3 um2, 0.33 points) | run D, `make targets-spares` |
-| release 1.3: workload power at most release 1.1's 83.9 mW | 83.87 mW at TT (leakage 1.343 mW) | record run of release 1.3, goal `power_mw` |
+| release 1.3: workload power at most release 1.1's 83.9 mW | 83.87 mW at TT (leakage 1.343 mW) | record run and release run 3 of release 1.3, goal `power_mw` |
 | release 1.3: one spare group in every 20 x 20 um tile, kept, tied, open, out of the chains | 65 groups in the 65 tiles of 19.72 x 20.27 um with a quarter of their area in rows; 7 revision pairs side by side | `make check-spares`, `make handoff-spares` |
 | release 1.3: drop-in for release 1.1, bench unchanged, `ID` as in release 1.1 | `[frozen]` against route 12: outline, pins and pin order unchanged; 10 SRAMs and the grid equal; LEF and pin order equal route 12's; bench 16 of 16, `ID` 0x59461A01 | record run, `make compare-spares`, `make readback-spares` |
 
@@ -108,11 +107,6 @@ a link to a cache folder.
 | `make readme-picture`, `picture-1ghz`, `picture-spares` | the pictures of the routed base, the grade and release 1.3 |
 
 ## Open items
-
-* Release 1.3's `--release` run has no verdict. Run 1 passed 21 checks and was killed by the
-  machine's memory limit beside four fault runs and four DRC runs, and run 2 had passed 18
-  when the session's six-hour limit stopped it. Every check passed in the record run on a
-  layout of the same hash (`runs/release-1.3.rst`).
 
 * Global routing of routes 11 and 12 ends with 9 and 6 gcell edges one track over the
   adjusted capacity, all at SRAM pin edges and with no 2.3 um window over 100%. Detailed
