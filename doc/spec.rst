@@ -414,7 +414,7 @@ register's setup or clock-to-output.
      - first and last flip-flop of each chain
 
 The inside budget is the period less the outside delay and the uncertainty, for example
-1,111 - 555 - 33 = 523 ps for ``om_`` outputs. The scan ports' 4 ns is our choice,
+1,111 - 555 - 33 = 523 ps for ``om_`` outputs. The scan ports' 4 ns is the project's choice,
 the register port's figure. The specification's minimum delays are 0, so a port register
 that clocks later than the mean needs that much hold delay on its input. Keeping the port
 registers at the mean keeps these hold buffers few.
@@ -583,7 +583,7 @@ Floorplan
 
 Utilization is the standard-cell area (all placed cells except fill, tap and decap cells)
 over the core area less the SRAM footprints. The specification's 44.5% and 48% apply to
-this figure, and our floorplan check computes it. The sign-off report's
+this figure, and the project's floorplan check computes it. The sign-off report's
 ``utilisation_pct`` also counts taps and macros and is not the same figure.
 
 Outline. The core area is the cell area over 0.445 plus the ten SRAMs, and the height is
@@ -741,7 +741,7 @@ outline before it is frozen.
 
 The check's network is most of its area. Each of the eight remainder bits is the parity of
 about half of a beat's 128 bits, which as eight separate trees takes about 500 two-input
-XORs a link. We split the remainder into two halves of four bits. Within a half, every beat
+XORs a link. The remainder is split into two halves of four bits. Within a half, every beat
 bit has a 4-bit pattern (the remainder bits that it enters), the bits of each of the 15
 patterns are added first, and each remainder bit is the parity of the eight pattern sums
 that contain it. That takes about 280 XORs a link, and brought the final revision's
@@ -893,7 +893,7 @@ Equivalence. The last netlist of the CI flow, and the routed netlist of each rev
 proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out.
 
 Gate level. The bench runs are repeated on the synthesized and routed netlists by the
-sign-off command. Our own scripts add a four-state simulation in which no control output is
+sign-off command. The project's own scripts add a four-state simulation in which no control output is
 unknown after reset, and the shift simulation through each chain.
 
 Own target checks. ``make targets`` reports what the sign-off command does not measure:
@@ -909,6 +909,6 @@ Sign-off. CI runs ``signoff run --only lock,design,bench`` on both configuration
 mutants and coverage in the base's run, the flow through placement, the equivalence proof,
 the early sign-off and the floorplan check (utilization of both revisions, keep-outs, pin
 sides, macro orientation, chains and routing layers). ``make signoff`` rebuilds both
-revisions from a clean checkout to GDS, runs our checks, the full sign-off of
+revisions from a clean checkout to GDS, runs the project's checks, the full sign-off of
 ``signoff/yapok_fe.toml`` and then of ``signoff/yapok_fe_crc.toml``, and writes and reads
 back the hand-off views. The runs and their results are in ``runs/``.

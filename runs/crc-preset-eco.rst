@@ -32,7 +32,7 @@ way into ``partial``, and nowhere else:
   cycle, not only in beat 0.
 * The beat-0 decode already exists in every link: it masks ``partial`` out of byte 0 of
   beat 0, on an OR2 beside each flop's output. The new gates take it from there.
-* We read the paths before choosing the place. On route 12, ``crc_ok`` into ``ev_error``,
+* The paths were read before the place was chosen. On route 12, ``crc_ok`` into ``ev_error``,
   ``enq_valid`` and ``release_valid`` at the last beat is the link's worst path (97 to
   150 ps of setup slack in the flow's view), while the remainder into ``partial`` had
   about 200 ps. Putting the XOR on the remainder output itself would have loaded the check

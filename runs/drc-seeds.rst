@@ -3,8 +3,8 @@ DRC on further window draws
 
 Sign-off's DRC runs the flow's KLayout deck on windows of 10 um. On this die it checks 88
 of the 437 windows in a run, a fifth, and the run's seed decides which. Release run 1
-checked one draw of each revision, with the seed that a run takes when none is given. We
-ran the DRC of route 11 on four more draws, seeds 2, 3, 4 and 5, to see whether the deck
+checked one draw of each revision, with the seed that a run takes when none is given. The
+DRC of route 11 ran on four more draws, seeds 2, 3, 4 and 5, to see whether the deck
 finds anything in windows that the release did not check.
 
 Each run was::

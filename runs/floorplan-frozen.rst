@@ -6,18 +6,18 @@ again from the base netlist's unit areas, and the final revision read the base's
 record from the build folder. An ECO, another synthesis version or a derivative would have
 moved SRAMs, regions and pins.
 
-We committed the floorplan record of the frozen base netlist as ``flow/floorplan_frozen.tcl``
-(die and core boxes, region boxes, and each SRAM's link, column, orientation and origin,
-rounded to the 1 nm grid). Both revisions read it by default. ``FLOW_FROZEN=derive`` keeps
+The floorplan record of the frozen base netlist (die and core boxes, region boxes, and each
+SRAM's link, column, orientation and origin, rounded to the 1 nm grid) is committed as
+``flow/floorplan_frozen.tcl``. Both revisions read it by default. ``FLOW_FROZEN=derive`` keeps
 the derivation for a new outline. Pins are placed from the pin plan and the committed die,
 so nothing in their places comes from the netlist.
 
 Same floorplan as routes 9 and 10
 ---------------------------------
 
-Routes 9 and 10 were built with the derivation at commit 7654658. We rebuilt the floorplan
-and power grid stages of both revisions with that commit (the reference) and with commit
-efe7153, which reads the committed file, and compared the grid stage's DEF with
+Routes 9 and 10 were built with the derivation at commit 7654658. The floorplan
+and power grid stages of both revisions were rebuilt with that commit (the reference) and
+with commit efe7153, which reads the committed file, and the grid stage's DEFs compared with
 ``flow/compare_revisions.py`` as it stood then (die, every pin's shapes and place, SRAM
 masters, places and orientations, every special wire):
 

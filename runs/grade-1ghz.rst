@@ -102,7 +102,7 @@ commit fb51f36) passed setup at every corner (+0.048 ns at SS, on the register f
   by a ``BUFx4_ASAP7_75t_SL``, at 78.8 ps at SS in the flow's view. Route 12 reads 54.9 ps
   at TT with the same tree settings. The tree builder's aim of 75 ps at SS holds when it
   builds the tree with M5 wire values, and the leaf's routed wire on lower layers adds the
-  rest. We cut the aim to 65 ps first (``clock_max_sink_slew``): the builder's estimate of
+  rest. The aim was cut to 65 ps first (``clock_max_sink_slew``): the builder's estimate of
   those leaves was already under it, and the tree and every stage after it came out the
   same. Clusters of 20 sinks instead of 24 (``clock_cluster_size`` in
   ``flow/settings_route_1ghz.tcl``) brought the worst pin to 74.0 ps at SS
@@ -278,5 +278,5 @@ Not checked
 * Sign-off's DRC ran on its default draw of 88 of the die's 437 windows.
 * The flow's clock-pin slew report is an SS stand-in for sign-off's TT limit, read off
   this design, and the 58.5 ps at TT leaves 1.5 ps.
-* We did not count hold buffers by endpoint, so the causes of the changes in their number
+* Hold buffers were not counted by endpoint, so the causes of the changes in their number
   are not confirmed.

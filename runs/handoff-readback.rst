@@ -7,7 +7,7 @@ modes (functional and scan shift) at both corners, one SPEF per corner, and a ma
 small top level against the port budgets and compared with the routed block's own port
 timing, and the GDS is compared with the LEF abstract.
 
-We ran both targets on copies of the ECO stage's files in a scratch build folder
+Both targets ran on copies of the ECO stage's files in a scratch build folder
 (``$SCRATCH``, outside the work tree), so that nothing under ``build/flow/`` was rewritten
 while another run was using it:
 
@@ -120,7 +120,7 @@ The Liberty view is a table of the block's boundary arcs. Each input pin's wire 
 into the pin capacitance, so the top times its BUFx2 driver into one capacitor, where the
 block timed it into the extracted wire. On ``im_data[1179]`` at SS the driver took 38.6 ps
 at the top and 36.0 ps in the block, and on ``im_valid[4]`` in a trial on the routed
-(pre-ECO) base 39.1 ps against 33.8 ps. We set the tolerance at 5 ps. Every input group
+(pre-ECO) base 39.1 ps against 33.8 ps. The tolerance is set at 5 ps. Every input group
 differed by less than 3.6 ps, and every output group by less than 0.8 ps.
 
 Two effects are larger than that and are taken out of the comparison on purpose:

@@ -3,8 +3,9 @@ Hold buffers of route 12 by endpoint class
 
 Route 12 (``yapok_fe_crc``, the layout of releases 1.0 and 1.1) is at 47.80% of the core
 less SRAMs, 0.20 points under the 48% ceiling. Spare cells for metal-only changes need about
-0.3 points, and the place to find them is the hold repair. We counted the hold buffers of the
-routed database by the endpoint that each one serves, before changing anything.
+0.3 points, and the place to find them is the hold repair. The hold buffers of the
+routed database were counted by the endpoint that each one serves, before anything was
+changed.
 
 The count is ``make hold-buffers FLOW_DESIGN=yapok_fe_crc`` (``flow/report_hold_buffers.tcl``),
 run on route 12's ``eco.odb`` as built at commit e8398e9 (DEF ``5ddbd928``, as released). It

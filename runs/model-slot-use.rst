@@ -1,7 +1,7 @@
 Slot use of the reference model
 ===============================
 
-We measured the share of output slots that carry a cell under sustained uniform full load,
+This record measures the share of output slots that carry a cell under sustained uniform full load,
 for every accepted ``CELLS_PER_LINK`` from 24 to 32, with the arbitration rule of the
 specification and with two alternatives. The specification asks for at least 93%.
 
@@ -88,7 +88,7 @@ Plain first-iteration accepts
 
 The rule changed after a review case in which priority accepts in the first iteration froze
 an output's pointer (design review R14). First-iteration accepts are now plain
-round-robin, and priority is used only in the second iteration. We ran
+round-robin, and priority is used only in the second iteration. The run was
 ``python3 model/slot_use.py --sizes 24-32 --rules plan,accept_both,plain --low-limits ""
 --jobs 12 --seeds 4 --slots 40000``, with the new rule as ``plan`` and the earlier one as
 ``accept_both``, on four seeds of 40,000 slots each after 1,000 of warm-up:
@@ -110,8 +110,8 @@ buffers, with about 0.2 points to spare. The bench's workload run reads 93.12% w
 Spread between seeds
 --------------------
 
-One figure 0.2 points over the limit says little without the spread behind it. We ran the
-current rule at the design's 24 buffers on sixteen seeds of 40,000 slots each, after 1,000
+One figure 0.2 points over the limit says little without the spread behind it. The
+current rule ran at the design's 24 buffers on sixteen seeds of 40,000 slots each, after 1,000
 slots of warm-up, with ``make -f model/model.mk model-seeds``. The target reads
 ``CELLS_PER_LINK`` from the RTL package and runs::
 
@@ -165,7 +165,7 @@ Bench seeds
 -----------
 
 The bench's ``workload`` run counts the cells that leave in 3,000 slots, after 800 cycles of
-traffic, and fails below 93%. We built the bench once outside the checkout and ran it on
+traffic, and fails below 93%. The bench was built once outside the checkout and run on
 seeds 1 to 20, outside sign-off, with every ``seedN`` folder linked to that one build::
 
     make -f tools/sim.mk tb-build BUILD=/var/cache/yapok-fe/h1 \
@@ -220,7 +220,7 @@ Where the slots are lost
 ------------------------
 
 The new option ``--losses`` sorts every idle output slot by what the arbiter saw and did,
-and stops if the sorted slots do not add up to the slot-use figure. We ran it at 24 and at
+and stops if the sorted slots do not add up to the slot-use figure. It ran at 24 and at
 28 buffers on the sixteen seeds above, two runs side by side of 190 s each::
 
     python3 model/slot_use.py --sizes 24-24 --rules plan --low-limits "" \
@@ -273,7 +273,7 @@ buffers held a link, at an idle output slot     23.07               27.06
 links with every buffer held, same slots        0.69                0.62
 ==============================================  ==================  ==================
 
-We read the tables as follows:
+The tables read as follows:
 
 * No output and no period stands out. At 24 buffers every output is idle in 6.6% to 7.1% of
   its slots, 56% of slots leave one output idle and 6% leave two.
@@ -320,7 +320,7 @@ The specification fixes most of the arbiter: two request-grant-accept iterations
 round-robin order, pointers updated on first-iteration accepts only, and high priority from
 four cells. What it leaves open is where priority applies. Priority grants in the first
 iteration give about 89% (first table), and priority accepts in the first iteration bring
-back the starvation of design review R14. We ran the remaining choices on a scratch copy of
+back the starvation of design review R14. The remaining choices ran on a scratch copy of
 the model's arbiter, kept outside the repository, at 24 buffers on seeds 1 to 4 of 20,000
 slots:
 
@@ -334,7 +334,7 @@ plan's rule, priority judged before the last match      93.18
 ======================================================  ============
 
 No rule that the specification allows does better than the current one, so the margin has
-to come from the buffers. We propose ``CELLS_PER_LINK`` 28, within the accepted 24 to 32.
+to come from the buffers. The model alone points to ``CELLS_PER_LINK`` 28, within the accepted 24 to 32.
 The model then gives 93.91%, with 93.79% from the lowest of sixteen seeds, and every one of
 100 windows of the bench's length stays above 93% (lowest 93.41%, 4.7 standard deviations
 of margin). With 26 buffers 2 of 100 windows still fall below 93%. The SRAMs already hold 32
@@ -347,9 +347,9 @@ No bench or layout run exists at 28 buffers. The model needs no new option for i
 Fix: 26 buffers
 ---------------
 
-We synthesized and laid out both revisions at 26 and at 28 buffers on the frozen floorplan,
-in scratch work trees from commit 9cbf3e7 (four threads, to the final stage), and ran the
-bench's workload run at each size on seeds outside sign-off:
+Both revisions were synthesized and laid out at 26 and at 28 buffers on the frozen floorplan,
+in scratch work trees from commit 9cbf3e7 (four threads, to the final stage), and the
+bench's workload run ran at each size on seeds outside sign-off:
 
 ==============  ==============  ==============  ===========================================
 CELLS_PER_LINK  base util.      final util.     bench, 3,000 slots
@@ -361,7 +361,7 @@ CELLS_PER_LINK  base util.      final util.     bench, 3,000 slots
 
 Utilization is the flow's figure at the final stage. At 28 buffers the final revision is
 over its 48% ceiling, and 27 would land within a few hundredths of it, so 26 is the largest
-count that fits both revisions on the frozen outline. We set ``CELLS_PER_LINK`` to 26. At
+count that fits both revisions on the frozen outline. ``CELLS_PER_LINK`` is set to 26. At
 26 the model gives 93.60% over sixteen seeds of 40,000 slots (lowest 93.49%), every one of
 twenty bench seeds passes, and the bench cases were written again by the model
 (``make -f model/model.mk cases``). Both revisions' bench runs pass, and seed 1 reads 93.72%.

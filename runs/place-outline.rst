@@ -17,7 +17,7 @@ than wide with a 2.16 um core margin, snapped to sites and rows.
 Run 1 took ``area_growth`` = 1.08 and placed at 43.2%. That factor only covered what
 placement adds, while the specification's 44.5% is the utilization of the finished
 layout, and the final revision must stay under 48% on the same outline. Run 2 used 1.12,
-which we derive as:
+derived as:
 
 * placement repair: 1.05 (run 1 placed 10,753 um2 against 10,255 um2 of scan netlist),
 * clock tree: 1.01 (about 800 leaf buffers for 15,900 flops),

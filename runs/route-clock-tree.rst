@@ -16,7 +16,7 @@ and the 8 ps uncertainty, about 55 ps in all. Hold repair does not buffer these 
 The SRAMs hung on leaf nets also slowed those leaves, and arrived up to 64 ps after the
 mean.
 
-We made three changes:
+Three changes were made:
 
 * SLVT clock buffers, which cut the estimated insertion to 288 to 315 ps.
 * A buffer of its own for each SRAM clock pin, fed from the input of the nearest leaf

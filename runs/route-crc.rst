@@ -106,7 +106,7 @@ Logic grows by 14%, more than the netlist's 8.8%. Hold repair at the global-rout
 added 2,583 buffers here against 1,099 in the base, and its last worst end was a scan input
 of a receiver register.
 
-We tried area recovery on a copy of the final database (``repair_timing -recover_power
+Area recovery was tried on a copy of the final database (``repair_timing -recover_power
 100``). It gave back 2.1 um2 with threshold swaps and nothing without them, while the
 worst setup slack read in that session fell from 79 to 18 ps, so it is not in the flow.
 
@@ -117,7 +117,7 @@ revision's layout as well.
 Sign-off timing
 ---------------
 
-We ran ``signoff run signoff/yapok_fe_crc.toml --only slack,electrical,clocks`` on the
+``signoff run signoff/yapok_fe_crc.toml --only slack,electrical,clocks`` ran on the
 final layout and again with ``-D layout=eco``. Slack passed all 36 items on both. The
 electrical check failed on slew on both, and on port buffers on the final layout only::
 

@@ -1,7 +1,7 @@
 First full sign-off of the final revision: route 10
 ===================================================
 
-We ran ``signoff run signoff/yapok_fe_crc.toml --record`` in full on route 10 (layout from
+``signoff run signoff/yapok_fe_crc.toml --record`` ran in full on route 10 (layout from
 commit 61a0846 on the base's floorplan record, RTL of commit 960fd4c; out folder
 ``build/signoff/yapok_fe_crc-full1``), with ``signoff/pending`` empty. It took 64 minutes
 and ended::

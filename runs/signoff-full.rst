@@ -1,7 +1,7 @@
 First full sign-off of the routed base
 ======================================
 
-We ran ``signoff run signoff/yapok_fe.toml`` in full on the routed base after the ECO
+``signoff run signoff/yapok_fe.toml`` ran in full on the routed base after the ECO
 stage (commit 9b7e2b5, layout of run 6 in ``table.rst``: die 181.116 x 226.260 um,
 utilization 45.09%). Every group ran. Function, logic, timing and most layout checks
 passed:
@@ -18,7 +18,7 @@ passed:
    PASS  power         4 of 4       PASS  routing       6 of 6
    PASS  mutants       2 of 2       PASS  ir            2 of 2
 
-Four checks failed, each for a fault that we then fixed in the flow or the
+Four checks failed, each for a fault that was then fixed in the flow or the
 configuration (commit 0693ad7):
 
 * structure, ``drivers``: every ``scan_out`` net had two drivers. The scan stitch had

@@ -3,8 +3,8 @@ Second full sign-off: both revisions on the grown outline
 
 After the fixes of the first full run (``signoff-full.rst``), the base was laid out again
 on the grown outline (route 7: die 181.818 x 227.340 um, 44.37%) and the final revision
-on the same floorplan record (route 8, 48.42%). We ran ``signoff run
-signoff/yapok_fe.toml`` in full on route 7 (commit 0693ad7 for the layout, out folder
+on the same floorplan record (route 8, 48.42%). ``signoff run
+signoff/yapok_fe.toml`` ran in full on route 7 (commit 0693ad7 for the layout, out folder
 ``build/signoff/yapok_fe-full2``), and the layout and timing groups of
 ``signoff/yapok_fe_crc.toml`` on route 8.
 

@@ -1,7 +1,7 @@
 Third full sign-off: route 9 of the base
 ========================================
 
-We ran ``signoff run signoff/yapok_fe.toml --record`` in full on route 9 (layout from
+``signoff run signoff/yapok_fe.toml --record`` ran in full on route 9 (layout from
 commit 61a0846, RTL of commit 960fd4c; out folder ``build/signoff/yapok_fe-full3``). It
 took 60 minutes.
 

@@ -1,7 +1,7 @@
 Fourth full sign-off: route 9 of the base
 =========================================
 
-We ran ``signoff run signoff/yapok_fe.toml --record`` in full again on route 9 (layout from
+``signoff run signoff/yapok_fe.toml --record`` ran in full again on route 9 (layout from
 commit 61a0846, RTL of commit 960fd4c), with ``signoff/pending`` empty and the bench of the
 second-iteration checks (out folder ``build/signoff/yapok_fe-full4``). It took 55 minutes,
 mostly in the timing-exception audit of ``clocks`` and ``sdc`` at SS, and ended::

@@ -36,8 +36,8 @@ the machine to themselves apart from the DRC runs of ``runs/drc-seeds.rst`` and 
 
 The DEFs equal those of the working build by hash: route 11 ``e25ded83``, route 12
 ``5ddbd928`` (both as in release run 1) and the preset ECO ``04a4d31e`` (as in its record
-run). The GDS files differ in their bytes from the working build's. We did not compare
-their shapes, and sign-off's checks of each GDS against its database passed.
+run). The GDS files differ in their bytes from the working build's. Their shapes were not
+compared, and sign-off's checks of each GDS against its database passed.
 
 Results
 -------

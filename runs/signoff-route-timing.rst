@@ -1,7 +1,7 @@
 Timing sign-off of the routed base revision
 ===========================================
 
-We ran ``signoff run signoff/yapok_fe.toml --only slack,electrical,clocks`` on the run 4
+``signoff run signoff/yapok_fe.toml --only slack,electrical,clocks`` ran on the run 4
 layout (``final.def``, before the ECO stage). Slack passed in both modes at both corners.
 Electrical failed on slew and on port buffers::
 

@@ -111,7 +111,7 @@ path                                                          base ps           
   estimate, so every path that also sees the reset starts late. A local reset register in
   each unit would take this off the logic paths.
 
-None of these misses by far, but none has margin for layout, where we expect to lose
+None of these misses by far, but none has margin for layout, which is expected to lose
 100 ps or more. They are handed back to the RTL owners in that order.
 
 Equivalence

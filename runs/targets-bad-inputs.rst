@@ -72,7 +72,7 @@ the GDS, the netlist, the pin order, SPEF and Liberty of the slow and fast corne
 three SDC files. ``make handoff-crc`` wrote the same set for the final revision. Each corner's Liberty view is written in a run with only that corner loaded,
 from a copy of the SDC in which ``set_driving_cell`` names ``all_inputs -no_clocks``.
 
-We compared both choices on the base:
+Both choices were compared on the base:
 
 * The slow view written with the BUFx2 still on the clock ports was the same file, byte for
   byte, as the one written without it. Only the session's slack moved (setup 59.8 ps with the

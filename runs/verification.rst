@@ -1,8 +1,8 @@
 Verification runs
 =================
 
-We ran the sign-off's mutant and coverage checks on both revisions, added bench checks
-for the survivors, and ran two benches of our own: a scan shift through the routed
+The sign-off's mutant and coverage checks ran on both revisions, bench checks were added
+for the survivors, and two benches of the project's own ran: a scan shift through the routed
 netlist and a start from unknown state. Everything ran on commit 9b7e2b5 and the layout
 and synthesis products of that commit. Round 1 used the bench as committed, round 2 the
 bench with the checks below.
@@ -51,8 +51,8 @@ mutant                                                 what it changes          
 ``rst || rst_handshake`` (both)                                                                        the interface
 =====================================================  ==============================================  ==================
 
-Before round 2 we rebuilt the sign-off's mutated design with the new bench and ran all 12
-runs with each of these mutants on. Every check above fails its mutant, and all runs pass
+Before round 2 the sign-off's mutated design was rebuilt with the new bench, and all 12
+runs ran with each of these mutants on. Every check above fails its mutant, and all runs pass
 with no mutant on.
 
 The one survivor left is the loss of the register-port reset from ``decode_step`` and
@@ -72,7 +72,7 @@ run that keeps to it can tell the two apart. Every ``rst_reg_n`` pulse of the re
 lasts at least three cycles of the bench's ``clk_reg``. The survivor stays within the bars
 and is not listed in ``signoff/pending``.
 
-On the RTL of commit efe7153 (``fe_regs.sv`` has not changed since) we compared ``fe_regs``
+On the RTL of commit efe7153 (``fe_regs.sv`` has not changed since), ``fe_regs`` was compared
 with a copy that carries the mutant, in a throwaway Verilator bench that is not kept in the
 repository. Both copies got the same random port levels, addresses, write data, events and
 core resets, with ``rst_handshake`` pulses every 31 cycles on average, and their outputs
@@ -139,7 +139,7 @@ Scan shift
 
 ``make scan-shift`` simulates ``build/flow/yapok_fe/eco.v`` (the newer routed netlist,
 SHA-1 e94e6cc1d3c2, 14,248 scan flops) from unknown state. Combinational cells are the
-kit's models with every threshold flavour mapped to its R twin. The flip-flops are our
+kit's models with every threshold flavour mapped to its R twin. The flip-flops are the project's
 own models in ``tests/scan/flops.v``, which hold the new state back by 10 ps, because the
 netlist's clock tree has zero delay in simulation and a flop at the end of a deeper
 branch would otherwise take its neighbour's new value. ``scan_en`` and ``scan_mode`` are
@@ -286,7 +286,7 @@ and its log ends with ``FAIL srams: g_link[4].u_buf.u_sram.u_macro: off the plac
 grid`` and ``check_floorplan: 1 failed``, but ``make check-floorplan`` prints nothing. The Makefile runs recipes with
 ``.SHELLFLAGS := -eo pipefail -c``, so the shell stops at the failing check before the
 recipe's ``grep`` prints the log. Taking the status with ``|| status=$$?``, as the targets
-recipe does, prints the log, which we saw in a scratch copy of ``flow/flow.mk`` run by hand
+recipe does, prints the log, as seen in a scratch copy of ``flow/flow.mk`` run by hand
 (not through sign-off). The change was then made (commit "Checks print their log when they
 fail"), and ``make check-floorplan`` on the same damaged DEF prints ``FAIL srams:
 g_link[4].u_buf.u_sram.u_macro: off the placement grid`` and exits 2. The faults check of
