@@ -192,6 +192,19 @@ The windows never judged, as column_row::
    11_4 11_9 11_10 11_11 11_13 11_18 11_19 11_21 11_22 12_0 12_1 12_3 12_4 12_10
    12_11 12_19 12_21 12_22 13_4 18_0 18_17
 
+Two more draws, seeds 12 and 13, ran after the release run on the clean build of commit
+750410a, with four workers each and the clone at commit 93cdf01, which adds only
+documents::
+
+   signoff run signoff/yapok_fe_crc_spares.toml --only drc --seed N -j 4 --out build/signoff/drc-spares-seedN
+
+Both passed DRC, with 39,413 and 42,253 stock markers under 14 stock rules. The machine
+was then restarted, its cache folder emptied, and their run folders went with it before
+``flow/drc_windows.py`` had read them, so they are not in the union above, which stays at
+the eleven draws. Seeds 14 and up were not run: the draw favours windows with logic, and
+the windows left lie mostly over the SRAMs, so a draw of about an hour, after a rebuild of
+the layout, would add few.
+
 Not checked
 -----------
 
