@@ -89,6 +89,7 @@ clusters of 20 sinks        grade_1ghz    eco           +0.067    0        +0.01
 record run 2, grade         grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
 release run 3, 1b049a5      grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
 release run 3, b44805e      grade_1ghz    sign-off      +0.071    0        +0.011         n/a         0      11,491 (47.83%)        ``grade-1ghz.rst``
+DRC seeds 2 to 5, grade     grade_1ghz    sign-off      n/a       n/a      n/a            n/a         0      11,491 (47.83%)        ``drc-seeds.rst``
 hold classes, route 12      yapok_fe_crc  eco           n/a       n/a      n/a            n/a         n/a    656.9 of hold cells    ``hold-buffers.rst``
 spares exp0, released       spares        global route  +0.105    0        +0.012         15 tracks   n/a    11,421 (47.54%)        ``spares-recovery.rst``
 spares exp1, chain order    spares        global route  +0.039    0        +0.012         20 tracks   n/a    11,336 (47.18%)        ``spares-recovery.rst``
@@ -105,6 +106,8 @@ record run, spares          spares        sign-off      +0.063    0        +0.01
 release run 1, spares       spares        sign-off      killed    n/a      n/a            n/a         0      11,371 (47.33%)        ``release-1.3.rst``
 release run 2, spares       spares        sign-off      stopped   n/a      n/a            n/a         n/a    11,371 (47.33%)        ``release-1.3.rst``
 release run 3, spares       spares        sign-off      +0.063    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.3.rst``
+DRC seeds 2 to 11, spares   spares        sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
+DRC seeds 12, 13, spares    spares        sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
