@@ -238,3 +238,23 @@ a bit.
        switching and leakage. The power is measured at sign-off against the goal.
      - Covered: the sign-off goal ``power_mw`` at most 83.9 passed at 83.87 mW in the record
        run of release 1.3 (``runs/release-1.3.rst``), with 0.03 mW to spare.
+
+Release 1.4: CRC pass bit
+-------------------------
+
+The change of release 1.4 is architectural, since ``LINK_ENABLE`` gains a bit that changes
+what the receivers do with a cell whose CRC fails. It is therefore reviewed against the
+specification by one reviewer who is given only the specification, the change's
+requirements and the change itself. The faults that the review reports, each with its
+failing case, are listed below with their fix and cover.
+
+..
+   .. list-table::
+      :header-rows: 1
+      :widths: 5 31 7 33 24
+
+      * - id
+        - failing case
+        - severity
+        - fix in this design
+        - covered by

@@ -288,8 +288,9 @@ from ``reg_req`` to ``reg_ack``.
 ====  ======================  ======  ===============================================================
 step  register                access  value and effect
 ====  ======================  ======  ===============================================================
-1     ``ID`` (0x000)          read    0x59461A00 for the base, 0x59461A01 for the final revision.
-                                      Bits 15:8 give ``CELLS_PER_LINK`` (26)
+1     ``ID`` (0x000)          read    0x59461A00 for the base, 0x59461A01 for the final revision
+                                      (0x59461A03 in release 1.4). Bits 15:8 give
+                                      ``CELLS_PER_LINK`` (26)
 2     ``OUT_CREDIT_LIMIT``    write   for each output ``n``, the far end's buffer count (bits 5:0,
       (0x010+n)                       at most 63). Line rate needs at least ``ceil((14+d)/4)``, where
                                       ``d`` is the far end's round trip in cycles
@@ -297,7 +298,8 @@ step  register                access  value and effect
                                       while its far end is empty and no credit is on its way
 4     ``LINK_ENABLE``         write   0x3FF, or the links in use. Each link then announces 26
       (0x001)                         credits on ``im_credit``, one a cycle, the first within three
-                                      core cycles of the write
+                                      core cycles of the write. In release 1.4 bit 16
+                                      (``CRC_PASS``) is written too
 ====  ======================  ======  ===============================================================
 
 The input module starts from zero credits and counts those that it receives. An output
@@ -653,6 +655,85 @@ routed database in metal alone, as a scripted ECO stage like release 1.1's prese
   ``H``), so ``ID`` bit N+1 reads 1. The RTL of the change instantiates the bit on the tie-high
   in the same way, so that equivalence holds. Software tells the revisions apart by
   ``ID`` bits 7:1 (interface note, section on ``ID``).
+
+Release 1.4: metal revision 1
+-----------------------------
+
+``yapok_fe_crc_rev1`` is release 1.3 changed in metal alone, so that the final revision can
+also carry traffic from line cards that do not yet append the cell trailer. The change is
+made on release 1.3's routed database with its spare cells. It is written here before it is
+made in the layout, and its figures will come from its sign-off run.
+
+What stays as in release 1.3:
+
+* The base layers. No cell is added, moved, removed or resized, and fillers and tap cells
+  stay where they are, so the base-layer masks are release 1.3's and only metal and via
+  layers change.
+* The abstract and the pin order, which are route 12's as in release 1.3: outline, LEF pins
+  and blockages, pin order, SRAM places and orientations, and power grid. The site, pins,
+  blockages and top-level grid do not change.
+* The scan chains: 16 chains through the same flops, with the same lengths, inversion counts
+  and ends.
+* The constraints. No timing exception is added for the change.
+
+The GDS, netlist, SPEF and Liberty views change and must be taken again from the release's
+hand-off, together with its spare listing.
+
+Identity. ``ID`` reads 0x59461A03. The revision code is 1 (``ID`` bit 1), set by moving the
+net of bit 0 from its tie-low to the tie-high beside it, so software tells release 1.4 from
+release 1.3 by it.
+
+CRC pass. Bit 16 of ``LINK_ENABLE`` is ``CRC_PASS`` (reset 0). While it is 1, a cell whose
+CRC fails is switched like a good cell, with byte 63 as it arrived, and is still counted in
+``IN_CRC_ERRORS`` of its link, so the counters show which links send cells without a valid
+trailer. A cell with both a bad destination and a bad CRC is then counted in
+``IN_CRC_ERRORS`` and ``IN_ERRORS`` and dropped. The bit serves all ten links at once, so no
+link drops cells for a bad CRC while it is set. Software uses it as follows:
+
+* Every write to ``LINK_ENABLE`` loads bit 16, so each write of the link enables carries the
+  bit as software wants it. Step 4 of the register sequence writes 0x103FF to enable every
+  link with the bit set, and a later change of the enables is a read-modify-write.
+* A core reset alone clears the bit with the link enables. Until step 4 is written again,
+  cells with a bad CRC are dropped.
+* A register port reset alone leaves the bit as it is.
+
+The interface note gives the write timing against a cell in flight (section "Input-module
+links").
+
+Test. The bit is held in a spare flop, which lies outside every scan chain. Scan shift and
+capture therefore do not reach that flop and its cone: the gates of its data input and the
+gates that it feeds in the ten receivers and in the read path. The change's bench cases
+cover them in simulation, and a test plan of the chip must count them as not covered by
+scan.
+
+Spares used. The hand-off's spare listing will give each cell used, tile by tile. Until then
+the plan below stands, an estimate made before the ECO is written.
+
+=============================  ==============================  =======
+edit point                     spare cells                     groups
+=============================  ==============================  =======
+``CRC_PASS`` register          1 DFFHQNx1, 1 AOI22x1, 2 INVx1  1
+read-back of bit 16            2 NOR2x1, 1 INVx1               1
+each of the ten receivers      1 NAND2x1, 1 INVx1              10
+the bit to the ten receivers   about 4 BUFx2                   about 4
+revision bit 0                 none, one net moved             none
+total                          about 31                        about 16
+=============================  ==============================  =======
+
+About 90 nets are to be routed again, with a goal of at most 180.
+
+What remains for later changes. By the plan, about 49 of the 65 groups stay untouched, and
+the used groups keep their other cells on their tie-lows. Of the 65 spare flops, 64 stay
+free. Bits 1 to 6 of the revision code (``ID`` bits 7:2) stay on their tie-lows, so a later
+change made on release 1.4's routed database can still move one of them.
+
+Figures, to be filled from the release 1.4 record once its sign-off run has been made:
+
+* setup and hold slack, func, at SS, TT and FF
+* ``clk_core`` mean arrival and skew
+* power of the workload at TT, and IR drop on VDD and VSS
+* spare cells used and nets routed again
+* masks changed against release 1.3
 
 Open points
 -----------

@@ -53,7 +53,8 @@ The clock must run during reset. All flip-flops have synchronous resets.
 
 ``rst_core_n`` alone resets the whole core domain except the core side of the register
 handshake: the queues and free lists are emptied, every counter is cleared, every link
-enable, output enable and credit limit returns to its reset value, the arbiter pointers
+enable, output enable and credit limit, and ``CRC_PASS`` where it exists, returns to its
+reset value, the arbiter pointers
 return to 0, and every in-flight count is cleared. Because the link enables reset to 0, no credit is
 announced at the end of a core reset; credits are announced only when software enables a
 link. The far ends of the output links are not reset with the core and may still hold
@@ -143,22 +144,39 @@ adds to the pending count, so no credit is lost.
 
 Receiver outcomes. Each valid beat on an enabled link has exactly one of these outcomes.
 
-========================  =============================================================  ==========================  =============
-case                      action                                                         counted in                  credit
-========================  =============================================================  ==========================  =============
-complete cell, dest < 10  enqueued on the virtual output queue of its destination        ``IN_CELLS``                when read out
-dest >= 10                dropped after its last beat, buffer freed                      ``IN_ERRORS``, cause bit 0  yes
-cut short                 the cell in progress is dropped when a new ``im_sop`` arrives  ``IN_ERRORS``, cause bit 1  yes
-stray beat                a valid beat without ``im_sop`` outside a cell is discarded    ``IN_ERRORS``, cause bit 2  no
-no free buffer            a cell that starts with every buffer held is discarded         ``IN_ERRORS``, cause bit 3  no
-CRC mismatch (final)      dropped after its last beat, buffer freed                      ``IN_CRC_ERRORS``           yes
-========================  =============================================================  ==========================  =============
+=============================  =============================================================  ===============================  =============
+case                           action                                                         counted in                       credit
+=============================  =============================================================  ===============================  =============
+complete cell, dest < 10       enqueued on the virtual output queue of its destination        ``IN_CELLS``                     when read out
+dest >= 10                     dropped after its last beat, buffer freed                      ``IN_ERRORS``, cause bit 0       yes
+cut short                      the cell in progress is dropped when a new ``im_sop`` arrives  ``IN_ERRORS``, cause bit 1       yes
+stray beat                     a valid beat without ``im_sop`` outside a cell is discarded    ``IN_ERRORS``, cause bit 2       no
+no free buffer                 a cell that starts with every buffer held is discarded         ``IN_ERRORS``, cause bit 3       no
+CRC mismatch (final)           dropped after its last beat, buffer freed                      ``IN_CRC_ERRORS``                yes
+CRC mismatch, ``CRC_PASS`` 1   dest < 10, enqueued as a complete cell                         ``IN_CELLS``, ``IN_CRC_ERRORS``  when read out
+=============================  =============================================================  ===============================  =============
 
 A cell that is cut short counts once, in the cycle after the new ``im_sop`` is registered;
 the new cell starts with that beat. A cell whose destination is bad and whose CRC also
-fails counts as a CRC error only. A cell that found no free buffer and is then cut short
-counts once, as cut short. A beat that arrives while the link is disabled counts only in
-``IN_DISCARDS``. A cell in progress when the link is disabled is dropped without a count.
+fails counts as a CRC error only while ``CRC_PASS`` is 0. With ``CRC_PASS`` at 1 it counts
+in ``IN_CRC_ERRORS`` and in ``IN_ERRORS`` with cause bit 0, and it is dropped after its last
+beat with its buffer freed and its credit returned. A cell that found no free buffer and is
+then cut short counts once, as cut short. A beat that arrives while the link is disabled
+counts only in ``IN_DISCARDS``. A cell in progress when the link is disabled is dropped
+without a count.
+
+CRC pass. From release 1.4 the final revision has a bit ``CRC_PASS`` in ``LINK_ENABLE``
+(bit 16, reset 0), so that it can carry cells from line cards that do not yet append the
+cell trailer. While the bit is 1, a cell on any link whose CRC fails is taken as if it had
+passed. It is switched like a good cell with byte 63 as it arrived, and it is still counted
+in ``IN_CRC_ERRORS`` of its link. While the bit is 0 the block behaves as in the releases
+before 1.4. A cell is judged in the core cycle after its last beat is on the ``im_`` pins.
+A write of the bit takes effect as a write of the link enables does, so a cell judged in
+the core cycle in which the write is made, or earlier, is judged with the old value, and a
+cell judged later with the new one. Every write to ``LINK_ENABLE`` loads bit 16, and
+software must therefore write it as it wants it, by a read-modify-write. A core reset
+returns the bit to 0, and cells with a bad CRC are dropped again from the end of the reset
+until software sets it again. A register port reset alone leaves the bit as it is.
 
 Output-module links
 -------------------
@@ -247,7 +265,9 @@ of link ``n`` are at the base plus ``n``, for ``n`` from 0 to 9.
 address     name                   access  reset  function
 ==========  =====================  ======  =====  ===================================================================
 0x000       ``ID``                 RO      see    identity, revision code and CRC check, as given below
-0x001       ``LINK_ENABLE``        RW      0      bits 9:0, input link enables
+0x001       ``LINK_ENABLE``        RW      0      bits 9:0, input link enables, and bit 16, ``CRC_PASS`` in the
+                                                  final revision from release 1.4, which reads 0 in earlier
+                                                  releases and in the base revision
 0x002       ``OUT_ENABLE``         RW      0      bits 9:0, output link enables
 0x010+n     ``OUT_CREDIT_LIMIT``   RW      0      bits 5:0, cells in flight allowed to output ``n``
 0x020+n     ``OUT_IN_FLIGHT``      RO      0      bits 5:0, cells in flight to output ``n``
@@ -291,10 +311,12 @@ release  configuration              ``CRC_CHECK``    revision code  ``ID``
 1.1      ``yapok_fe_crc_preset``    1                0              0x59461A01
 1.2      ``yapok_fe_crc_1ghz``      1                0              0x59461A01
 1.3      ``yapok_fe_crc_spares``    1                0              0x59461A01
+1.4      ``yapok_fe_crc_rev1``      1                1              0x59461A03
 =======  =========================  ===============  =============  ===============
 
-Every release of the final revision so far reads 0x59461A01. ``ID`` does not show the CRC
-preset or the speed grade, and the revision code of release 1.3 is 0.
+Every release of the final revision up to 1.3 reads 0x59461A01. ``ID`` does not show the
+CRC preset or the speed grade, and the revision code of release 1.3 is 0. Release 1.4 is
+metal revision 1 of release 1.3's layout, with ``ID`` bit 1 set.
 
 Meeting requests
 ----------------
@@ -318,6 +340,8 @@ Where requests meet on one resource, the outcome is fixed as follows.
 * ``om_credit`` on a disabled output: ignored and not counted. A pulse within two cycles of
   the write that disables the output may still be taken, or counted in
   ``OUT_CREDIT_ERRORS``, before the count is cleared.
+* A write of ``CRC_PASS`` in the core cycle in which a cell with a bad CRC is judged: the
+  old value decides for that cell.
 * A register access during a core reset: held until the reset ends, then made once.
 * A register access abandoned by a register port reset: as described under Resets.
 * Order between outputs, and between cells of different inputs to one output: free.

@@ -578,6 +578,141 @@ cell but the flop is dont_touch from placement on. The spares serve later metal-
 and take no part in the function, and ``make handoff-spares`` lists each one with its cell
 and place.
 
+Metal revision 1: CRC pass
+--------------------------
+
+Release 1.4 (``yapok_fe_crc_rev1``) is the first metal revision of release 1.3. The final
+revision must also carry traffic from line cards that do not yet append the cell trailer,
+and every cell from such a card fails the CRC check. A register bit, ``CRC_PASS``, lets
+software stop the check from dropping cells, while ``IN_CRC_ERRORS`` still counts them.
+Release 1.3 froze its base layers, so the change is made in metal alone on release 1.3's
+routed database, with its spare cells. The release's RTL, model and bench are built in the
+patched copy ``build/crc_rev1``, from release 1.3's patches followed by those of
+``eco/rev1``, and release 1.3's RTL, netlist and layout stay as they are.
+
+Function. ``fe_regs`` drives one level, ``crc_pass``, to the ``fe_rx`` of every link. With
+it at 0 the block behaves exactly as in releases 1.1 and 1.3. With it at 1, a cell that
+fails the check is taken as if it had passed. It is enqueued and switched like a good cell,
+with byte 63 as it arrived, and its buffer is freed and its credit returned when it is read
+out. It is counted in ``IN_CELLS`` and still in ``IN_CRC_ERRORS`` of its link. In the check
+stage, ``crc_accept = crc_ok | crc_pass`` takes the place of ``crc_ok`` in ``cell_good``,
+``cell_dest_error`` and the release decision, while ``cell_crc_bad`` (``ev_crc_error``)
+keeps the raw ``crc_ok``.
+
+A cell whose destination and CRC are both bad is therefore counted as a CRC error only
+while the bit is 0, as before. With the bit at 1 it is also counted as a bad destination
+(``IN_ERRORS``, ``IN_ERROR_CAUSE`` bit 0), and it is dropped after its last beat with its
+buffer freed and its credit returned. Every other outcome is unchanged. The one bit serves
+all ten links, and the counters still tell which links fail the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - ``CRC_PASS``
+   * - place
+     - ``LINK_ENABLE`` (0x001) bit 16, register ``crc_pass`` in ``fe_regs``
+   * - access
+     - RW, read back in bit 16
+   * - load
+     - every write of ``LINK_ENABLE``, by the link enables' strobe
+       (``write_commit & group[LINK_ENABLE]``)
+   * - reset
+     - 0, by the synchronised core reset (``rst`` in ``fe_regs``), not by ``rst_reg_n``
+   * - where present
+     - only where ``CRC_CHECK`` is 1. In the base revision and in releases before 1.4, bit
+       16 reads 0 and ignores writes
+
+Because every write of ``LINK_ENABLE`` loads the bit, software writes bit 16 as it wants it
+each time, by a read-modify-write.
+
+Reset. In the RTL, ``crc_pass`` is reset as the link enables are, by a synchronous reset
+through its data input. The spare flop that holds it in the layout has no reset pin, and
+the metal change gives it the same function. Its data input is the sum of a write term and
+a hold term, both taken from nets that the synchronised core reset holds low, so a core
+reset loads 0 and the RTL and the netlist agree. Before the first core reset the flop is
+unknown, as every register of the block is.
+
+Write timing. A write takes effect in the core cycle of the access, as a write of the link
+enables does, and the register loads at the end of the commit cycle. A cell is judged in
+the cycle in which the receiver's check stage sees its last beat (``last`` high, cycle
+``t`` of the slot schedule). A cell judged in the commit cycle or earlier is judged with the
+old value, and a cell judged in a later cycle with the new value. The order is fixed.
+
+Reset of one domain. A reset of the ``clk_core`` domain alone (``rst_core_n`` low with
+``rst_reg_n`` held high) returns the bit to 0 with the rest of the core. From the end of the
+reset, cells with a bad CRC are dropped again until software sets the bit again. A reset of
+the register port alone does not touch the bit.
+
+Revision code. The metal revision code becomes 1. Bit 0 of the code (``ID`` bit 1) moves from
+its tie-low to the tie-high beside it, ``u_regs.u_revision.g_bit[0].u_high``, so ``ID`` reads
+0x59461A03. The RTL of the release instantiates ``fe_revision`` with bit 0 on its tie-high.
+Both cells of every pair stay in the netlist, so equivalence holds.
+
+Spare cells. The plan below is an estimate made before the ECO is written, and its counts
+may change once the routed database has been read. Each edit point takes its cells from one
+group in its own tile or the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 10 46
+
+   * - edit point
+     - spare cells
+     - groups
+     - use
+   * - ``crc_pass`` register
+     - 1 DFFHQNx1, 1 AOI22x1, 2 INVx1
+     - 1
+     - beside the link-enable registers. The data input is INV(AOI22(write enable, write
+       data bit 16, bit, hold)) and the bit is INV(QN). The link enables' write-enable and
+       hold nets and the true write-data bit 16, which an inverter already forms from its
+       flop's ``QN``, are reused
+   * - read-back
+     - 2 NOR2x1, 1 INVx1
+     - 1
+     - beside ``core_rdata[16]``, the bit ANDed with the ``LINK_ENABLE`` select and ORed
+       into the read data
+   * - receiver, each of ten
+     - 1 NAND2x1, 1 INVx1
+     - 10
+     - in the receiver's own tile. The NAND2 forms ``crc_ok | crc_pass`` from the existing
+       inverted ``crc_ok`` and the inverted bit, and the INV its complement for the release
+       decision
+   * - inverted bit
+     - about 4 BUFx2
+     - about 4
+     - along the input strip, carrying ``QN`` to the ten receivers
+   * - revision bit 0
+     - none
+     - none
+     - one net moved from ``g_bit[0].u_low`` to ``g_bit[0].u_high``
+   * - total
+     - about 31
+     - about 16
+     -
+
+Nets routed again. The ECO is estimated to route about 90 nets again: about six a receiver
+(the check result, its complement, two new nets, the bit's branch and the group's tie-low),
+about fifteen for the register and the read-back, about ten for the buffers, and the
+revision bit's net. The goal is at most twice the estimate, 180 nets.
+
+Scan. The register is a spare flop and lies outside every scan chain. Test loses one flop
+and its cone, that is the AOI22 and INV of its data input and the gates that it feeds in the
+ten receivers and in the read path. Scan shift and capture do not reach them, and the
+change's own bench cases cover them. The chains keep release 1.3's flops and lengths.
+
+Timing. No timing exception is added on the bit's paths. The bit is a ``clk_core`` register
+like the link enables and its paths are single-cycle. The net from the flop to the ten
+receivers runs the length of the input strip, so it is driven through spare buffers rather
+than given a multicycle or false path. In each receiver the NAND2 adds a gate between the
+CRC compare and the check stage, on the CRC path of section "Critical paths", so the ECO's
+timing run must show that path's slack.
+
+Metal only. No cell is added, moved, removed or resized, and fillers and tap cells stay
+where they are. The base-layer masks are release 1.3's.
+
 Floorplan
 ---------
 
@@ -809,6 +944,10 @@ the floorplan and stitched by location after a first global placement.
 * A shift simulation through each chain expects ``scan_out`` to repeat ``scan_in`` after as
   many cycles as the chain has flip-flops, inverted when that number is odd.
 
+Spare flops are plain flops outside the chains. From release 1.4 one of them holds
+``CRC_PASS`` (section "Metal revision 1: CRC pass"), so one functional flop and its cone are
+outside scan and are covered by that change's bench cases.
+
 Verification plan
 -----------------
 
@@ -888,6 +1027,40 @@ runs, by purpose:
 Both revisions run all cases. Coverage (lines and branches) is measured from RTL freeze on
 and mutants from the first landing whose testbench passes. A surviving mutant is answered
 with a better test.
+
+Release 1.4. The cases of ``CRC_PASS`` join the runs named below, so that the sign-off
+keeps at most twelve runs. They run on ``yapok_fe_crc_rev1``, and the base revision's
+register map run checks that bit 16 of ``LINK_ENABLE`` reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - register map
+     - ``CRC_PASS`` reads 0 after reset and reads back each value written, with bits 9:0
+       written beside it, and a write of the link enables with bit 16 at 0 clears it. ``ID``
+       reads 0x59461A03
+   * - protocol errors
+     - on every link, cells with a bad CRC dropped with the bit at 0 and delivered beat by
+       beat at 1, with ``IN_CRC_ERRORS`` counting them in both and ``IN_CELLS`` at 1, and a
+       cell with a bad destination and a bad CRC at 1 counted in both and dropped with its
+       credit returned. Writes of the bit timed so that a bad cell's last beat is judged in
+       the commit cycle, one cycle before it and one after it. A cell judged in the commit
+       cycle or earlier takes the old value, and one judged later the new value
+   * - core reset
+     - a core reset alone in mid-traffic with the bit at 1 and bad cells arriving. The bit
+       reads 0 afterwards and bad cells are dropped until software sets it again. An access
+       is made in the first cycle after the reset ends
+   * - register port reset
+     - a register port reset alone with the bit at 1, which leaves it at 1, then an access in
+       the first ``clk_reg`` cycle after the reset ends
+   * - workload
+     - slot use still 93% or more
+
+The routed netlist of the metal change is proved equal to the release's RTL. The four-state
+simulation requires ``CRC_PASS`` and every bit of ``ID`` to be known after the core reset.
 
 Equivalence. The last netlist of the CI flow, and the routed netlist of each revision, are
 proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out.
