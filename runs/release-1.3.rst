@@ -134,7 +134,117 @@ DRC windows judged                  233 of 437 (five draws)    290 of 437 (eleve
 Power came out at release 1.1's figure (83.8717 against 83.8671 mW), just under the goal of
 83.9 mW. Clock power fell by 0.31 mW and leakage by 0.006 mW with 2,700 fewer hold cells, and the
 logic's own power rose by about as much, while the wire length grew by 6%. The chains
-restitched by leaf jump between leaves, and the SRAMs' clock runs from higher in the tree,
-but how much of the wire either one adds was not measured. The worst IR drop of either rail lies at a clock buffer at the west
+restitched by leaf jump between leaves, and the SRAMs' clock runs from higher in the tree.
+What each of these adds is measured in section "Wire length by class". The worst IR drop of either rail lies at a clock buffer at the west
 edge, at a third of the 3% limit. The overflow edges are each one track over the adjusted
 capacity, and detailed routing is clean.
+
+Wire length by class
+--------------------
+
+The routed wire of both releases was split by the class of each net with
+``flow/wire_by_class.py``, on release 1.1's ``preset.def`` (``04a4d31e``) and release 1.3's
+``eco.def`` (``ebfe6739``), both rebuilt with their released hashes::
+
+   python3 flow/wire_by_class.py --layers \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef \
+     release-1.1=build/flow/yapok_fe_crc_preset/preset.def \
+     release-1.3=build/flow/yapok_fe_crc_spares/eco.def
+
+The script sums the drawn segments of every routed path in the DEF's nets and sorts each
+net by what it connects:
+
+- scan: the chain links from a flop's output through any buffers to the next SI pin, the
+  scan enable tree from ``scan_en`` to the SE pins, and the nets at the chains' own ports
+  (``scan_mode`` also drives logic, so its nets count with the other nets);
+- SRAM clock: the nets from each SRAM's own clock buffer to its clock pin;
+- clock: the rest of the trees of ``clk_core`` and ``clk_reg``, traced from the ports through
+  buffers, inverters and clock gates;
+- other: every other signal net.
+
+Every chain flop's output also drives logic, so most links share their net with the
+function. On such a net only the branch to the SI pin counts as scan (the wire that would be
+left hanging if the pin were taken off), and the rest stays with the other nets. The tree
+nets that feed the SRAMs' buffers are split in the same way. The LEF files give only the
+cell outlines that tell which end of a wire reaches which pin.
+
+The script stops with exit status 1 and a message when a file is missing, when a line of the
+NETS section cannot be read, or when a class comes out empty. It was run once on each of
+these: a DEF path that does not exist, a copy of release 1.3's ``final.def`` with a line
+``+ SHIELD VDD`` put into a net's wiring, and release 1.3's ``eco.def`` with the SRAM clock
+pin given as ``CLK``, which the SRAM macro does not have::
+
+   wire_by_class: no such DEF file: build/flow/yapok_fe_crc_preset/missing.def
+   wire_by_class: /var/cache/yapok-fe/runC/wire/bad_line.def:530894: cannot read line: + SHIELD VDD
+   wire_by_class: build/flow/yapok_fe_crc_spares/eco.def: class 'sram clock' is empty
+
+========================  ==============  ==============  ================
+class                     release 1.1 um  release 1.3 um  change um
+========================  ==============  ==============  ================
+scan chain links          24,956          67,079          +42,122 (+169%)
+scan enable               21,067          23,033          +1,966 (+9%)
+scan ports                1,051           1,131           +80
+SRAM clock                195             197             +2
+rest of the clock tree    27,269          26,680          -589 (-2%)
+other signal nets         746,192         753,741         +7,549 (+1.0%)
+total                     820,731         871,861         +51,130 (+6.2%)
+========================  ==============  ==============  ================
+
+The totals are the sign-off figures to the micrometre. Those come from sign-off's routing
+check, which sums the drawn wire of the signal nets in the routed DEF, on release 1.1's
+release run 2 and release 1.3's record run, which read DEFs of the same hashes.
+
+Most of the growth, 42,122 of 51,130 um, is in the chain links. Release 1.3 restitches each chain after the tree so that
+neighbours share a leaf buffer, which took the scan hold cells from 2,686 to 238. The
+restitch takes a chain's leaves in the order of the mean stitched place of their flops. A
+chain was stitched as a snake, up the west half of its band and down the east half, so a
+leaf whose flops lie on both halves gets a mean place near the top of the snake wherever it
+sits, and the chain runs up and down its band to reach such leaves. Of the 1,582 leaf groups,
+454 lie on both halves of their chain. A short Python count of the links on the same DEFs
+(not committed) gives the distance from each flop to the next:
+
+- the links' flop-to-flop distance grew from 34,250 to 75,208 um;
+- links longer than 20 um went from 93 (3,118 um) to 648 (47,565 um), and 45,465 um of the
+  latter run north and south;
+- the scan wire on M5 and M7 grew from 4,640 to 45,799 um;
+- design repair put buffers on 193 of the links, and their nets from those buffers to the SI
+  pins hold 18,785 um.
+
+The SRAMs' clock adds no wire to speak of. Each SRAM's buffer sits at its clock pin in both
+releases, and the branches of the tree that reach the ten buffers come to 160 um in release
+1.1 and 172 um with the feed two levels higher. The rest of the tree is 2% shorter, and the
+other signal nets, placed anew, grew by 1%.
+
+Every chain link hangs on a flop's output, which switches in functional mode as well, so
+the 42,000 um of longer links load switching nets. That agrees with the logic's power
+rising by about what the clock saved, although the scan wire's own share of the power was
+not measured.
+
+A later layout would order each chain's leaves along the chain's own path, taking them by
+their centres up the west half and down the east half, with each leaf's flops nearest
+first. On release 1.3's placement that gives 25,947 um from flop to flop, below release
+1.1's 34,250 um, with the same 1,566 links across leaves, and the 16 chains end 117 um in all
+from where they end now. That figure is an estimate from the placed flops, not a layout,
+and it leaves out the rule that a chain must not end on a synchroniser's first stage. Feeding
+the SRAMs two levels higher needs no change for wire.
+
+Port input hold
+---------------
+
+The port class is release 1.3's largest, 3,746 cells and 297.8 um2 of its 413.9 um2 of hold
+cells, and 1,035 cells more than release 1.1's. Its cause is recorded in "Hold-buffer recovery
+for the spare cells", section "Full runs": the inputs arrive at the mean clock arrival with
+no minimum delay, so the derates fall on the whole insertion of the input registers, and the
+check skew at FF is 34.5 ps. Run C's tree, with the same clock settings, read 24.4 ps with 239
+fewer port cells (same record, section "Runs C and D"). A next layout would first try to
+clock the input-strip registers ahead of the mean, fed a level above their leaf buffers as
+the SRAMs are, which takes hold off the port paths at the cost of the same time of their
+setup (not measured here). It would also compare the port check skew of a few placements at
+the tree stage, before hold repair, and keep the lowest, and it would keep the port hold
+chains inside the input strip, whose spill moved a spare group out of its tile in run C. A
+minimum input delay agreed with the top level would cover what the chains now pad, but it
+changes the port budgets of the integration notes and is not the layout's to make. Nothing
+of this is done in release 1.3, whose base layers are frozen.

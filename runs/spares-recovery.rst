@@ -84,9 +84,11 @@ clock column is the worst register clock pin at TT in the flow's clock report.
   Spare cells are now locked once placement has legalised them. Its placed utilization,
   45.41%, was also over the floorplan band's top of 45.22%, which used run A's growth from
   placed to routed (1.057). Run C grew by 1.051, so the band now takes 1.05 x 1.05.
-- Runs C and D differ only in where the spares sit, yet their cell areas differ by 99 um2
-  (0.41 points), in buffers and inverters of timing repair. That is the noise of a run, and
-  it is larger than the 0.06 points by which run C met 47.80%.
+- Runs C and D differ only in the lock on the spare cells, yet their cell areas differ by
+  99 um2 (0.41 points), more than the 0.06 points by which run C met 47.80%. Both runs
+  repeat exactly. The difference comes from one pass of the setup repair at placement that
+  run D kept and run C took back, and the later hold repair made up for a quarter of it
+  (section "Runs C and D").
 
 Run D against route 12, both as counted by ``make hold-buffers`` on ``eco.odb``:
 
@@ -102,12 +104,99 @@ total                          8,281 (656.9 um2)   5,583 (413.9 um2)
 
 Links across clock leaves fell from 7,269 to 1,280 of the 14,499 scan links, and only one
 link on a shared leaf has a hold cell. The port class gained area against route 12 although
-it lost some at global route: its check skew at FF grew from 27.5 to 34.5 ps with the smaller
-clusters, and the ECO stage's pads on the routed extraction came on top. The SRAMs are
-clocked 17 to 25 ps ahead of the mean at FF, and 453 of their 1,484 buffered pins still need
-the cells.
+it lost some at global route: its check skew at FF grew from 27.5 to 34.5 ps, and the ECO
+stage's pads on the routed extraction came on top. Run C, with the same clusters of 20
+sinks, read 24.4 ps, so the growth came with run D's tree rather than with the cluster size
+alone. The SRAMs are clocked 17 to 25 ps ahead of the mean at FF, and 453 of their 1,484
+buffered pins still need the cells.
 
 Not changed: the flow's 12 ps hold margin at the tree and global route stages, although 1,515
 of route 12's scan cells and 216 of its SRAM cells were there only for it. It covers the
 difference between the stages' estimates and the routed extraction, and the ECO stage pads
 what misses at zero margin.
+
+Runs C and D
+------------
+
+Run C was laid out again from a clone of commit 012fc33 whose ``flow/place.tcl`` lacks the
+block that locks the spare cells, with ``make eco-spares THREADS=4`` on an empty build folder.
+It gave run C's recorded figures exactly: 47.74% (11,470.0 um2), setup +0.049 ns, hold
++0.012 ns at FF, 41.1 ps at the worst clock pin at TT and 45.41% placed, and the spare check
+failed on ``spare_0_8`` again. Run D is the released build at the same four threads
+(``eco.def`` ``ebfe6739``, as recorded). Both read the netlist ``c5aa07c1``, and their stage
+hashes agree on every input but ``flow/place.tcl``, so the two runs differ by the lock alone.
+
+Their stage logs are the same line for line, run times aside, up to the placement's design
+repair and first legalisation. They part in the setup repair of the placement stage
+(``repair_timing -setup``), where the netlist and every site are still the same and only the
+status of the 780 spare cells differs. Its first sizing pass resized 7,170 cells in run D and
+7,169 in run C. The next pass takes out buffers on paths with slack to spare. It ended at a
+worst slack of 57.1 ps in run D, where it was kept, and of 56.8 ps in run C, where the repair
+took it back and rebuilt 347 cones of logic instead.
+
+====================================  ===============================  ===============================
+step                                  run D                            run C
+====================================  ===============================  ===============================
+placement, design repair              96 buffers, 89 resized           the same
+placement, setup repair               1,880 buffers out, 728 in,       none out or in, 7,169
+                                      14,091 resized                   resized, 347 cones rebuilt
+cell area after placement             10,779.2 um2                     10,909.4 um2 (+130.3)
+tree, clock buffers                   1,197                            1,205
+tree, port hold chains                2,810 cells                      2,794 cells
+tree, design repair                   304 buffers                      289 buffers
+tree, hold repair                     1,544 cells                      1,281 cells
+cell area after the tree stage        11,295.2 um2                     11,416.3 um2 (+121.1)
+global route, hold repair             1,213 cells                      921 cells
+cell area after global route          11,368.4 um2                     11,468.9 um2 (+100.4)
+ECO stage, design repair and pads     1 buffer, 34 hold cells          5 hold cells
+cell area, ECO stage                  11,371.3 um2                     11,470.0 um2 (+98.7)
+====================================  ===============================  ===============================
+
+Counts are those of the stage logs. Cell area is that of the standard cells in each stage's
+database without taps and fill, and it equals the flow's routed report at the ECO stage.
+
+By kind, run C ends with 524 more buffers (+80.3 um2) and 440 more inverters (+64.7 um2),
+548 fewer HB cells (-44.7 um2) and 1.5 um2 less other logic. Most of the extra buffers and
+inverters are those that run D's buffer pass took out at placement, where run C took out
+none. The largest differences by master, run C less run D at the ECO stage:
+
+===========================  =====  ========
+master (RVT unless named)    count  um2
+===========================  =====  ========
+CKINVDCx20                   +86    +47.7
+BUFx12f                      +126   +33.1
+INVx1                        +821   +35.9
+INVx1, LVT                   -406   -17.8
+BUFx2                        +295   +21.5
+BUFx4                        +165   +16.8
+BUFx16f                      +35    +11.2
+BUFx3                        -164   -14.4
+INVx4                        -114   -10.0
+HB2xp67                      -275   -20.1
+HB3xp67                      -211   -18.5
+HB4xp67                      -60    -6.1
+===========================  =====  ========
+
+``make hold-buffers`` was run on both ECO databases, in the clone for run C and on a copy of run D's database and extraction:
+
+=============================  ==================  ==================
+hold cells                     run D               run C
+=============================  ==================  ==================
+scan data inputs               238 (14.0 um2)      207 (12.2 um2)
+port input paths               3,746 (297.8 um2)   3,507 (273.7 um2)
+register to register, other    6 (0.4 um2)         25 (1.5 um2)
+SRAM input pins                1,593 (101.7 um2)   1,267 (80.2 um2)
+total                          5,583 (413.9 um2)   5,006 (367.5 um2)
+port check skew at FF          34.5 ps             24.4 ps
+=============================  ==================  ==================
+
+From the setup repair on, the two runs are different layouts, with their own trees, and run
+C's hold repair needed 577 fewer cells, mostly at the port inputs and the SRAM pins. The 0.41
+points are therefore the result of one pass that was kept or taken back on a quarter of a
+picosecond, not a spread around a mean. Anything ahead of that repair that moves a slack by
+as much can turn it. A change of the spares' sites would reach the repair through the
+placement's parasitic estimate, which was not tried. In this pair the spares stood on the
+same sites when the runs parted, so it was the lock that the repair saw. The logs do not
+show why the lock changed the first sizing pass by one cell. By the end of placement 22 of run C's spare
+cells stood up to one row (0.27 um) from their sites in run D, moved by the legalisation of
+the repair's cells. Run D meets 47.80% by 0.47 points, about one such swing.

@@ -108,6 +108,7 @@ release run 2, spares       spares        sign-off      stopped   n/a      n/a  
 release run 3, spares       spares        sign-off      +0.063    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.3.rst``
 DRC seeds 2 to 11, spares   spares        sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
 DRC seeds 12, 13, spares    spares        sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
+run C at 012fc33, no lock   spares        eco           +0.049    0        +0.012         n/a         0      11,470 (47.74%)        Hold-buffer recovery
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
