@@ -60,6 +60,8 @@ lint:
 -include eco/crc_preset/copy.mk
 -include eco/crc_preset/layout.mk
 -include eco/spares/copy.mk
+-include eco/rev1/copy.mk
+-include eco/rev1/layout.mk
 -include flow/grade_1ghz.mk
 -include flow/spares.mk
 -include flow/hold_buffers.mk
@@ -166,6 +168,7 @@ test ci:
 	$(MAKE) lint
 	$(MAKE) model-crc
 	$(MAKE) crc-spares-src
+	$(MAKE) crc-rev1-src
 	signoff run signoff/yapok_fe.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/yapok_fe \
 	  > $(CI_DIR)/function-yapok_fe.log 2>&1 & base=$$!; \
 	signoff run signoff/yapok_fe_crc.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc \
@@ -176,14 +179,19 @@ test ci:
 	  > $(CI_DIR)/function-yapok_fe_crc_1ghz.log 2>&1 & grade=$$!; \
 	signoff run signoff/yapok_fe_crc_spares.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc_spares \
 	  > $(CI_DIR)/function-yapok_fe_crc_spares.log 2>&1 & spares=$$!; \
+	signoff run signoff/yapok_fe_crc_rev1.toml --only lock,design,bench --out $(CI_DIR)/yapok_fe_crc_rev1 \
+	  > $(CI_DIR)/function-yapok_fe_crc_rev1.log 2>&1 & rev1=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
 	wait $$base; base=$$?; wait $$crc; crc=$$?; wait $$preset; preset=$$?; wait $$grade; grade=$$?; \
-	wait $$spares; spares=$$?; \
+	wait $$spares; spares=$$?; wait $$rev1; rev1=$$?; \
 	cat $(CI_DIR)/function-yapok_fe.log $(CI_DIR)/function-yapok_fe_crc.log $(CI_DIR)/function-yapok_fe_crc_preset.log \
-	  $(CI_DIR)/function-yapok_fe_crc_1ghz.log $(CI_DIR)/function-yapok_fe_crc_spares.log; \
+	  $(CI_DIR)/function-yapok_fe_crc_1ghz.log $(CI_DIR)/function-yapok_fe_crc_spares.log \
+	  $(CI_DIR)/function-yapok_fe_crc_rev1.log; \
 	echo "function checks: yapok_fe exit $$base, yapok_fe_crc exit $$crc, yapok_fe_crc_preset exit $$preset," \
-	  "yapok_fe_crc_1ghz exit $$grade, yapok_fe_crc_spares exit $$spares; layout exit $$layout"; \
-	test $$base = 0 && test $$crc = 0 && test $$preset = 0 && test $$grade = 0 && test $$spares = 0 && test $$layout = 0
+	  "yapok_fe_crc_1ghz exit $$grade, yapok_fe_crc_spares exit $$spares, yapok_fe_crc_rev1 exit $$rev1;" \
+	  "layout exit $$layout"; \
+	test $$base = 0 && test $$crc = 0 && test $$preset = 0 && test $$grade = 0 && test $$spares = 0 \
+	  && test $$rev1 = 0 && test $$layout = 0
 
 # The final revision's early run reads its netlist, so it starts once synthesis is done. The
 # 1 GHz grade and release 1.3 are placed beside the base, each with its floorplan check and
