@@ -11,7 +11,7 @@ SIM_MODELS := sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
 .PHONY: all help test ci ci-layout lint bench signoff signoff-crc signoff-preset signoff-1ghz signoff-spares early check-place \
   equiv-place clean
 
-all: bench synth place eco-spares
+all: bench synth place eco-spares crc-rev1
 
 help:
 	@echo "make test         what CI runs: lock, design and bench checks of both revisions, mutants and"
@@ -24,9 +24,11 @@ help:
 	@echo "make crc-preset   release 1.1: the CRC preset ECO on route 12 (crc-preset-src, -synth"
 	@echo "                  and -bench for the patched copy of the checkout)"
 	@echo "make signoff      the full sign-off of both revisions, of the preset ECO, of the 1 GHz grade and"
-	@echo "                  of release 1.3"
+	@echo "                  of releases 1.3 and 1.4"
 	@echo "make eco-1ghz     the 1 GHz grade of the final revision (signoff-1ghz signs it off alone)"
 	@echo "make eco-spares   release 1.3: spare cells and metal revision bits (signoff-spares alone)"
+	@echo "make crc-rev1     release 1.4: the CRC pass bit and revision code 1 in metal on release 1.3"
+	@echo "                  (signoff-rev1 alone)"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a fresh
@@ -118,6 +120,7 @@ signoff: synth synth-crc
 	$(MAKE) readback readback-crc readback-preset
 	$(MAKE) signoff-1ghz
 	$(MAKE) signoff-spares
+	$(MAKE) signoff-rev1
 
 # The 1 GHz grade of the final revision, laid out anew on the released floorplan. Route 12
 # and its hand-off views are brought up to date first, since the grade is compared with them.

@@ -109,6 +109,31 @@ if {$spare_cells == 0} {
   finish
 }
 
+# CELLS IN USE
+# A metal-only change names the spares that it wired in. Those must drive a load, and the
+# rest must still be tied and open.
+set used [dict create]
+if {[info exists ::env(FLOW_SPARES_USED)] && $::env(FLOW_SPARES_USED) ne ""} {
+  if {![file isfile $::env(FLOW_SPARES_USED)] || [file size $::env(FLOW_SPARES_USED)] == 0} {
+    fail "no list of used spares at $::env(FLOW_SPARES_USED)"
+    finish
+  }
+  set stream [open $::env(FLOW_SPARES_USED)]
+  while {[gets $stream line] >= 0} {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_\d+_\d+_} $name]} {
+      fail "$name is listed as used but is no spare cell"
+      continue
+    }
+    dict set used $name $inst
+  }
+  close $stream
+}
+
 proc pin_name {iterm} {
   return "[plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
@@ -170,6 +195,7 @@ dict for {group members} $groups {
   foreach inst $members {
     set master [$inst getMaster]
     set flop [is_flop [$master getName]]
+    set in_use [dict exists $used [$inst getName]]
     if {$flop} {
       incr flops
       foreach pin {SI SE} {
@@ -191,7 +217,7 @@ dict for {group members} $groups {
           if {$root ne $spare_clock} {
             fail "clock [pin_name $iterm] is on [plain_name [$net getName]], not on the tree of $spare_clock"
           }
-        } else {
+        } elseif {!$in_use} {
           set drivers {}
           foreach term [$net getITerms] {
             if {[$term isOutputSignal]} {
@@ -202,14 +228,19 @@ dict for {group members} $groups {
             fail "input [pin_name $iterm] is on [plain_name [$net getName]], not tied (drivers: [join [lmap term $drivers {pin_name $term}] {, }])"
           }
         }
-      } elseif {[$iterm isOutputSignal] && ![is_tie $master] && $net ne "NULL"} {
-        set loads [lmap term [$net getBTerms] {$term getName}]
-        foreach term [$net getITerms] {
-          if {$term ne $iterm} {
-            lappend loads [pin_name $term]
+      } elseif {[$iterm isOutputSignal] && ![is_tie $master]} {
+        set loads {}
+        if {$net ne "NULL"} {
+          set loads [lmap term [$net getBTerms] {$term getName}]
+          foreach term [$net getITerms] {
+            if {$term ne $iterm} {
+              lappend loads [pin_name $term]
+            }
           }
         }
-        if {[llength $loads]} {
+        if {$in_use && ![llength $loads]} {
+          fail "output [pin_name $iterm] of a used spare drives nothing"
+        } elseif {!$in_use && [llength $loads]} {
           fail "output [pin_name $iterm] drives [join $loads {, }]"
         }
       }
@@ -313,14 +344,24 @@ if {[info exists ::env(FLOW_SPARES_LIST)] && $::env(FLOW_SPARES_LIST) ne ""} {
   }
   if {[catch {
     set stream [open $::env(FLOW_SPARES_LIST) w]
-    puts $stream [format "%-44s %-22s %10s %10s %-6s %s" instance master x_um y_um orient tile]
+    if {[dict size $used]} {
+      puts $stream [format "%-44s %-22s %10s %10s %-6s %-6s %s" instance master x_um y_um orient tile use]
+    } else {
+      puts $stream [format "%-44s %-22s %10s %10s %-6s %s" instance master x_um y_um orient tile]
+    }
     foreach item [lsort -dictionary -index 0 $listed] {
       lassign $item name inst
       lassign [$inst getLocation] x y
       set column [span_index $x_edges $x $x]
       set row    [span_index $y_edges $y $y]
-      puts $stream [format "%-44s %-22s %10.3f %10.3f %-6s %s" $name [[$inst getMaster] getName] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] ${column}_$row]
+      set fields [list $name [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [$inst getOrient] ${column}_$row]
+      if {![dict size $used]} {
+        puts $stream [format "%-44s %-22s %10.3f %10.3f %-6s %s" {*}$fields]
+      } else {
+        set use [expr {![regexp {^spare_} $name] ? "revision" : [dict exists $used $name] ? "used" : "free"}]
+        puts $stream [format "%-44s %-22s %10.3f %10.3f %-6s %-6s %s" {*}$fields $use]
+      }
     }
     close $stream
   } message]} {
@@ -333,8 +374,8 @@ if {[info exists ::env(FLOW_SPARES_LIST)] && $::env(FLOW_SPARES_LIST) ne ""} {
 # VERDICT
 if {$failures == 0} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  puts [format "PASS spares: %s, %d of %d tiles meet the row share, %d groups, %d cells (%d flops on %s), %.1f um2 (%.3f%% of the core), %s" \
-    $stage $qualified [dict size $share] [dict size $groups] $spare_cells $flops $spare_clock $spare_area \
+  puts [format "PASS spares: %s, %d of %d tiles meet the row share, %d groups, %d cells (%d flops on %s, %d used), %.1f um2 (%.3f%% of the core), %s" \
+    $stage $qualified [dict size $share] [dict size $groups] $spare_cells $flops $spare_clock [dict size $used] $spare_area \
     [expr {100.0 * $spare_area / $core_area}] \
     [expr {$revision_pattern eq "" ? "no revision pattern set" : "$pairs_checked revision pairs side by side"}]]
 }

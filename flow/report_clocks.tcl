@@ -39,7 +39,7 @@ rename read_stage_db read_db
 source [file join [file dirname [info script]] units.tcl]
 
 # Extracted wires reach the timer only as SPEF read back, as in the routed report.
-if {$previous_stage in {route final eco preset}} {
+if {$previous_stage in {route final eco preset rev1}} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/${previous_stage}_clocks.spef
   foreach corner {slow fast typical} {

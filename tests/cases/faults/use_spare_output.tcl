@@ -6,10 +6,18 @@ set stage [expr {[info exists ::env(FAULT_STAGE)] ? $::env(FAULT_STAGE) : "eco"}
 set database $out_dir/$stage.odb
 read_db $database
 set block [ord::get_db_block]
+# After a metal-only change, only groups whose two cells are still free are taken.
+set used {}
+if {[info exists ::env(FLOW_SPARES_USED)] && $::env(FLOW_SPARES_USED) ne ""} {
+  set stream [open $::env(FLOW_SPARES_USED)]
+  set used [split [string trim [read $stream]] "\n"]
+  close $stream
+}
 set names {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_\d+_nand2_0$} [$inst getName]]} {
-    lappend names [$inst getName]
+  set name [$inst getName]
+  if {[regexp {^(spare_\d+_\d+)_nand2_0$} $name -> group] && $name ni $used && "${group}_inv_0" ni $used} {
+    lappend names $name
   }
 }
 set names [lsort -dictionary $names]
