@@ -243,18 +243,107 @@ Release 1.4: CRC pass bit
 -------------------------
 
 The change of release 1.4 is architectural, since ``LINK_ENABLE`` gains a bit that changes
-what the receivers do with a cell whose CRC fails. It is therefore reviewed against the
-specification by one reviewer who is given only the specification, the change's
-requirements and the change itself. The faults that the review reports, each with its
-failing case, are listed below with their fix and cover.
+what the receivers do with a cell whose CRC fails. It was reviewed against the specification
+by one reviewer who was given only the specification, the change's requirements and the
+change itself: the RTL patch on release 1.3's RTL, the metal change's script, the block
+specification's section "Metal revision 1: CRC pass" and the interface note. The reviewer
+worked cases of one kind at a time (ordinary writes, reads and cells; limits, resets and mode
+changes; what the script does to the routed netlist; test and timing) and reported ten
+faults, each with its failing case. The cases that found nothing were the reads and writes of
+the bit, every receiver outcome at both values of the bit, write against judgement in the
+RTL, each reset alone, the first access after each reset, a link disabled in mid-cell, the
+netlist's reset and four-state start, the metal-only rules, the scan chains, timing
+exceptions and lint.
 
-..
-   .. list-table::
-      :header-rows: 1
-      :widths: 5 31 7 33 24
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 33 24
 
-      * - id
-        - failing case
-        - severity
-        - fix in this design
-        - covered by
+   * - id
+     - failing case
+     - severity
+     - fix in this design
+     - covered by
+   * - R21
+     - The interface note calls the first cycle with the new link enables the cycle in which
+       a write is made, yet said that a cell judged in that cycle takes the old value of
+       ``CRC_PASS``. The RTL gives it the new value, as the specification did.
+     - medium
+     - Both documents state the order against the commit cycle ``c``: judged in ``c`` or
+       earlier, old value; from ``c+1``, new. The specification gives it as a table of the
+       last beat's cycle on the pins.
+     - Covered: the bench's write-timing case times the bit against the link enables
+       written by the same access (``registers`` run).
+   * - R22
+     - The patch set the revision code to 1 in every configuration, so a base revision built
+       from the patched RTL would read ``ID`` 0x59461A02 against the interface note's
+       0x59461A00.
+     - medium
+     - ``CODE`` is 1 only where ``CRC_CHECK`` is 1.
+     - Not covered by a run: the patched copy builds and simulates the final revision only.
+       Checked by reading the patched ``fe_regs``.
+   * - R23
+     - The script took the check result's polarity from structure alone. A netlist whose
+       compare yields ``crc_bad`` with an inverter after it would have been edited into
+       ``crc_bad | pass``, dropping every cell with the bit at 1.
+     - medium
+     - The stage stops unless the error event reads the result through an odd number of
+       inverters and the enqueue decision through an even number. ``make equiv-rev1`` proves
+       the edited netlist equal to the patched RTL before sign-off, and sign-off proves it
+       against the copy's netlist.
+     - Covered: ``equiv-rev1`` and sign-off's ``equiv`` pass on the change; the fault with
+       link 4's edit left out fails sign-off's equivalence.
+   * - R24
+     - Nothing checked that the release decision left the raw check. With the error term
+       shared into the release logic, or the compare cloned by repair, the release would keep
+       ``crc_ok``, and a passed cell would be enqueued and freed in one cycle.
+     - medium
+     - The stage stops on a clone of the compare, on an error term with any load but the
+       error event's flop, and, after the edit, on any load of the raw check but the error
+       event and the new gates.
+     - Covered: the stage's own checks hold on release 1.3's database (release 1.4 record),
+       and the equivalence proofs.
+   * - R25
+     - The write enable and the hold term were told apart only by which gate reads the other.
+       A netlist that builds the enable from the hold would have swapped them, and the bit
+       would follow ``reg_wdata[16]`` of every access.
+     - medium
+     - The write enable's gate must read the inverted ``LINK_ENABLE`` decode register and the
+       hold term's must not, or the stage stops.
+     - Covered: the stage's check on release 1.3's database, and the equivalence proofs.
+   * - R26
+     - Scan can neither set nor observe the bit's flop, so faults of its cone escape scan
+       test. An accept term stuck at 1 passes scan and then lets bad cells through with the
+       bit at 0. The specification said the bench covers the cone.
+     - medium
+     - The specification and the integration note say which faults scan misses and that the
+       chip's test program must add a functional test of the bit at the register port.
+     - Not covered: no test pattern exists for the block (integration note, open points).
+   * - R27
+     - The bit's buffer tree put both halves of a set that failed its span limit on one net
+       when each half fitted alone, and it never measured the wire from a driver to a branch
+       buffer. The specification said the tree ran along the input strip.
+     - low
+     - A half joins its driver's net only if it fits together with the loads already taken;
+       otherwise it gets a buffer. The comment and the specification say what is limited,
+       and the specification where the receivers lie.
+     - Covered: the change's slew and capacitance pass sign-off's electrical check (release
+       1.4 record).
+   * - R28
+     - The script reported the slack through the check result before the edit only.
+     - low
+     - ``make paths-rev1`` reports, from the change's own extraction, the slack through each
+       accept term and to each check-stage register, before and after.
+     - Covered: the table in the release 1.4 record.
+   * - R29
+     - Software written for release 1.3 may write ones to bit 16 of ``LINK_ENABLE``, an
+       unused bit, and would set ``CRC_PASS`` on release 1.4.
+     - low
+     - The interface and integration notes say so, and that unused bits must be written as 0.
+     - Not a design check: the software's own.
+   * - R30
+     - The interface note said every beat has exactly one outcome, while with the bit at 1 a
+       cell with a bad destination and a bad CRC counts in two places.
+     - low
+     - The note speaks of one action per beat and points to the cell that counts twice.
+     - Covered by reading; the bench's ``registers`` run checks both counts.

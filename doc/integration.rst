@@ -661,8 +661,8 @@ Release 1.4: metal revision 1
 
 ``yapok_fe_crc_rev1`` is release 1.3 changed in metal alone, so that the final revision can
 also carry traffic from line cards that do not yet append the cell trailer. The change is
-made on release 1.3's routed database with its spare cells. It is written here before it is
-made in the layout, and its figures will come from its sign-off run.
+made on release 1.3's routed database with its spare cells, and its figures come from its
+sign-off runs (run record "Release 1.4").
 
 What stays as in release 1.3:
 
@@ -700,30 +700,40 @@ link drops cells for a bad CRC while it is set. Software uses it as follows:
 The interface note gives the write timing against a cell in flight (section "Input-module
 links").
 
-Test. The bit is held in a spare flop, which lies outside every scan chain. Scan shift and
-capture therefore do not reach that flop and its cone: the gates of its data input and the
-gates that it feeds in the ten receivers and in the read path. The change's bench cases
-cover them in simulation, and a test plan of the chip must count them as not covered by
-scan.
+Software written for releases before 1.4 that writes a 1 to bit 16 of ``LINK_ENABLE``, an
+unused bit until now, sets ``CRC_PASS`` on release 1.4. Such software must be checked before
+it runs on release 1.4.
 
-Spares used. The hand-off's spare listing will give each cell used, tile by tile. Until then
-the plan below stands, an estimate made before the ECO is written.
+Test. The bit is held in a spare flop, which lies outside every scan chain. Scan can neither
+set nor observe that flop, so some faults of its cone are not detected by scan patterns: the
+gates of its data input, the buffer tree of the inverted bit, and the gates that the bit
+feeds in the ten receivers and in the read path. A receiver's accept term stuck at 1, for
+example, passes scan test and then lets cells with a bad CRC through with the bit at 0. The
+bench verifies the design, not the silicon. The chip's test program must therefore add a
+functional test at the register port: a write and read of bit 16, and a cell with a bad CRC
+on each link with the bit at 0 and at 1, counted in ``IN_CELLS`` and ``IN_CRC_ERRORS``.
 
-=============================  ==============================  =======
-edit point                     spare cells                     groups
-=============================  ==============================  =======
-``CRC_PASS`` register          1 DFFHQNx1, 1 AOI22x1, 2 INVx1  1
-read-back of bit 16            2 NOR2x1, 1 INVx1               1
-each of the ten receivers      1 NAND2x1, 1 INVx1              10
-the bit to the ten receivers   about 4 BUFx2                   about 4
-revision bit 0                 none, one net moved             none
-total                          about 31                        about 16
-=============================  ==============================  =======
+Spares used. The hand-off's spare listing (``yapok_fe_crc_rev1.spares``) gives every spare
+cell with its tile and whether the change used it. The change took 41 cells from 13 groups,
+where the plan written before it gave about 31 in about 16:
 
-About 90 nets are to be routed again, with a goal of at most 180.
+==============================  ================================================  ================
+edit point                      spare cells                                       tiles
+==============================  ================================================  ================
+``CRC_PASS`` register           1 DFFHQNx1, 1 AOI22x1, 2 INVx1, 1 NOR2x1 (the     5_3
+                                read-back's AND term), 1 BUFx2 (root of the bit)
+read-back of bit 16             1 INVx1, 1 NOR2x1                                 7_1
+ten receivers                   10 NAND2x1, 8 NOR2x1, 7 INVx1                     2_6, 3_2, 3_3,
+                                                                                  4_2, 4_3, 4_8,
+                                                                                  5_8, 6_6
+the bit to the receivers        5 BUFx2                                           3_7, 4_7, 4_8,
+                                                                                  5_7, 5_8
+revision bit 0                  none, one net moved                               5_2
+total                           41                                                13 tiles
+==============================  ================================================  ================
 
-What remains for later changes. By the plan, about 49 of the 65 groups stay untouched, and
-the used groups keep their other cells on their tie-lows. Of the 65 spare flops, 64 stay
+What remains for later changes. 52 of the 65 groups stay untouched, and the used groups
+keep their other cells on their tie-lows. Of the 65 spare flops, 64 stay
 free. Bits 1 to 6 of the revision code (``ID`` bits 7:2) stay on their tie-lows, so a later
 change made on release 1.4's routed database can still move one of them.
 

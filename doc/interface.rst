@@ -142,7 +142,9 @@ enabled, held plus pending plus outstanding is ``CELLS_PER_LINK``. Up to two buf
 one link can be freed in one cycle, one by the receiver and one by read control, and each
 adds to the pending count, so no credit is lost.
 
-Receiver outcomes. Each valid beat on an enabled link has exactly one of these outcomes.
+Receiver outcomes. Each valid beat on an enabled link has exactly one of these actions.
+The counts follow the table, and the one cell that counts in two places is described
+below it.
 
 =============================  =============================================================  ===============================  =============
 case                           action                                                         counted in                       credit
@@ -171,10 +173,13 @@ cell trailer. While the bit is 1, a cell on any link whose CRC fails is taken as
 passed. It is switched like a good cell with byte 63 as it arrived, and it is still counted
 in ``IN_CRC_ERRORS`` of its link. While the bit is 0 the block behaves as in the releases
 before 1.4. A cell is judged in the core cycle after its last beat is on the ``im_`` pins.
-A write of the bit takes effect as a write of the link enables does, so a cell judged in
-the core cycle in which the write is made, or earlier, is judged with the old value, and a
-cell judged later with the new one. Every write to ``LINK_ENABLE`` loads bit 16, and
-software must therefore write it as it wants it, by a read-modify-write. A core reset
+The bit changes in the core cycle in which the write is made, together with the link
+enables of the same access. A cell judged in that cycle or later takes the new value, and a
+cell judged in the cycle before takes the old one, so a cell whose last beat is on the pins
+in the cycle before the write is made already takes the new value. Every write to
+``LINK_ENABLE`` loads bit 16, and software must therefore write it as it wants it, by a
+read-modify-write. Software written for releases before 1.4 that writes a 1 to bit 16 of
+``LINK_ENABLE`` sets ``CRC_PASS`` on release 1.4, so unused bits must be written as 0. A core reset
 returns the bit to 0, and cells with a bad CRC are dropped again from the end of the reset
 until software sets it again. A register port reset alone leaves the bit as it is.
 
@@ -341,7 +346,7 @@ Where requests meet on one resource, the outcome is fixed as follows.
   the write that disables the output may still be taken, or counted in
   ``OUT_CREDIT_ERRORS``, before the count is cleared.
 * A write of ``CRC_PASS`` in the core cycle in which a cell with a bad CRC is judged: the
-  old value decides for that cell.
+  new value decides for that cell, and the old value for a cell judged in the cycle before.
 * A register access during a core reset: held until the reset ends, then made once.
 * A register access abandoned by a register port reset: as described under Resets.
 * Order between outputs, and between cells of different inputs to one output: free.

@@ -634,11 +634,22 @@ a hold term, both taken from nets that the synchronised core reset holds low, so
 reset loads 0 and the RTL and the netlist agree. Before the first core reset the flop is
 unknown, as every register of the block is.
 
-Write timing. A write takes effect in the core cycle of the access, as a write of the link
-enables does, and the register loads at the end of the commit cycle. A cell is judged in
-the cycle in which the receiver's check stage sees its last beat (``last`` high, cycle
-``t`` of the slot schedule). A cell judged in the commit cycle or earlier is judged with the
-old value, and a cell judged in a later cycle with the new value. The order is fixed.
+Write timing. Let ``c`` be the commit cycle of a write (``write_commit`` high). The register
+loads at the end of ``c``, together with the link enables of the same access, and holds the
+new value from ``c+1``, the first cycle in which ``core_ack`` is high. A cell is judged in the
+cycle in which the receiver's check stage sees its last beat (``last`` high), one cycle after
+that beat is on the ``im_`` pins. A cell judged in ``c`` or earlier takes the old value, and
+a cell judged from ``c+1`` on the new value, so the order is fixed:
+
+===============================  ===========  ===========
+last beat on the ``im_`` pins    judged in    value used
+===============================  ===========  ===========
+``c-1``                          ``c``        old
+``c``                            ``c+1``      new
+``c+1``                          ``c+2``      new
+===============================  ===========  ===========
+
+The interface note calls ``c+1`` the core cycle in which the write is made.
 
 Reset of one domain. A reset of the ``clk_core`` domain alone (``rst_core_n`` low with
 ``rst_reg_n`` held high) returns the bit to 0 with the rest of the core. From the end of the
@@ -693,20 +704,34 @@ group in its own tile or the next.
      - about 16
      -
 
+As built, the change takes 41 cells from 13 groups: 1 DFFHQNx1, 1 AOI22x1, 11 INVx1,
+10 NAND2x1, 12 NOR2x1 and 6 BUFx2. Each receiver also takes a NOR2 of the check result and
+the bit for its release decision, in place of an INV after the NAND2, and each group that
+serves a receiver an INV for the bit in true polarity. Through the NAND2 and an INV the
+release decision lost up to 110 ps at SS on a first build, and through the NOR2 it keeps one
+gate after the check. The read-back's AND term sits with the register, and the inverted bit
+reaches the receivers through six buffers. The listing of release 1.4's hand-off gives every
+cell used and free, tile by tile.
+
 Nets routed again. The ECO is estimated to route about 90 nets again: about six a receiver
 (the check result, its complement, two new nets, the bit's branch and the group's tie-low),
 about fifteen for the register and the read-back, about ten for the buffers, and the
 revision bit's net. The goal is at most twice the estimate, 180 nets.
 
 Scan. The register is a spare flop and lies outside every scan chain. Test loses one flop
-and its cone, that is the AOI22 and INV of its data input and the gates that it feeds in the
-ten receivers and in the read path. Scan shift and capture do not reach them, and the
-change's own bench cases cover them. The chains keep release 1.3's flops and lengths.
+and its cone: the AOI22 and INV of its data input, the buffer tree of the inverted bit, and
+the gates that the bit feeds in the ten receivers and in the read path. Scan can neither set
+the flop nor observe it, so some faults of that cone are not detected by the scan patterns.
+A receiver's accept term stuck at 1, for example, passes scan test and then lets cells with a
+bad CRC through with the bit at 0. The bench verifies the design, not the silicon, so the
+chip's test program must add a functional test of the bit at the register port: a write and
+read of bit 16, and a cell with a bad CRC on each link with the bit at 0 and at 1. The
+chains keep release 1.3's flops and lengths.
 
 Timing. No timing exception is added on the bit's paths. The bit is a ``clk_core`` register
-like the link enables and its paths are single-cycle. The net from the flop to the ten
-receivers runs the length of the input strip, so it is driven through spare buffers rather
-than given a multicycle or false path. In each receiver the NAND2 adds a gate between the
+like the link enables and its paths are single-cycle. The receivers' check stages lie beside
+their SRAM columns, up to 110 um from the register, so the inverted bit reaches them through
+a tree of spare buffers rather than a multicycle or false path. In each receiver the NAND2 adds a gate between the
 CRC compare and the check stage, on the CRC path of section "Critical paths", so the ECO's
 timing run must show that path's slack.
 

@@ -45,9 +45,9 @@ Release 1.4 of the final revision: CRC_PASS in bit 16 of LINK_ENABLE takes a cel
    logic [REG_DATA_BITS-1:0] id_value;
  
 -  fe_revision u_revision (
-+  // Revision 1 adds CRC_PASS.
++  // Revision 1 of the final revision adds CRC_PASS. The base revision keeps code 0.
 +  fe_revision #(
-+    .CODE (7'd1)
++    .CODE (CRC_CHECK ? 7'd1 : 7'd0)
 +  ) u_revision (
      .code (revision_code)
    );
