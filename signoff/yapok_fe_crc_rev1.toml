@@ -153,4 +153,4 @@ build = "FLOW_SPARES_USED=build/flow/yapok_fe_crc_rev1/rev1_spares_used.txt make
 command = "make check-spares-rev1 -o build/flow/yapok_fe_crc_rev1/rev1.odb"
 says = "FAIL spares: output"
 needs = ["build/flow/yapok_fe_crc_rev1/rev1.odb", "build/flow/yapok_fe_crc_rev1/rev1_spares_used.txt",
-  "build/flow/yapok_fe_crc_spares/scan_chains.txt"]
+  "build/flow/yapok_fe_crc_rev1/scan_chains.txt"]

@@ -18,10 +18,10 @@ export CRC_REV1_LEAVE_OUT CRC_REV1_REVISION CRC_REV1_UNROUTED
 
 CRC_REV1_INPUTS = eco/rev1/layout.tcl flow/load_corners.tcl flow/settings.tcl flow/settings_route.tcl \
   flow/settings_spares.tcl flow/settings_route_spares.tcl flow/units.tcl tools/pnr.mk \
-  $(CRC_REV1_START)/eco.odb $(CRC_REV1_START)/eco.spef $(CRC_REV1_LIST)
+  $(CRC_REV1_START)/eco.odb $(CRC_REV1_START)/eco.spef $(CRC_REV1_START)/scan_chains.txt $(CRC_REV1_LIST)
 
 .PHONY: crc-rev1 crc-rev1-layout check-spares-rev1 targets-rev1 pins-rev1 handoff-rev1 readback-rev1 \
-  compare-rev1-views scan-shift-rev1 four-state-rev1 paths-rev1 masks-rev1 signoff-rev1
+  compare-rev1-views scan-shift-rev1 four-state-rev1 paths-rev1 equiv-rev1 masks-rev1 signoff-rev1
 .PRECIOUS: $(CRC_REV1_FLOW_DIR)/rev1.odb
 
 # The start database is not a prerequisite, so that this stage never rebuilds release 1.3.
@@ -40,6 +40,7 @@ $(CRC_REV1_FLOW_DIR)/rev1.odb: $(CRC_REV1_FLOW_DIR)/rev1.sha256
 	  CRC_REV1_SPARES=$(CRC_REV1_LIST) \
 	  $(PNR) $(PNR_FLAGS) eco/rev1/layout.tcl > $(CRC_REV1_FLOW_DIR)/rev1.log 2>&1 \
 	  || { tail -n 20 $(CRC_REV1_FLOW_DIR)/rev1.log; echo "flow: metal revision 1 failed, see $(CRC_REV1_FLOW_DIR)/rev1.log"; exit 1; }
+	@cp $(CRC_REV1_START)/scan_chains.txt $(CRC_REV1_FLOW_DIR)/scan_chains.txt
 	@grep -h '$(PNR_TIMES)' $(CRC_REV1_FLOW_DIR)/rev1.log | sed 's/^/  /' || true
 	@grep -E '^(before|spares used|nets taken)' $(CRC_REV1_FLOW_DIR)/rev1_eco.txt
 
@@ -73,7 +74,7 @@ paths-rev1: $(CRC_REV1_FLOW_DIR)/rev1_report.txt
 # The spare check knows the cells that the change used, and passes on all the others.
 check-spares-rev1: $(CRC_REV1_FLOW_DIR)/rev1.odb
 	@FLOW_DESIGN=yapok_fe_crc_rev1 FLOW_VARIANT=spares FLOW_OUT=$(CRC_REV1_FLOW_DIR) FLOW_REPORT_STAGE=rev1 \
-	  FLOW_SCAN_RECORD=$(CRC_REV1_START)/scan_chains.txt FLOW_SPARES_USED=$(CRC_REV1_USED) \
+	  FLOW_SCAN_RECORD=$(CRC_REV1_FLOW_DIR)/scan_chains.txt FLOW_SPARES_USED=$(CRC_REV1_USED) \
 	  $(PNR) $(PNR_FLAGS) flow/check_spares.tcl > $(CRC_REV1_FLOW_DIR)/check_spares.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL) spares' $(CRC_REV1_FLOW_DIR)/check_spares.log \
 	    || { tail -n 5 $(CRC_REV1_FLOW_DIR)/check_spares.log; echo "FAIL spares: no verdict in $(CRC_REV1_FLOW_DIR)/check_spares.log"; exit 1; }; \
@@ -101,10 +102,17 @@ compare-rev1-views:
 # The spare flop is outside the chains, which stay release 1.3's.
 scan-shift-rev1:
 	$(MAKE) -f tools/sim.mk scan-shift SCAN_DESIGN=yapok_fe_crc_rev1 SCAN_NETLIST=$(CRC_REV1_FLOW_DIR)/rev1.v \
-	  SCAN_RECORD=$(CRC_REV1_START)/scan_chains.txt
+	  SCAN_RECORD=$(CRC_REV1_FLOW_DIR)/scan_chains.txt
 
 four-state-rev1: crc-rev1-synth
 	$(MAKE) -C $(CRC_REV1_DIR) -f tools/sim.mk four-state four-state-netlist REVISION=crc
+
+# The edited netlist proved equal to the patched copy's RTL, in functional mode, before the
+# sign-off's own proof against the copy's netlist.
+equiv-rev1: $(CRC_REV1_FLOW_DIR)/rev1.v crc-rev1-synth
+	$(MAKE) -C $(CRC_REV1_DIR) equiv BUILD=build EQUIV_REVISION=yapok_fe_crc \
+	  EQUIV_NETLIST=$(abspath $(CRC_REV1_FLOW_DIR)/rev1.v) EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_CONSTANTS="scan_en: 0, scan_mode: 0"
 
 # Masks that the change touched: release 1.3's GDS against release 1.4's, layer by layer.
 masks-rev1: $(CRC_REV1_FLOW_DIR)/rev1.gds
@@ -117,7 +125,7 @@ signoff-rev1: synth-crc
 	$(MAKE) handoff-crc
 	$(MAKE) crc-rev1-synth
 	$(MAKE) crc-rev1
-	$(MAKE) check-spares-rev1 targets-rev1 scan-shift-rev1 four-state-rev1 masks-rev1
+	$(MAKE) check-spares-rev1 equiv-rev1 targets-rev1 scan-shift-rev1 four-state-rev1 masks-rev1
 	signoff run signoff/yapok_fe_crc_rev1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yapok_fe_crc_rev1
 	$(MAKE) handoff-rev1
 	$(MAKE) readback-rev1

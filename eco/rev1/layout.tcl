@@ -249,6 +249,12 @@ if {$first in [input_roots [gate_of $second]]} {
 } else {
   error "neither shared input of the link enables reads the other"
 }
+# Group 7 of the decode, inverted: the write enable's gate reads it, the hold term's does not.
+set group_flop [find_inst "u_regs.group\[7\]\$_DFF_P_"]
+set group_n [pin_net $group_flop QN]
+if {$group_n ni [input_roots [gate_of $write_enable]] || $group_n in [input_roots [gate_of $hold]]} {
+  error "the write enable [$write_enable getName] is not the gate of the LINK_ENABLE decode"
+}
 set enable_master [[[lindex $enable_gates 0] getMaster] getName]
 if {![regexp {^AO} $enable_master]} {
   error "link enable 0 loads through $enable_master, not an AND-OR gate"
@@ -267,9 +273,6 @@ if {$wdata_true eq ""} {
   error "no inverter reads the output of [$wdata_flop getName]"
 }
 
-# Group 7 of the decode, inverted, for the read-back.
-set group_flop [find_inst "u_regs.group\[7\]\$_DFF_P_"]
-set group_n [pin_net $group_flop QN]
 
 # EDIT POINT: THE READ-BACK
 # core_rdata[16] loads the complement of the read value through a NOR gate with the
@@ -398,6 +401,23 @@ proc receiver_edit {link} {
     error "link $link: [llength $found] nets could be the CRC check result"
   }
   lassign [lindex $found 0] check check_n error_pin
+
+  # The edit covers one compare gate whose result reaches the error event alone through
+  # that gate's output. A clone of the compare, or an error term that other logic shares,
+  # would keep the raw check somewhere, so either stops the stage.
+  set compare [[driver_of $check] getInst]
+  set compare_inputs [input_roots $compare]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ne $compare && [[$inst getMaster] getName] eq [[$compare getMaster] getName] \
+        && [input_roots $inst] eq $compare_inputs} {
+      error "link $link: [$inst getName] is a clone of the compare [$compare getName]"
+    }
+  }
+  foreach iterm [loads_of [[$error_gate findITerm Y] getNet]] {
+    if {[$iterm getInst] ne [find_inst "g_link\[$link\].u_rx.ev_crc_error\$_SDFF_PP0_"]} {
+      error "link $link: the error term also reaches [[$iterm getInst] getName]"
+    }
+  }
   set accept_loads {}
   set reject_loads {}
   foreach load [tree_loads $check] {
@@ -599,10 +619,11 @@ dict for {link edit} $receivers {
   puts $report "link $link: $cells; [llength $accept_loads] loads to accept, [llength $reject_loads] to its complement"
 }
 
-# The inverted bit to the receivers, from a buffer beside the flop. A net of the tree
-# serves at most ten pins within 80 um (half-perimeter), so that a BUFx2 drives it well
-# within the slew limit. Larger sets are cut in two across their longer side, and each half
-# that does not fit gets a buffer of its own at its centroid.
+# The inverted bit to the receivers, from a buffer beside the flop. The loads that a net of
+# the tree serves directly lie with its driver within 80 um (half-perimeter) and are at most
+# ten, so that a BUFx2 drives them well within the slew limit. Larger sets are cut in two
+# across their longer side, and a half that does not fit beside the loads already taken
+# gets a buffer of its own at its centroid, reached by a net of its own.
 set span_limit [expr {80 * $dbu}]
 set pin_limit 10
 proc span {points} {
@@ -634,9 +655,10 @@ proc build_tree {net at sinks} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -integer -index [list 1 $axis] $sinks]
   set middle [expr {[llength $sorted] / 2}]
+  set direct {}
   foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
-    if {[fits $at $half] || [llength $half] == 1 && [llength $sinks] == 2} {
-      build_tree $net $at $half
+    if {[fits $at [concat $direct $half]]} {
+      lappend direct {*}$half
       continue
     }
     set points [lmap sink $half {lindex $sink 1}]
@@ -650,6 +672,10 @@ proc build_tree {net at sinks} {
     incr branch
     build_tree $branch_net [center $buffer] $half
   }
+  foreach sink $direct {
+    set iterm [lindex $sink 0]
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $net
+  }
 }
 
 set branch 0
@@ -660,6 +686,20 @@ connect $root A $pass_n
 connect $root Y $root_net
 build_tree $root_net [center $root] $sinks
 puts $report "bit: [$root getName] beside the flop, $branch buffered branches"
+
+# Afterwards the raw check reaches only the error event and the new gates.
+dict for {link edit} $receivers {
+  if {$link eq $leave_out} {
+    continue
+  }
+  lassign $edit check check_n error_gate
+  foreach load [tree_loads $check] {
+    set inst [[lindex $load 0] getInst]
+    if {$inst ne $error_gate && ![string match spare_* [$inst getName]]} {
+      error "link $link: [$inst getName] still reads the raw check"
+    }
+  }
+}
 
 # The revision code's bit 0 moves to its tie-high.
 if {$revision} {

@@ -16,13 +16,22 @@ foreach corner {slow fast} {
 # Worst setup slack through each receiver's check result before the change, from the
 # stage's own record.
 set before [dict create]
+set ends_before [dict create]
 set stream [open $::env(CRC_REV1_BEFORE)]
 while {[gets $stream line] >= 0} {
   if {[regexp {^link (\d+): check result (\S+) .*worst setup (-?[0-9.]+) ns} $line -> link net slack]} {
     dict set before $link [list $net $slack]
+  } elseif {[regexp {^link (\d+) endpoints before: (.*)$} $line -> link pairs]} {
+    foreach pair $pairs {
+      lassign [split $pair =] register slack
+      dict set ends_before $link $register $slack
+    }
   }
 }
 close $stream
+if {[dict size $ends_before] != 10} {
+  error "$::env(CRC_REV1_BEFORE) holds the endpoints of [dict size $ends_before] links, not 10"
+}
 
 proc worst {net_name kind scene} {
   set nets [get_nets -quiet $net_name]
@@ -44,6 +53,25 @@ for {set link 0} {$link < 10} {incr link} {
   puts $report [format "%-34s %14s %14.3f %12.3f" "link $link accept term" $old \
     [worst $net max slow] [worst $net min fast]]
 }
+puts $report ""
+puts $report "worst setup slack at SS to each check-stage register, ns (before / after)"
+set registers {enq_valid ev_enqueue ev_cause[0] ev_error release_valid ev_crc_error}
+puts $report [format "%-6s %s" link [join [lmap register $registers {format %-17s $register}]]]
+for {set link 0} {$link < 10} {incr link} {
+  set cells {}
+  foreach register $registers {
+    set name "g_link\\\[$link\\\].u_rx.[string map {[ \\[ ] \\]} $register]\$_SDFF_PP0_/D"
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "no pin $name in the timer"
+    }
+    set slack [expr {[get_property [lindex [find_timing_paths -to $pin -path_delay max -scene slow] 0] slack] / 1000.0}]
+    lappend cells [format "%6.3f / %6.3f   " [dict get $ends_before $link $register] $slack]
+  }
+  puts $report [format "%-6s %s" $link [join $cells ""]]
+}
+puts $report ""
+
 set block [ord::get_db_block]
 foreach net [lsort -dictionary [lmap net [$block getNets] {$net getName}]] {
   if {[regexp {^crc_pass(_n|_n_branch_\d+|_next|_read_value_n)$} $net]} {
