@@ -21,7 +21,7 @@ CRC_REV1_INPUTS = eco/rev1/layout.tcl flow/load_corners.tcl flow/settings.tcl fl
   $(CRC_REV1_START)/eco.odb $(CRC_REV1_START)/eco.spef $(CRC_REV1_START)/scan_chains.txt $(CRC_REV1_LIST)
 
 .PHONY: crc-rev1 crc-rev1-layout check-spares-rev1 targets-rev1 pins-rev1 handoff-rev1 readback-rev1 \
-  compare-rev1-views scan-shift-rev1 four-state-rev1 paths-rev1 equiv-rev1 masks-rev1 signoff-rev1
+  compare-rev1-views scan-shift-rev1 four-state-rev1 paths-rev1 equiv-rev1 masks-rev1 picture-rev1 signoff-rev1
 .PRECIOUS: $(CRC_REV1_FLOW_DIR)/rev1.odb
 
 # The start database is not a prerequisite, so that this stage never rebuilds release 1.3.
@@ -118,6 +118,17 @@ equiv-rev1: $(CRC_REV1_FLOW_DIR)/rev1.v crc-rev1-synth
 masks-rev1: $(CRC_REV1_FLOW_DIR)/rev1.gds
 	$(PYTHON_EXE) flow/compare_masks.py --before $(CRC_REV1_START)/eco.gds --after $(CRC_REV1_FLOW_DIR)/rev1.gds \
 	  --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt --base-below M1 --jobs $(THREADS) --out $(CRC_REV1_FLOW_DIR)/rev1_masks.txt
+
+# PICTURE
+CRC_REV1_PICTURE = doc/images/yapok_fe_crc_rev1_eco.png
+
+picture-rev1: $(CRC_REV1_FLOW_DIR)/rev1.def
+	@FLOW_PICTURE_DEF=$(CRC_REV1_FLOW_DIR)/rev1.def FLOW_PICTURE=$(CRC_REV1_FLOW_DIR)/rev1.png \
+	  FLOW_PICTURE_NETS=$(CRC_REV1_FLOW_DIR)/rev1_nets.txt FLOW_PICTURE_CELLS=$(CRC_REV1_USED) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui eco/rev1/picture.tcl > $(CRC_REV1_FLOW_DIR)/picture_rev1.log 2>&1 \
+	  || { tail -n 20 $(CRC_REV1_FLOW_DIR)/picture_rev1.log; exit 1; }
+	convert $(CRC_REV1_FLOW_DIR)/rev1.png -resize 480x600 -colors 256 $(CRC_REV1_PICTURE)
+	@test -s $(CRC_REV1_PICTURE)
 
 # SIGN-OFF
 signoff-rev1: synth-crc
