@@ -708,12 +708,16 @@ if {$revision} {
     dict set kept [$inst getName] $inst
     $inst setDoNotTouch 0
   }
+  # The two cells swap nets, so the tie-low keeps an output net of its own, as the tie-high
+  # had. A cell with no net at all would leave the written netlist with an empty instance.
   [$revision_low findITerm L] disconnect
-  if {$open_net ne "NULL"} {
+  if {$open_net eq "NULL"} {
+    set open_net [new_net ${name}_revision_open]
+  } else {
     [$revision_high findITerm H] disconnect
-    odb::dbNet_destroy $open_net
   }
   connect $revision_high H $revision_net
+  connect $revision_low L $open_net
   puts $report "revision bit 0: [$revision_net getName] moved from [$revision_low getName]/L to [$revision_high getName]/H"
 } else {
   puts $report "revision bit 0: left on [$revision_low getName]/L"
