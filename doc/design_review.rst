@@ -288,11 +288,11 @@ exceptions and lint.
        ``crc_bad | pass``, dropping every cell with the bit at 1.
      - medium
      - The stage stops unless the error event reads the result through an odd number of
-       inverters and the enqueue decision through an even number. ``make equiv-rev1`` proves
-       the edited netlist equal to the patched RTL before sign-off, and sign-off proves it
-       against the copy's netlist.
-     - Covered: ``equiv-rev1`` and sign-off's ``equiv`` pass on the change; the fault with
-       link 4's edit left out fails sign-off's equivalence.
+       inverters and the enqueue decision through an even number. Sign-off proves the edited
+       netlist against the copy's netlist (``equiv``) and RTL (``rtl``). The own step ``make
+       equiv-rev1`` ends undecided on it (exit 2) and is listed as a miss.
+     - Covered: sign-off's ``equiv`` and ``rtl`` pass on the change (release 1.4 record); the
+       fault with link 4's edit left out fails sign-off's equivalence.
    * - R24
      - Nothing checked that the release decision left the raw check. With the error term
        shared into the release logic, or the compare cloned by repair, the release would keep

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``yapok_fe_crc_rev1``, metal revision 1 of release 1.3. A register bit,
+``CRC_PASS`` (``LINK_ENABLE`` bit 16, reset 0), lets software take cells whose CRC fails as
+good, so that the final revision also carries cells from line cards that do not yet append
+the cell trailer, while ``IN_CRC_ERRORS`` still counts them. ``ID`` reads 0x59461A03
+(revision code 1). The change is made in metal alone on release 1.3's routed database with
+its spare cells: no cell is added, moved, removed or resized, and the base-layer masks,
+abstract and pin order are release 1.3's. Releases 1.0 to 1.3 are unchanged, and ``make``
+still rebuilds routes 11 and 12, the preset ECO, the 1 GHz grade and release 1.3 with their
+released DEFs (by hash). ``doc/integration.rst`` has the chip team's notes on the change.
+
+.. image:: images/yapok_fe_crc_rev1_eco.png
+   :width: 320px
+   :alt: yapok_fe_crc_rev1: the nets that the change routed again, in green, over release 1.3's placed cells and SRAM columns
+
+The nets that release 1.4 routed again, drawn by ``make picture-rev1`` from its ``rev1.def``
+over the placed cells, with every other wire hidden.
+
+===========================  ======================================================================
+item                         ``yapok_fe_crc_rev1`` release 1.4
+===========================  ======================================================================
+targets                      every limit of the final revision (the locked
+                             ``signoff/yapok_fe_crc.limits.toml``), metal only on release 1.3's
+                             base layers, at most 180 nets routed again (twice the
+                             specification's estimate), workload power at most 83.9 mW
+RTL, model and bench         release 1.3's with ``eco/rev1/1-rtl.patch``, ``2-model.patch`` and
+                             ``3-bench.patch``, in the patched copy under ``build/crc_rev1``
+netlist                      the copy's own synthesis (``make crc-rev1-synth``), which the
+                             edited netlist is proved against
+layout                       ``eco/rev1/layout.tcl`` on release 1.3's ``eco.odb``: edit points by
+                             query, spares from release 1.3's hand-off listing, 41 spares and
+                             88 nets, new wires on M2 to M4 (``make crc-rev1``)
+sign-off                     ``signoff/yapok_fe_crc_rev1.toml``, with ``[frozen]`` holding base
+                             layers, clock tree, pins, pin order and outline to release 1.3,
+                             the ECO goals and four faults
+hand-off views               ``make handoff-rev1`` (with the spare listing, used and free),
+                             ``make readback-rev1``; LEF and pin order compared with route 12's
+===========================  ======================================================================
+
+Changes since release 1.3:
+
+* ``CRC_PASS`` and revision code 1, as RTL, model and bench patches, and the ECO stage with
+  its own checks on the routed netlist, the slack table before and after
+  (``make paths-rev1``), the mask compare (``make masks-rev1``) and the picture.
+* The spare check takes the names of the used spares, and the hand-off listing marks each
+  spare used or free. The fault that uses a spare output takes a free group.
+* The flow's clock report extracts the routed wires of the ``rev1`` stage too.
+* Release 1.3's records: the wire length by net class (``flow/wire_by_class.py``), the
+  repeat of run C and where runs C and D part.
+* The design review has rows R21 to R30 for the change, from a one-reviewer review.
+
 Release 1.3
 -----------
 

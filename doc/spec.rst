@@ -1054,8 +1054,9 @@ and mutants from the first landing whose testbench passes. A surviving mutant is
 with a better test.
 
 Release 1.4. The cases of ``CRC_PASS`` join the runs named below, so that the sign-off
-keeps at most twelve runs. They run on ``yapok_fe_crc_rev1``, and the base revision's
-register map run checks that bit 16 of ``LINK_ENABLE`` reads 0 and ignores writes.
+keeps at most twelve runs. They run on ``yapok_fe_crc_rev1``. In the base revision the same
+cases expect bit 16 of ``LINK_ENABLE`` to read 0, but the patched copy is built and run for
+the final revision only.
 
 .. list-table::
    :header-rows: 1
@@ -1066,14 +1067,13 @@ register map run checks that bit 16 of ``LINK_ENABLE`` reads 0 and ignores write
    * - register map
      - ``CRC_PASS`` reads 0 after reset and reads back each value written, with bits 9:0
        written beside it, and a write of the link enables with bit 16 at 0 clears it. ``ID``
-       reads 0x59461A03
-   * - protocol errors
-     - on every link, cells with a bad CRC dropped with the bit at 0 and delivered beat by
-       beat at 1, with ``IN_CRC_ERRORS`` counting them in both and ``IN_CELLS`` at 1, and a
-       cell with a bad destination and a bad CRC at 1 counted in both and dropped with its
-       credit returned. Writes of the bit timed so that a bad cell's last beat is judged in
-       the commit cycle, one cycle before it and one after it. A cell judged in the commit
-       cycle or earlier takes the old value, and one judged later the new value
+       reads 0x59461A03. On every link, cells with a bad CRC dropped with the bit at 0 and
+       delivered beat by beat at 1, with ``IN_CRC_ERRORS`` counting them in both and
+       ``IN_CELLS`` at 1, and a cell with a bad destination and a bad CRC at 1 counted in
+       both and dropped with its credit returned. Writes of the bit timed against the link
+       enables of the same access, so that a bad cell is judged in the commit cycle, one
+       cycle before it and one after it: judged in the commit cycle or earlier, the old
+       value; later, the new value
    * - core reset
      - a core reset alone in mid-traffic with the bit at 1 and bad cells arriving. The bit
        reads 0 afterwards and bad cells are dropped until software sets it again. An access
@@ -1084,8 +1084,9 @@ register map run checks that bit 16 of ``LINK_ENABLE`` reads 0 and ignores write
    * - workload
      - slot use still 93% or more
 
-The routed netlist of the metal change is proved equal to the release's RTL. The four-state
-simulation requires ``CRC_PASS`` and every bit of ``ID`` to be known after the core reset.
+Sign-off proves the routed netlist of the metal change equal to the copy's netlist and to
+the release's RTL. The four-state simulation, on the RTL, the copy's netlist and the edited
+netlist, requires ``CRC_PASS`` and every bit of ``ID`` to be known after the core reset.
 
 Equivalence. The last netlist of the CI flow, and the routed netlist of each revision, are
 proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out.

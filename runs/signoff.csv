@@ -63,6 +63,22 @@ yapok_fe_crc_preset,setup_slack_ns,0.084799
 yapok_fe_crc_preset,synth_cells,63335
 yapok_fe_crc_preset,timed_endpoints,67437
 yapok_fe_crc_preset,wire_length_um,820731
+yapok_fe_crc_rev1,bench_latency_cycles,20
+yapok_fe_crc_rev1,bench_slot_use_pct,93.72
+yapok_fe_crc_rev1,cell_area_um2,11371.3
+yapok_fe_crc_rev1,core_area_um2,39585.6
+yapok_fe_crc_rev1,die_area_um2,41334.5
+yapok_fe_crc_rev1,excepted_endpoints,324
+yapok_fe_crc_rev1,exceptions,9
+yapok_fe_crc_rev1,hold_slack_ns,0.012418
+yapok_fe_crc_rev1,max_delays_ns,1.111
+yapok_fe_crc_rev1,outline_aspect,1.25037
+yapok_fe_crc_rev1,period_ns,1.111
+yapok_fe_crc_rev1,power_mw,83.8807
+yapok_fe_crc_rev1,setup_slack_ns,0.046787
+yapok_fe_crc_rev1,synth_cells,63534
+yapok_fe_crc_rev1,timed_endpoints,67439
+yapok_fe_crc_rev1,wire_length_um,872811
 yapok_fe_crc_spares,bench_latency_cycles,20
 yapok_fe_crc_spares,bench_slot_use_pct,93.72
 yapok_fe_crc_spares,cell_area_um2,11371.3

@@ -104,8 +104,11 @@ scan-shift-rev1:
 	$(MAKE) -f tools/sim.mk scan-shift SCAN_DESIGN=yapok_fe_crc_rev1 SCAN_NETLIST=$(CRC_REV1_FLOW_DIR)/rev1.v \
 	  SCAN_RECORD=$(CRC_REV1_FLOW_DIR)/scan_chains.txt
 
-four-state-rev1: crc-rev1-synth
+# The RTL and the copy's netlist, then the edited netlist, which must know the bit after reset.
+four-state-rev1: crc-rev1-synth $(CRC_REV1_FLOW_DIR)/rev1.v
 	$(MAKE) -C $(CRC_REV1_DIR) -f tools/sim.mk four-state four-state-netlist REVISION=crc
+	$(MAKE) -C $(CRC_REV1_DIR) -f tools/sim.mk four-state-netlist REVISION=crc \
+	  FOUR_SYNTH=$(abspath $(CRC_REV1_FLOW_DIR)/rev1.v) FOUR_DIR=build/verif/fourstate/eco
 
 # The edited netlist against the patched copy's RTL, in functional mode. On release 1.4 the
 # proof ends undecided (exit 2), so it stays out of signoff-rev1, whose sign-off run proves
