@@ -737,13 +737,22 @@ keep their other cells on their tie-lows. Of the 65 spare flops, 64 stay
 free. Bits 1 to 6 of the revision code (``ID`` bits 7:2) stay on their tie-lows, so a later
 change made on release 1.4's routed database can still move one of them.
 
-Figures, to be filled from the release 1.4 record once its sign-off run has been made:
+Figures that moved against release 1.3, from release 1.4's record run (run record "Release
+1.4", section "Against release 1.3"):
 
-* setup and hold slack, func, at SS, TT and FF
-* ``clk_core`` mean arrival and skew
-* power of the workload at TT, and IR drop on VDD and VSS
-* spare cells used and nets routed again
-* masks changed against release 1.3
+====================================  ===================  ===================
+figure                                release 1.3          release 1.4
+====================================  ===================  ===================
+setup slack, func, SS                 +0.063 ns            +0.047 ns
+workload power at TT                  83.872 mW            83.881 mW
+spare cells used                      0 of 780             41 of 780
+wire length                           871,861 um           872,810 um
+masks changed                         n/a                  12 (M2 to M7, V1
+                                                           to V6)
+====================================  ===================  ===================
+
+Hold, clock arrival, clock-pin slew, IR drop, utilization, the abstract and the pin order
+are as in release 1.3.
 
 Open points
 -----------

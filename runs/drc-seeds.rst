@@ -205,9 +205,63 @@ the eleven draws. Seeds 14 and up were not run: the draw favours windows with lo
 the windows left lie mostly over the SRAMs, so a draw of about an hour, after a rebuild of
 the layout, would add few.
 
+Release 1.4
+-----------
+
+Release 1.4's layout (``rev1.def`` ``36a43e16``, ``rev1.gds``) was checked on four draws,
+seeds 2 to 5, two at a time with two workers each beside its record run::
+
+   signoff run signoff/yapok_fe_crc_rev1.toml --only drc --seed N -j 2 --out /var/cache/yapok-fe/signoff/drc-rev1-seedN
+
+Seeds 2 and 3 read the GDS of the stage's run before its last fix, which moved only an
+unrouted net of the revision pair. ``flow/compare_masks.py`` finds every layer of that GDS
+equal to the released one (``changed layers: 0``).
+
+=========  =========  =======  ======  ==============  ===========  ===========
+seed       DRC check  windows  judged  stock markers   stock rules  check time
+=========  =========  =======  ======  ==============  ===========  ===========
+default    pass       88       0       40,058          14           3,031 s
+2          pass       88       0       40,670          14           5,127 s
+3          pass       88       0       39,554          14           4,973 s
+4          pass       88       0       39,821          14           4,632 s
+5          pass       88       0       40,860          14           4,691 s
+=========  =========  =======  ======  ==============  ===========  ===========
+
+The default row is release 1.4's record run. No marker lies outside the rules that stock
+blocks break, and each draw's markers fall in 14 such rules, as release 1.3's did. ``flow/drc_windows.py``
+finds that the five draws judged 240 of the 437 windows, and 197 were never judged, most of
+them over the SRAM columns as for release 1.3:
+
+::
+
+   22 #...#........##.###
+   21 #...##.......######
+   20 ##..###..#...######
+   19 #.#.#....#...####.#
+   18 ....#........#.###.
+   17 ##.###############.
+   16 #....###########.#.
+   15 ....#####.#.######.
+   14 #...###############
+   13 #....#......####.##
+   12 #...##......#######
+   11 #..###.......######
+   10 ##..##.......######
+    9 #...#.......#####..
+    8 #...#.##.#########.
+    7 ....##.########.##.
+    6 #...###.###########
+    5 ##.##.#############
+    4 #...#.........#####
+    3 #...##.....#.##.###
+    2 ##...#.......######
+    1 #...##.......#.####
+    0 ......#......#.###.
+
+
 Not checked
 -----------
 
 * Route 12 as released, on any seed but the default.
 * The 205 windows of route 11 and the 204 of the preset ECO that no draw reached, the 199 of
-  the grade and the 147 of release 1.3.
+  the grade, the 147 of release 1.3 and the 197 of release 1.4.

@@ -241,6 +241,45 @@ release 1.3                   ebfe6739  released (release 1.3)
 release 1.4                   36a43e16  the record run's
 ============================  ========  ==========================
 
+Against release 1.3
+-------------------
+
+Sign-off figures of release 1.3's record run and release 1.4's (worst of the register and
+output paths at each corner):
+
+====================================  ==========================  ==========================
+figure                                release 1.3                 release 1.4
+====================================  ==========================  ==========================
+setup slack, func, SS / TT / FF       +0.063 / +0.263 / +0.332    +0.047 / +0.264 / +0.332 ns
+hold slack, func, SS / TT / FF        +0.036 / +0.023 / +0.012    +0.036 / +0.023 / +0.012 ns
+``clk_core`` mean arrival, SS / FF    275.6 / 174.8 ps            275.6 / 174.9 ps
+clock-pin slew at TT (at most 60)     39.9 ps                     39.9 ps
+workload power at TT (at most 83.9)   83.872 mW                   83.881 mW
+IR drop VDD / VSS                     1.08% / 1.11%               1.08% / 1.11%
+standard cells, utilization           78,579, 47.33%              78,579, 47.33%
+spare cells used                      0 of 780                    41 of 780, in 13 groups
+wire length                           871,861 um                  872,810 um
+nets routed again                     n/a                         85 (at most 180)
+masks changed                         n/a                         12 (M2 to M7, V1 to V6)
+``ID``                                0x59461A01                  0x59461A03
+DRC windows judged                    290 of 437 (eleven draws)   240 of 437 (five draws)
+====================================  ==========================  ==========================
+
+What failed or was not checked
+------------------------------
+
+* The own equivalence step (``make equiv-rev1``) ended undecided twice; sign-off's proofs
+  stand in (section "Own checks").
+* Scan cannot set or observe the spare flop, and no functional test pattern for the chip's
+  tester exists (integration note, "Release 1.4: metal revision 1").
+* 197 of the 437 DRC windows were judged by no draw, most over the SRAM columns.
+* Masks M5 to M7 and V4 to V6 change by removed wires alone; keeping them would need the
+  router to keep part of a net's old wire, which it cannot.
+* The patched copy runs the final revision only, so the base revision's code of 0 from the
+  patched RTL (review R22) is checked by reading.
+* Timing of the new paths rests, as every figure, on the SRAM's typical-only view where a
+  path touches an SRAM; none of the edited paths does.
+
 Own checks
 ----------
 
