@@ -34,13 +34,24 @@ netlist                      the copy's own synthesis (``make crc-rev1-synth``),
                              edited netlist is proved against
 layout                       ``eco/rev1/layout.tcl`` on release 1.3's ``eco.odb``: edit points by
                              query, spares from release 1.3's hand-off listing, 41 spares and
-                             88 nets, new wires on M2 to M4 (``make crc-rev1``)
+                             85 nets routed again, new wires on M2 to M4 (``make crc-rev1``)
 sign-off                     ``signoff/yapok_fe_crc_rev1.toml``, with ``[frozen]`` holding base
                              layers, clock tree, pins, pin order and outline to release 1.3,
                              the ECO goals and four faults
 hand-off views               ``make handoff-rev1`` (with the spare listing, used and free),
                              ``make readback-rev1``; LEF and pin order compared with route 12's
 ===========================  ======================================================================
+
+Release 1.4's record run, started at commit 763ec88, ended SIGNOFF PASS (30 checks, faults 4
+of 4, goals 12 of 12: power 83.881 of 83.9 mW, no cell added, moved, removed or resized, 85
+nets routed again of at most 180). A fresh clone of commit ad3e7d5 with an empty build folder
+rebuilt routes 11 and 12, the preset ECO, the grade and release 1.3 with their released DEFs
+and, moved to 763ec88, release 1.4 with the DEF of its record run (``runs/release-1.4.rst``).
+On that build, moved to commit 25ba3f6 (records and documents only, nothing rebuilt),
+``signoff run signoff/yapok_fe_crc_rev1.toml --release`` ended SIGNOFF PASS (31 checks, faults 4 of 4, record 18 of 18, setup +0.047 ns, hold +0.012 ns, power 83.881 mW). The released
+configurations were not signed off again, since none of their sign-off inputs moved. Release
+1.3's spare check and the script of its spare fault did change, so its faults alone were run
+again: 4 of 4 caught. ``signoff/pending`` is empty.
 
 Changes since release 1.3:
 

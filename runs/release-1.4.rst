@@ -66,7 +66,10 @@ Nets routed again
 
 The stage took up the wires of 88 nets, against the specification's estimate of about 90 and
 its goal of at most 180: the nets whose pins changed, the new nets, each used group's
-tie-low and the revision pair's two nets. Global route rerouted them on M2 to M4 and detailed route ended with no marker in
+tie-low and the revision pair's two nets. Sign-off's figure ``nets_rerouted`` reads 85,
+since three of those nets carry no wire: the revision pair's open net, and the outputs of
+two of repair's inverters (``g_link[2].u_rx._1028_``, ``net11942``) whose loads all moved to
+the accept terms, which stay in place with their inputs connected. Global route rerouted them on M2 to M4 and detailed route ended with no marker in
 6 s. Nothing was placed: fillers and taps stay, and sign-off's ``[frozen]`` check reads the
 same cells in the same places.
 
@@ -241,6 +244,30 @@ release 1.3                   ebfe6739  released (release 1.3)
 release 1.4                   36a43e16  the record run's
 ============================  ========  ==========================
 
+Release run
+-----------
+
+The clean clone was moved to commit 25ba3f6, which adds the record run's row and documents
+and no input of synthesis, layout or sign-off, and ``signoff run
+signoff/yapok_fe_crc_rev1.toml --release`` ran on that build alone, in 97 minutes::
+
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        4 of 4 items passed, 2007 s
+   PASS  ir           2 of 2 items passed, 2210 s
+   PASS  sdc          21 of 21 items passed, 3251 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       4 of 4 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS yapok_fe_crc_rev1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures equal the record run's: setup +0.046787 ns, hold +0.012418 ns, power 83.881 mW,
+wire 872,810 um. On the same build the own checks passed (section "Own checks"), ``make
+handoff-rev1`` wrote 18 views with the spare listing (41 used, 739 free) and ``make
+readback-rev1`` passed.
+
 Against release 1.3
 -------------------
 
@@ -275,6 +302,9 @@ What failed or was not checked
 * 197 of the 437 DRC windows were judged by no draw, most over the SRAM columns.
 * Masks M5 to M7 and V4 to V6 change by removed wires alone; keeping them would need the
   router to keep part of a net's old wire, which it cannot.
+* Two of repair's inverters (in the trees of links 2 and 7) now drive nothing, since every load
+  they had moved to an accept term; a metal-only change cannot remove them, and they still
+  switch with their input.
 * The patched copy runs the final revision only, so the base revision's code of 0 from the
   patched RTL (review R22) is checked by reading.
 * Timing of the new paths rests, as every figure, on the SRAM's typical-only view where a

@@ -109,6 +109,16 @@ release run 3, spares       spares        sign-off      +0.063    0        +0.01
 DRC seeds 2 to 11, spares   spares        sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
 DRC seeds 12, 13, spares    spares        sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
 run C at 012fc33, no lock   spares        eco           +0.049    0        +0.012         n/a         0      11,470 (47.74%)        Hold-buffer recovery
+rev1 trial 1, NAND and INV  rev1          rev1          +0.034    0        +0.013         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
+rev1 trial 2, NOR on AND5   rev1          rev1          -0.067    -0.260   +0.013         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
+rev1 trial 3, M2 to M7      rev1          rev1          +0.031    0        +0.013         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
+rev1 trial 3, M2 to M4      rev1          rev1          +0.026    0        +0.013         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
+rev1 trial 3, timing        rev1          sign-off      +0.043    0        pass           n/a         n/a    11,371 (47.33%)        ``release-1.4.rst``
+rev1 kept, review fixes     rev1          rev1          +0.031    0        +0.013         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
+record run 1, rev1          rev1          sign-off      stopped   n/a      n/a            n/a         0      11,371 (47.33%)        ``release-1.4.rst``
+record run 2, rev1          rev1          sign-off      +0.047    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
+release run, rev1           rev1          sign-off      +0.047    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
+DRC seeds 2 to 5, rev1      rev1          sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -154,3 +164,11 @@ check and the floorplan band; neither went to sign-off. Release run 1 of release
 killed by the machine's memory limit after 21 passed checks, DRC among them, and release
 run 2 was stopped by the end of the session after 18. Release run 3, on the same build with
 the clone at commit 750410a, ended SIGNOFF PASS (31 checks).
+
+In the release 1.4 rows, ``rev1`` is the configuration ``yapok_fe_crc_rev1`` and its stage,
+the metal-only ECO on release 1.3's routed database. Trials 1 to 3 built the receiver edit
+in three ways, and the kept run adds the review's fixes; their figures are the flow's routed
+report of the stage. The timing row is sign-off's timing checks alone on trial 3. Record run
+1 failed the goal ``cells_removed`` and was stopped in its faults; record run 2, at commit
+763ec88, ended SIGNOFF PASS (30 checks), and the release run, on the clean build at commit
+25ba3f6, ended SIGNOFF PASS (31 checks).
