@@ -119,6 +119,8 @@ record run 1, rev1          rev1          sign-off      stopped   n/a      n/a  
 record run 2, rev1          rev1          sign-off      +0.047    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
 release run, rev1           rev1          sign-off      +0.047    0        +0.012         n/a         0      11,371 (47.33%)        ``release-1.4.rst``
 DRC seeds 2 to 5, rev1      rev1          sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
+own equivalence, rev1       rev1          equivalence   no proof  n/a      n/a            n/a         n/a    n/a                    ``release-1.4.rst``
+faults only, spares, 1.4    spares        sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``release-1.4.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
