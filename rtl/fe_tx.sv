@@ -16,8 +16,8 @@ module fe_tx
 );
 
   // PORT REGISTERS
-  // The crossbar gives zero data while no cell crosses, so the data
-  // register needs no reset of its own.
+  // The crossbar gives zero data while no cell crosses and while the core is in reset,
+  // so the data register needs no reset of its own.
   always_ff @(posedge clk) begin
     om_data <= data;
   end

@@ -97,6 +97,13 @@ module fe_xbar
     assign valid[o] = select_valid;
     assign sop[o] = first;
 
+    // LEG ENABLES
+    // The selects clear at the same edge as om_valid, so in the first cycle of a core reset
+    // they would still pass a beat to the port register. The reset masks them for that cycle.
+    logic [SLICES-1:0][LINKS-1:0] leg_enable;
+
+    assign leg_enable = select & {(SLICES * LINKS){~rst}};
+
     // AND-OR
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       logic [SLICE_BITS-1:0] slice;
@@ -104,7 +111,7 @@ module fe_xbar
       always_comb begin
         slice = '0;
         for (int i = 0; i < LINKS; i++) begin
-          slice |= beat[i][s*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{select[s][i]}};
+          slice |= beat[i][s*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{leg_enable[s][i]}};
         end
       end
 
