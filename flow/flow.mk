@@ -181,9 +181,10 @@ eco-crc:
 # Sign-off compares the revisions' outline, pins and pin order. This compares the
 # rest of what both must share: SRAM places and orientations, and the power grid.
 COMPARE_LAYOUT ?= final
+COMPARE_FINAL  ?= yapok_fe_crc_pass
 compare-revisions:
 	python3 flow/compare_revisions.py --macro 'fakeram7_*' \
-	  $(or $(BUILD),build)/flow/yapok_fe/$(COMPARE_LAYOUT).def $(or $(BUILD),build)/flow/yapok_fe_crc/$(COMPARE_LAYOUT).def
+	  $(or $(BUILD),build)/flow/yapok_fe/$(COMPARE_LAYOUT).def $(or $(BUILD),build)/flow/$(COMPARE_FINAL)/$(COMPARE_LAYOUT).def
 
 # TARGETS AND HAND-OFF
 # These read the database of the ECO stage, and rebuild it first when it is out of date.

@@ -1,5 +1,5 @@
 include = "signoff/yapok_fe.limits.toml"
-design = "design.json"
+design = "eco/om_reset/design.json"
 patience = 3
 
 # The routed layout (final) or the same after the ECO stage (signoff run ... -D layout=eco).
@@ -136,6 +136,11 @@ fails = "bench:run/test=registers,seed=1"
 patch = "tests/cases/faults/buffer_offered_when_none_free.patch"
 fails = "bench:run/test=protocol,seed=1"
 
+# Release 1.4's crossbar, whose selects pass one more beat in the first cycle of a core reset.
+[[fault]]
+patch = "tests/cases/faults/select_not_masked_by_reset.patch"
+fails = "bench:run/test=core_reset,seed=1"
+
 # Own checks, each on a damaged copy of its input. The layout files are taken as built
 # (make -o), since the copy holds none of the stages behind them.
 [[fault]]
@@ -163,7 +168,7 @@ name = "grid_wire_dropped"
 build = "make -f tests/cases/faults/damage.mk grid-wire-dropped"
 command = "make compare-revisions COMPARE_LAYOUT=eco"
 says = "FAIL power_grid"
-needs = ["build/flow/yapok_fe/eco.def", "build/flow/yapok_fe_crc/eco.def"]
+needs = ["build/flow/yapok_fe/eco.def", "build/flow/yapok_fe_crc_pass/eco.def"]
 
 [[fault]]
 name = "sram_off_grid"
