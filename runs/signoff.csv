@@ -1,20 +1,20 @@
 name,figure,value
 yapok_fe,bench_latency_cycles,20
 yapok_fe,bench_slot_use_pct,93.72
-yapok_fe,cell_area_um2,10701
+yapok_fe,cell_area_um2,10633.5
 yapok_fe,core_area_um2,39585.6
 yapok_fe,die_area_um2,41334.5
 yapok_fe,excepted_endpoints,324
 yapok_fe,exceptions,9
-yapok_fe,hold_slack_ns,0.010364
+yapok_fe,hold_slack_ns,0.00987
 yapok_fe,max_delays_ns,1.111
 yapok_fe,outline_aspect,1.25037
 yapok_fe,period_ns,1.111
-yapok_fe,power_mw,81.8936
-yapok_fe,setup_slack_ns,0.126285
-yapok_fe,synth_cells,59614
-yapok_fe,timed_endpoints,65289
-yapok_fe,wire_length_um,764576
+yapok_fe,power_mw,81.571
+yapok_fe,setup_slack_ns,0.13835
+yapok_fe,synth_cells,58926
+yapok_fe,timed_endpoints,65769
+yapok_fe,wire_length_um,767544
 yapok_fe_crc,bench_latency_cycles,20
 yapok_fe_crc,bench_slot_use_pct,93.12
 yapok_fe_crc,cell_area_um2,11418.5

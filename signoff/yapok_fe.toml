@@ -177,9 +177,11 @@ command = "make check-floorplan -o build/flow/yapok_fe/placed.def"
 says = "FAIL srams: g_link[4].u_buf.u_sram.u_macro: off the placement grid"
 needs = ["build/flow/yapok_fe/placed.def"]
 
+# Release 1.5's base netlist holds 1,158 OA332 cells, too few alone to take placement under
+# the band, so the AO332 cells go too.
 [[fault]]
 name = "utilization_under_band"
-build = "make -f tests/cases/faults/damage.mk cells-removed STAGE=placed"
+build = "make -f tests/cases/faults/damage.mk cells-removed STAGE=placed CELLS='OA332x1_ASAP7_75t_R AO332x1_ASAP7_75t_R'"
 command = "make check-floorplan -o build/flow/yapok_fe/placed.def"
 says = "FAIL utilization:"
 needs = ["build/flow/yapok_fe/placed.def"]
