@@ -47,6 +47,22 @@ yapok_fe_crc_1ghz,setup_slack_ns,0.0713
 yapok_fe_crc_1ghz,synth_cells,63277
 yapok_fe_crc_1ghz,timed_endpoints,67437
 yapok_fe_crc_1ghz,wire_length_um,825651
+yapok_fe_crc_pass,bench_latency_cycles,20
+yapok_fe_crc_pass,bench_slot_use_pct,93.72
+yapok_fe_crc_pass,cell_area_um2,11392.1
+yapok_fe_crc_pass,core_area_um2,39585.6
+yapok_fe_crc_pass,die_area_um2,41334.5
+yapok_fe_crc_pass,excepted_endpoints,324
+yapok_fe_crc_pass,exceptions,9
+yapok_fe_crc_pass,hold_slack_ns,0.012681
+yapok_fe_crc_pass,max_delays_ns,1.111
+yapok_fe_crc_pass,outline_aspect,1.25037
+yapok_fe_crc_pass,period_ns,1.111
+yapok_fe_crc_pass,power_mw,84.1186
+yapok_fe_crc_pass,setup_slack_ns,0.095123
+yapok_fe_crc_pass,synth_cells,63302
+yapok_fe_crc_pass,timed_endpoints,67441
+yapok_fe_crc_pass,wire_length_um,877869
 yapok_fe_crc_preset,bench_latency_cycles,20
 yapok_fe_crc_preset,bench_slot_use_pct,93.72
 yapok_fe_crc_preset,cell_area_um2,11494.5
