@@ -131,31 +131,40 @@ Sign-off runs the bench's workload (sustained uniform full load at 900 MHz) on t
 netlist at the typical corner, with each SRAM at 3 mW as the specification assumes.
 The static IR check then feeds each supply net at the block's M9 pins.
 
-============  =================================  ===========  =================  =================
-revision      run                                power at TT  IR drop VDD        IR drop VSS
-============  =================================  ===========  =================  =================
-yapok_fe      release run 1, route 11            81.9 mW      0.82% (5.71 mV)    0.78% (5.49 mV)
-yapok_fe_crc  release run 1, route 12            83.8 mW      0.82% (5.75 mV)    0.87% (6.07 mV)
-============  =================================  ===========  =================  =================
-
-In both revisions the worst VDD drop is at the SRAM of link 0. The worst VSS drop is at the
-SRAM of link 8 in the base and at a cell of ``g_link[0].u_rx`` in the final revision.
+=======  =======================  =========================  ===========  ===============  ===============
+release  configuration            run                        power at TT  IR drop VDD      IR drop VSS
+=======  =======================  =========================  ===========  ===============  ===============
+1.0      ``yapok_fe``             release run 1, route 11    81.9 mW      0.82% (5.71 mV)  0.78% (5.49 mV)
+1.0      ``yapok_fe_crc``         release run 1, route 12    83.8 mW      0.82% (5.75 mV)  0.87% (6.07 mV)
+1.1      ``yapok_fe_crc_preset``  release run 2              83.9 mW      0.82%            0.87%
+1.2      ``yapok_fe_crc_1ghz``    grade record run 2         92.2 mW      0.94%            1.11%
+1.3      ``yapok_fe_crc_spares``  record run of release 1.3  83.9 mW      1.08%            1.11%
+1.4      ``yapok_fe_crc_rev1``    record run of release 1.4  83.9 mW      1.08%            1.11%
+1.5      ``yapok_fe``             record run of release 1.5  81.6 mW      0.88% (6.16 mV)  0.95% (6.66 mV)
+1.5      ``yapok_fe_crc_pass``    record run of release 1.5  84.1 mW      0.98% (6.85 mV)  0.90% (6.27 mV)
+=======  =======================  =========================  ===========  ===============  ===============
 
 The specification allows 3% of static drop on each rail and shares it between the levels
-of a hierarchy, because their drops add. What the block leaves to the levels above is:
+of a hierarchy, because their drops add. What each release leaves to the levels above is:
 
-============  =====  =====
-revision      VDD    VSS
-============  =====  =====
-yapok_fe      2.18%  2.22%
-yapok_fe_crc  2.18%  2.13%
-============  =====  =====
+=======  =======================  =====  =====
+release  configuration            VDD    VSS
+=======  =======================  =====  =====
+1.0      ``yapok_fe``             2.18%  2.22%
+1.0      ``yapok_fe_crc``         2.18%  2.13%
+1.1      ``yapok_fe_crc_preset``  2.18%  2.13%
+1.2      ``yapok_fe_crc_1ghz``    2.06%  1.89%
+1.3      ``yapok_fe_crc_spares``  1.92%  1.89%
+1.4      ``yapok_fe_crc_rev1``    1.92%  1.89%
+1.5      ``yapok_fe``             2.12%  2.05%
+1.5      ``yapok_fe_crc_pass``    2.02%  2.10%
+=======  =======================  =====  =====
 
-The chip's grid should be planned against the smaller figure of each rail, since the site
-takes either revision. Both come from the final revision, 2.18% on VDD and 2.13% on VSS.
-The check ran at 0.7 V (5.75 mV is 0.82% of it), so that is 15.2 mV and 14.9 mV, and at
-83.8 mW the block draws about 120 mA. The mV of the budget and the current are conversions
-of the report's figures.
+The chip's grid should be planned against the smallest figure of each rail over the releases
+that its site takes. Over all of them that is 1.92% on VDD (releases 1.3 and 1.4) and 1.89%
+on VSS (releases 1.2 to 1.4). The check ran at 0.7 V (5.75 mV is 0.82% of it), so that is
+13.4 mV and 13.2 mV, and at 84.1 mW the block draws about 120 mA. The mV of the budget and
+the current are conversions of the report's figures.
 
 Note that the block's figure holds every M9 strap at the supply along its whole length.
 The drop along the M9 straps from the chip's bumps or top straps to the far end of each
@@ -310,9 +319,9 @@ Reset of one domain alone.
 
 * ``rst_core_n`` alone resets the whole core domain except the core side of the register
   handshake. Queues, free lists, counters, enables, credit limits, arbiter pointers and
-  in-flight counts return to their reset values. While it lasts, ``im_credit`` and
-  ``om_valid`` are low, arriving beats and ``om_credit`` pulses are ignored, and no access
-  is acknowledged. A request pending at its end is carried out once afterwards.
+  in-flight counts return to their reset values. While it lasts, ``im_credit``, ``om_valid``
+  and ``om_sop`` are low and ``om_data`` is zero, arriving beats and ``om_credit`` pulses are
+  ignored, and no access is acknowledged. A request pending at its end is carried out once afterwards.
 * ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port and the core side
   of the handshake. It abandons the access in progress and touches nothing else, so traffic
   goes on.
@@ -389,21 +398,24 @@ package parameter ``CRC_CHECK``. It has the same ports and register addresses. W
 differs:
 
 ===========================  ===========================  ==================================
-item                         ``yapok_fe``                 ``yapok_fe_crc``
+item                         ``yapok_fe``                 ``yapok_fe_crc_pass``
 ===========================  ===========================  ==================================
 byte 63 of a cell            data                         CRC-8 trailer, checked
-``ID`` bit 0                 0                            1
+``ID``                       0x59461A00                   0x59461A03
 ``IN_CRC_ERRORS`` (0x130+n)  reads 0, ignores writes      cells with a CRC mismatch on input
                                                           ``n``
-cells, routed                73,841 (route 11)            79,960 (route 12)
-utilization                  44.31%                       47.80%
-sign-off run                 release run 1 of route 11    release run 1 of route 12
-setup slack, SS              +0.126 ns                    +0.085 ns
-hold slack, FF               +0.010 ns                    +0.011 ns
-clock-pin slew, TT           54.2 ps                      54.9 ps (at most 60)
+``LINK_ENABLE`` bit 16       reads 0, ignores writes      ``CRC_PASS``
+cells, routed                73,070                       78,507, of them 780 spare and 14
+                                                          revision cells
+utilization                  44.26%                       47.42%
+sign-off run                 record run of release 1.5    record run of release 1.5
+setup slack, SS              +0.138 ns                    +0.095 ns
+hold slack, FF               +0.010 ns                    +0.013 ns
+clock-pin slew, TT           58.6 ps                      39.0 ps (at most 60)
 ===========================  ===========================  ==================================
 
-Cells and utilization are from the targets report of the ECO stage.
+The table gives release 1.5. Cells and utilization are from the targets report of the ECO
+stage.
 Latency is 17 to 20 cycles in both revisions, because both have the check stage.
 
 Cell trailer. In the final revision byte 63 of every cell carries a CRC-8 of bytes 0 to 62.
@@ -423,8 +435,9 @@ format (specification, Final RTL drop).
 
 One outline. Both revisions read ``flow/floorplan_frozen.tcl`` and the same pin and
 grid scripts. The final revision's sign-off compares its outline, pins and pin order with
-the base's routed DEF (the ``[frozen]`` table of ``signoff/yapok_fe_crc.toml``), and on
-route 12 against route 11 it found 0 changes in each (release run 1 of route 12).
+the base's routed DEF (the ``[frozen]`` table of its configuration). It found 0 changes in
+each on route 12 against route 11 (release run 1 of route 12), and on ``yapok_fe_crc_pass``
+against release 1.5's base (record run of release 1.5).
 ``make compare-revisions COMPARE_LAYOUT=eco`` (``flow/compare_revisions.py``) compares the
 rest, the SRAM places and orientations and the power grid. Among the project's checks of
 the release ``make signoff`` it found routes 11 and 12 equal:
@@ -753,6 +766,56 @@ masks changed                         n/a                  12 (M2 to M7, V1
 
 Hold, clock arrival, clock-pin slew, IR drop, utilization, the abstract and the pin order
 are as in release 1.3.
+
+Release 1.5: both revisions laid out anew
+-----------------------------------------
+
+Up to release 1.4 both revisions left one beat on ``om_data`` in the first cycle in which a
+core reset acted, with ``om_valid`` already low. Release 1.5 mends it in the shared RTL and
+lays out both delivered revisions anew: ``yapok_fe`` and ``yapok_fe_crc_pass``, the final
+revision with release 1.4's function (``CRC_PASS``, the CRC preset 0xFF, spare cells and the
+revision code). Nothing else changes at the ports or in the registers.
+
+What stays as in release 1.4:
+
+* The outline, pins and pin order, SRAM places and orientations, and power grid. Sign-off
+  compares the final revision's outline, pins and pin order with the base's routed DEF, and
+  ``make compare-revisions COMPARE_LAYOUT=eco`` compares the SRAMs and the 81,484 grid wires.
+  The base's floorplan equals that of tag ``v1.4`` (run record "Release 1.5").
+* ``ID``: 0x59461A00 in the base and 0x59461A03 in the final revision, as in release 1.4, so
+  software that looks for ``CRC_PASS`` by ``ID`` finds it.
+* The register sequence, the constraints and the hand-off view set. No timing exception is
+  added.
+
+What changes for the chip:
+
+* Every mask of both revisions, since each is a new layout. The GDS, netlist, SPEF,
+  Liberty views and LEF must be taken again from ``make handoff`` and
+  ``make handoff-pass``, which also lists the final revision's spare cells.
+* In the final revision ``CRC_PASS`` is an ordinary register in the scan chains, so the
+  test gap of release 1.4 (a spare flop outside scan) is gone, and all 65 spare groups are
+  free for a later metal-only change.
+* The scan chains are stitched anew. Their lengths and ends are as before, and their order
+  is in each layout's ``scan_chains.txt``.
+
+Figures of the two layouts, from release 1.5's record runs (run record "Release 1.5"),
+against the layouts that they replace:
+
+===============================  ===========  ============  ===========  =====================
+figure                           route 11     ``yapok_fe``  release 1.4  ``yapok_fe_crc_pass``
+===============================  ===========  ============  ===========  =====================
+setup slack, func, SS            +0.126 ns    +0.138 ns     +0.047 ns    +0.095 ns
+hold slack, func, FF             +0.010 ns    +0.010 ns     +0.012 ns    +0.013 ns
+clock-pin slew, TT (at most 60)  54.2 ps      58.6 ps       39.9 ps      39.0 ps
+standard cells                   73,841       73,070        78,579       78,507
+utilization                      44.31%       44.26%        47.33%       47.42%
+power of the workload, TT        81.9 mW      81.6 mW       83.9 mW      84.1 mW
+IR drop, VDD and VSS             0.82, 0.78%  0.88, 0.95%   1.08, 1.11%  0.98, 0.90%
+===============================  ===========  ============  ===========  =====================
+
+The final revision's workload power, 84.12 mW, is 0.22 mW over release 1.1's 83.9 mW, which
+releases 1.3 and 1.4 met. The chip's power plan for the site must take the higher figure
+until a later layout brings it back (README, open items).
 
 Open points
 -----------

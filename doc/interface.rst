@@ -60,7 +60,8 @@ announced at the end of a core reset; credits are announced only when software e
 link. The far ends of the output links are not reset with the core and may still hold
 cells, whose credits the block no longer counts, so outputs start disabled and software
 enables each one only once its far end is empty (see Output enable). While the core is in
-reset, ``im_credit`` and ``om_valid`` are low, arriving beats and ``om_credit`` pulses are
+reset, from the first cycle in which the reset takes effect, ``im_credit``, ``om_valid`` and
+``om_sop`` are low and ``om_data`` is zero, arriving beats and ``om_credit`` pulses are
 ignored, and no register access is acknowledged. A request
 that is pending when the core reset ends is carried out afterwards, exactly once.
 
@@ -135,6 +136,10 @@ Link enable. Each input link has an enable bit in ``LINK_ENABLE`` (reset 0).
   which the write is made. The input module starts from zero credits and counts what it
   receives.
 
+A ``LINK_ENABLE`` write made in core cycle ``m`` applies to every beat on the ``im_`` pins
+from cycle ``m-1`` on, as ``CRC_PASS`` does. A cell whose last beat is on the pins before
+``m-1`` is complete, and is handled as if the link had stayed enabled.
+
 The block keeps, for each link, the number of cells held (buffers allocated), the credits
 pending (freed but not yet sent on ``im_credit``) and, by the protocol, the credits
 outstanding (held by the input module or spent on cells in transit). While a link is
@@ -153,7 +158,7 @@ complete cell, dest < 10       enqueued on the virtual output queue of its desti
 dest >= 10                     dropped after its last beat, buffer freed                      ``IN_ERRORS``, cause bit 0       yes
 cut short                      the cell in progress is dropped when a new ``im_sop`` arrives  ``IN_ERRORS``, cause bit 1       yes
 stray beat                     a valid beat without ``im_sop`` outside a cell is discarded    ``IN_ERRORS``, cause bit 2       no
-no free buffer                 a cell that starts with every buffer held is discarded         ``IN_ERRORS``, cause bit 3       no
+no free buffer                 a cell that starts when no buffer is free is discarded         ``IN_ERRORS``, cause bit 3       no
 CRC mismatch (final)           dropped after its last beat, buffer freed                      ``IN_CRC_ERRORS``                yes
 CRC mismatch, ``CRC_PASS`` 1   dest < 10, enqueued as a complete cell                         ``IN_CELLS``, ``IN_CRC_ERRORS``  when read out
 =============================  =============================================================  ===============================  =============
@@ -179,7 +184,7 @@ cell judged in the cycle before takes the old one, so a cell whose last beat is 
 in the cycle before the write is made already takes the new value. Every write to
 ``LINK_ENABLE`` loads bit 16, and software must therefore write it as it wants it, by a
 read-modify-write. Software written for releases before 1.4 that writes a 1 to bit 16 of
-``LINK_ENABLE`` sets ``CRC_PASS`` on release 1.4, so unused bits must be written as 0. A core reset
+``LINK_ENABLE`` sets ``CRC_PASS`` from release 1.4 on, so unused bits must be written as 0. A core reset
 returns the bit to 0, and cells with a bad CRC are dropped again from the end of the reset
 until software sets it again. A register port reset alone leaves the bit as it is.
 
@@ -188,8 +193,8 @@ Output-module links
 
 An output cell is four beats in consecutive cycles with ``om_valid`` high, the first with
 ``om_sop``. Cells to one output leave in the order in which their input received them
-from each input link; cells from different inputs have no fixed order. ``om_data`` is zero
-while ``om_valid`` is low.
+from each input link; cells from different inputs have no fixed order. ``om_sop`` is low,
+and ``om_data`` zero, while ``om_valid`` is low.
 
 The far end returns one credit a cycle on ``om_credit`` as it frees a buffer, and sends no
 credits at start-up. Each output keeps a count of cells in flight, incremented when the
@@ -204,8 +209,9 @@ Output enable. Each output link has an enable bit in ``OUT_ENABLE`` (reset 0).
 
 * While an output is disabled, it is not matched, its in-flight count is held at 0, and
   ``om_credit`` pulses are ignored and not counted.
-* Disabling an output is an output link reset. The write stops matches from the next slot's
-  match on. Cells matched before that still leave, and their credits are not counted.
+* Disabling an output is an output link reset. The write stops matches from the first match
+  that it decides (see Register map). Cells matched before that still leave, and their
+  credits are not counted.
 * Software must enable an output only when its far end is empty and no credit is on its way
   to ``om_credit``, because the count starts from 0. This holds after a core reset, and after
   a reset of the far end alone, which is the way to bring the count back in step with it.
@@ -263,8 +269,13 @@ Register map
 
 Addresses are register indices. Unmapped addresses read 0 and ignore writes, and unused
 bits read 0. Counters are 32 bits and wrap. A write to a counter loads the written value,
-and an event in the same cycle is added to it, so no event is lost. Per-link registers
-of link ``n`` are at the base plus ``n``, for ``n`` from 0 to 9.
+and events are added to it, so no event is lost. Input counters count an event two cycles
+after its beat is on the ``im_`` pins (the last beat of a cell, the ``im_sop`` that cuts a
+cell short, a stray or discarded beat). ``OUT_CELLS`` counts in the cycle in which beat 0 is
+on the ``om_`` pins, and ``OUT_CREDIT_ERRORS`` two cycles after the pulse is on
+``om_credit``. A write made in cycle ``m`` holds the written value plus every event counted
+from cycle ``m-1`` on, and the same holds for a bit of ``IN_ERROR_CAUSE`` set against a write
+of 1. Per-link registers of link ``n`` are at the base plus ``n``, for ``n`` from 0 to 9.
 
 ==========  =====================  ======  =====  ===================================================================
 address     name                   access  reset  function
@@ -286,11 +297,12 @@ address     name                   access  reset  function
 0x210+n     ``OUT_CREDIT_ERRORS``  RW      0      ``om_credit`` pulses with nothing in flight on output ``n``
 ==========  =====================  ======  =====  ===================================================================
 
-In ``IN_ERROR_CAUSE`` a bit that is set in the same cycle as a write of 1 to it stays set.
-A write to ``LINK_ENABLE`` takes effect in the core cycle of the access; announcing credits
-starts in the next cycle. A write to ``OUT_ENABLE`` clears or frees the in-flight count from
-the next core cycle, and changes matches from the next slot's match. A credit limit written
-while cells are in flight takes effect at the next slot's match.
+A write to ``LINK_ENABLE`` takes effect in the core cycle of the access (see Link enable),
+and announcing credits starts in the next cycle. A write to ``OUT_ENABLE`` clears or frees
+the in-flight count from the next core cycle. A write of ``OUT_ENABLE`` or
+``OUT_CREDIT_LIMIT`` made in phase 0 of a slot decides that slot's match, and one made in
+phases 1 to 3 decides the next slot's. The phases are those of the latency formula, in
+which beat 0 of an output cell is on the ``om_`` pins in phase 1.
 
 ``ID`` has the following fields. A write to it is ignored.
 
@@ -299,14 +311,16 @@ bits   field               value
 =====  ==================  ==================================================================
 31:16  identity            0x5946
 15:8   ``CELLS_PER_LINK``  26 (0x1A)
-7:1    revision code       metal revision code, 0 in every base layout
+7:1    revision code       0 up to release 1.3, 1 from release 1.4 (``CRC_PASS``)
 0      CRC check           1 in the final revision, 0 in the base revision
 =====  ==================  ==================================================================
 
 The revision code comes from tie cells in the layout, not from registers. A later change to
 the metal layers alone can move any of its bits to 1, so software can tell such a change
 apart from the base layout it was made on. The code was added in release 1.3, and bits 7:1
-read 0 in every earlier release. The releases read the following values at 0x000.
+read 0 in every earlier release. Release 1.4 set bit 0 in metal. Release 1.5 lays release
+1.4's function out anew with bit 0 already on its tie-high, so the code names the function
+that software sees and not the masks. The releases read the following values at 0x000.
 
 =======  =========================  ===============  =============  ===============
 release  configuration              ``CRC_CHECK``    revision code  ``ID``
@@ -317,11 +331,14 @@ release  configuration              ``CRC_CHECK``    revision code  ``ID``
 1.2      ``yapok_fe_crc_1ghz``      1                0              0x59461A01
 1.3      ``yapok_fe_crc_spares``    1                0              0x59461A01
 1.4      ``yapok_fe_crc_rev1``      1                1              0x59461A03
+1.5      ``yapok_fe`` (base)        0                0              0x59461A00
+1.5      ``yapok_fe_crc_pass``      1                1              0x59461A03
 =======  =========================  ===============  =============  ===============
 
 Every release of the final revision up to 1.3 reads 0x59461A01. ``ID`` does not show the
 CRC preset or the speed grade, and the revision code of release 1.3 is 0. Release 1.4 is
-metal revision 1 of release 1.3's layout, with ``ID`` bit 1 set.
+metal revision 1 of release 1.3's layout, with ``ID`` bit 1 set. Release 1.5 differs from
+releases 1.0 and 1.4 only in the first cycle of a core reset, which ``ID`` does not show.
 
 Meeting requests
 ----------------
@@ -330,18 +347,24 @@ Where requests meet on one resource, the outcome is fixed as follows.
 
 * Enqueue and dequeue on one queue in the same cycle: both take effect. On a queue of one
   cell the dequeued cell is the old one and the enqueued cell becomes the head.
-* A buffer freed and a new cell started in the same cycle: the new cell may take any free
-  buffer; which buffer a cell takes is not visible at the ports.
+* A buffer freed in cycle ``c`` can be taken by a cell whose first beat is on the ``im_``
+  pins from ``c+1``. Read control frees a buffer in the cycle in which beat 0 of its cell is
+  on the ``om_`` pins. The receiver frees the buffer of a dropped or cut-short cell in the
+  cycle in which it counts the cell, two cycles after the last beat, or the cutting
+  ``im_sop``, is on the pins. Which buffer a cell takes is not visible at the ports.
 * A credit freed by the receiver and one freed by read control in the same cycle, or a
   credit freed while another is being sent: each adds to the pending count, which sends one
   a cycle.
-* A counter written in a cycle with an event: the written value plus the event.
+* A counter written in cycle ``m``: the written value plus every event counted from cycle
+  ``m-1`` on.
 * A credit limit written while cells are in flight: only the comparison changes.
 * A link disabled in the middle of a cell: the cell is dropped, its buffer freed without a
   credit, and the later beats are discarded and counted in ``IN_DISCARDS``.
 * A link enabled and disabled again before all announced credits are sent: the rest are
   cancelled.
-* ``om_credit`` in the same cycle as a match to that output: both apply.
+* ``om_credit`` in the same cycle as a match to that output: both apply, except that a pulse
+  that finds nothing in flight is ignored and counted in ``OUT_CREDIT_ERRORS`` while the
+  match still counts.
 * ``om_credit`` on a disabled output: ignored and not counted. A pulse within two cycles of
   the write that disables the output may still be taken, or counted in
   ``OUT_CREDIT_ERRORS``, before the count is cleared.

@@ -168,7 +168,8 @@ every input, per output ``credit_limit[5:0]`` from ``fe_regs`` and ``credit_retu
 ``fe_tx``.
 
 ``fe_xbar`` to ``fe_tx`` per output: ``data[127:0]``, ``valid``, ``sop``, combinational
-from the select and beat registers, registered at the ``om_`` pins by ``fe_tx``. ``fe_tx``
+from the select and beat registers, registered at the ``om_`` pins by ``fe_tx``. The
+selects are masked by the core reset before they drive the legs. ``fe_tx``
 sends ``credit_return`` (its registered ``om_credit``) to ``fe_arb`` and ``ev_cell`` to
 ``fe_regs`` with the first beat.
 
@@ -243,6 +244,9 @@ synchroniser is bypassed and the reset follows the pin, so the tester controls i
 * A core reset alone empties the queues and clears the core registers, counters, pointers
   and in-flight counts. All links are left disabled, so no credit is announced until
   software enables a link. A register request held during the reset is made once after it.
+* The ``om_data`` port registers have no reset, and rely on the crossbar giving zero data.
+  Its selects clear at the same edge as ``om_valid``, so the core reset also masks them
+  before they drive the AND legs, and ``om_data`` is zero from the first cycle of the reset.
 * The far ends of the output links keep their cells through a core reset, and the credits
   for them no longer match any in-flight count. Outputs are therefore left disabled too. A
   disabled output is not matched, holds its count at 0 and ignores ``om_credit``, and
@@ -738,6 +742,30 @@ timing run must show that path's slack.
 Metal only. No cell is added, moved, removed or resized, and fillers and tap cells stay
 where they are. The base-layer masks are release 1.3's.
 
+Release 1.5: core reset mend
+----------------------------
+
+Up to release 1.4 both revisions left one beat on ``om_data`` in the first cycle in which a
+core reset acted, with ``om_valid`` already low. The ``om_data`` registers have no reset and
+the crossbar's selects cleared at the same edge as ``om_valid``, so that cycle still saw the
+beat. The shared RTL now masks the selects with the core reset (section "Clocking and
+resets"). The mask sits on the 400 select copies and not on the 1,280 port registers, so the
+beat path from the channels to the east edge keeps its gates. Both delivered revisions take
+the mend and are laid out anew on the committed floorplan, whose outline, pins, pin order,
+SRAM places and power grid stay as they are.
+
+* ``yapok_fe``, the base revision, goes through its own flow unchanged.
+* ``yapok_fe_crc_pass`` is the final revision with release 1.4's function. Its RTL, model and
+  bench are built in the patched copy ``build/crc_pass`` from the patches of releases 1.1,
+  1.3 and 1.4 and then release 1.5's bench patch, and it is laid out with release 1.3's
+  settings, spare groups and revision cells. ``CRC_PASS`` is an ordinary register in the
+  scan chains, every spare group is free, and revision bit 0 is on its tie-high from the RTL,
+  so ``ID`` reads 0x59461A03 as in release 1.4.
+
+The layouts of releases 1.0 to 1.4 (route 12, the preset ECO, the grade, release 1.3 and the
+metal change of release 1.4) are not built from this RTL. Their scripts and patches stay in
+the tree and are built at tag ``v1.4``.
+
 Floorplan
 ---------
 
@@ -969,9 +997,10 @@ the floorplan and stitched by location after a first global placement.
 * A shift simulation through each chain expects ``scan_out`` to repeat ``scan_in`` after as
   many cycles as the chain has flip-flops, inverted when that number is odd.
 
-Spare flops are plain flops outside the chains. From release 1.4 one of them holds
+Spare flops are plain flops outside the chains. In release 1.4 one of them holds
 ``CRC_PASS`` (section "Metal revision 1: CRC pass"), so one functional flop and its cone are
-outside scan and are covered by that change's bench cases.
+outside scan and are covered by that change's bench cases. Release 1.5 holds the bit in an
+ordinary scan flip-flop.
 
 Verification plan
 -----------------
@@ -1083,6 +1112,13 @@ the final revision only.
        the first ``clk_reg`` cycle after the reset ends
    * - workload
      - slot use still 93% or more
+
+Release 1.5. The bench stays as locked, so the checks of the core reset mend are a patch
+applied in the copy of each revision (``build/base_bench`` and ``build/crc_pass``). In every
+cycle of a core reset window in which ``om_valid`` is low, ``om_data`` must be zero. The
+core reset run first pulls ``rst_core_n`` low under full load in each beat of the cells on
+the pins, sixteen times, and must see the reset cut cells short after one, two and three
+beats.
 
 Sign-off proves the routed netlist of the metal change equal to the copy's netlist and to
 the release's RTL. The four-state simulation, on the RTL, the copy's netlist and the edited

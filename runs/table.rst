@@ -121,6 +121,11 @@ release run, rev1           rev1          sign-off      +0.047    0        +0.01
 DRC seeds 2 to 5, rev1      rev1          sign-off      n/a       n/a      n/a            n/a         0      11,371 (47.33%)        ``drc-seeds.rst``
 own equivalence, rev1       rev1          equivalence   no proof  n/a      n/a            n/a         n/a    n/a                    ``release-1.4.rst``
 faults only, spares, 1.4    spares        sign-off      n/a       n/a      n/a            n/a         n/a    n/a                    ``release-1.4.rst``
+1.5 layout, core reset      yapok_fe      eco           +0.130    0        +0.010         4 edges     0      10,634 (44.26%)        ``release-1.5.rst``
+1.5 layout, core reset      crc_pass      eco           +0.082    0        +0.013         15 edges    0      11,392 (47.42%)        ``release-1.5.rst``
+record run 1.5, base        yapok_fe      sign-off      +0.138    0        +0.010         n/a         0      10,634 (44.26%)        ``release-1.5.rst``
+record run 1.5, 1           crc_pass      sign-off      killed    n/a      n/a            n/a         n/a    11,392 (47.42%)        ``release-1.5.rst``
+record run 1.5, 2           crc_pass      sign-off      +0.095    0        +0.013         n/a         0      11,392 (47.42%)        ``release-1.5.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -174,3 +179,9 @@ report of the stage. The timing row is sign-off's timing checks alone on trial 3
 1 failed the goal ``cells_removed`` and was stopped in its faults; record run 2, at commit
 763ec88, ended SIGNOFF PASS (30 checks), and the release run, on the clean build at commit
 25ba3f6, ended SIGNOFF PASS (31 checks).
+
+In the release 1.5 rows, ``crc_pass`` is the configuration ``yapok_fe_crc_pass``. Both
+layouts are new, from the core reset mend, and their rows are the flow's routed report of
+the ECO stage. Record run 1 of the final revision was killed by the out-of-memory killer;
+record run 2 failed only the power goal (84.119 mW against 83.9), and the base's record
+run only the fault ``utilization_under_band``, since mended.
