@@ -789,9 +789,11 @@ What stays as in release 1.4:
 
 What changes for the chip:
 
-* Every mask of both revisions, since each is a new layout. The GDS, netlist, SPEF,
-  Liberty views and LEF must be taken again from ``make handoff`` and
-  ``make handoff-pass``, which also lists the final revision's spare cells.
+* Every mask of both revisions, since each is a new layout. The GDS, netlist, SPEF and
+  Liberty views must be taken again from ``make handoff`` and ``make handoff-pass``, which
+  also lists the final revision's spare cells. The two revisions' LEF and pin order are
+  byte for byte equal. They were not compared with the views of earlier releases, which
+  this build no longer makes.
 * In the final revision ``CRC_PASS`` is an ordinary register in the scan chains, so the
   test gap of release 1.4 (a spare flop outside scan) is gone, and all 65 spare groups are
   free for a later metal-only change.

@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 mends ``om_data`` in the first cycle of a core reset. Up to release 1.4 the
+crossbar's selects cleared at the same edge as ``om_valid``, so the unreset ``om_data``
+registers held one more beat while ``om_valid`` was already low. The shared RTL now masks
+the selects with the core reset. Both delivered revisions are laid out anew on the committed
+floorplan (outline, pins, pin order, SRAM places and power grid unchanged):
+
+* ``yapok_fe``, the base revision, through its own flow.
+* ``yapok_fe_crc_pass``, the final revision with release 1.4's function (``CRC_PASS``, the
+  CRC preset 0xFF, spare cells and revision code 1), built from the patches of releases 1.1,
+  1.3 and 1.4 in the copy ``build/crc_pass`` and laid out with release 1.3's settings.
+  ``CRC_PASS`` is now an ordinary scan register, and all 65 spare groups are free.
+
+``ID`` reads as in release 1.4 (0x59461A00 and 0x59461A03). The bench stays as locked, and
+release 1.5's bench patch (``eco/om_reset/3-bench.patch``) checks ``om_data`` in every cycle
+of a core reset and pulls the reset in each beat of the leaving cells. On release 1.4's RTL
+its ``core_reset`` run fails in both revisions, and with the mend it passes.
+
+=========================  ===============================  ===============================
+item                       ``yapok_fe``                     ``yapok_fe_crc_pass``
+=========================  ===============================  ===============================
+RTL, model and bench       ``rtl/``, bench in               ``build/crc_pass``: releases
+                           ``build/base_bench``             1.1, 1.3 and 1.4 and release
+                                                            1.5's bench patch
+layout                     ``make eco``                     ``make eco-pass``
+sign-off                   ``signoff/yapok_fe.toml``        ``signoff/yapok_fe_crc_pass.toml``
+setup, SS                  +0.138 ns                        +0.095 ns
+hold, FF                   +0.010 ns                        +0.013 ns
+workload power, TT         81.57 mW                         84.12 mW (goal 83.9 mW: missed)
+IR drop, VDD and VSS       0.88% and 0.95%                  0.98% and 0.90%
+cells, utilization         73,070, 44.26%                   78,507, 47.42%
+hand-off                   ``make handoff readback``        ``make handoff-pass readback-pass``
+=========================  ===============================  ===============================
+
+The base's record run, started at commit 428f185, passed every check but one of its own
+faults, whose damage no longer took placement under the floorplan band. The fault was
+mended (commit ecc9836), and ``signoff run signoff/yapok_fe.toml --release`` at ecc9836 ended
+SIGNOFF PASS (30 checks, faults 18 of 18, record 18 of 18) with the record run's figures. The
+final revision's record run passed every check but the goal ``power_mw``: 84.119 mW against
+release 1.1's 83.9 mW, listed in ``signoff/pending``, so the final revision is not signed
+off. A clean clone of commit 428f185 rebuilt the base's DEF with the same hash.
+
+The layouts of route 12, the preset ECO, the grade and releases 1.3 and 1.4 leave the build
+and CI. Their scripts, patches and configurations stay in the tree and are built at tag
+``v1.4`` (commit 624103c).
+
 Release 1.4
 -----------
 

@@ -137,3 +137,18 @@ further, and no layout change was tried against it. The item stands in ``signoff
 The sign-off's faults of the final revision caught all six: release 1.4's crossbar and
 release 1.3's RTL fail the bench, release 1.0's preset fails the registers run, and the
 spare, SRAM and scan damages fail their own checks.
+
+Base release run. At commit ecc9836, with the fault mended, ``signoff run
+signoff/yapok_fe.toml --release`` ended SIGNOFF PASS on the same build, beside the final
+revision's second run:
+
+::
+
+   PASS  faults       18 of 18 items passed, 1281 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS yapok_fe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Hand-off. ``make handoff readback`` and ``make handoff-pass readback-pass`` passed. Every port
+group of the read-back lies within 1.3 ps (base) and 4.0 ps (final) of the block's own
+timing at SS and FF (5 ps allowed), and GDS and LEF agree in outline, 2,770 pin shapes and
+2,739 labels. The two revisions' LEF and pin order are byte for byte equal.
