@@ -52,6 +52,7 @@ lint:
 -include model/model.mk
 -include flow/flow.mk
 -include eco/copy.mk
+-include eco/crc_preset/copy.mk
 -include eco/om_reset/copy.mk
 -include flow/pass.mk
 -include flow/hold_buffers.mk
