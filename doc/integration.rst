@@ -450,7 +450,7 @@ the release ``make signoff`` it found routes 11 and 12 equal:
 Hand-off views
 --------------
 
-``make handoff`` and ``make handoff-crc`` (``flow/flow.mk``) read the routed database of
+``make handoff`` and ``make handoff-pass`` (``flow/flow.mk``) read the routed database of
 the ECO stage, the layout that sign-off passed, and write ``build/flow/NAME/handoff/``.
 Each mode and corner is written in a session of its own with only that corner loaded,
 because with both corners loaded the fast view took the slow clock-to-output.
@@ -476,7 +476,7 @@ file                                  contents
 
 ``CORNER`` is ``slow`` (SS) or ``fast`` (FF), and ``MODE`` is ``func`` or ``shift``.
 
-``make readback`` and ``make readback-crc`` read the views as a top level would. For each
+``make readback`` and ``make readback-pass`` read the views as a top level would. For each
 corner they time the routed block at its ports with the corner's SPEF and resolved
 functional constraints, then time a top that holds the block as its abstract and Liberty
 view to the same budgets, and the worst slacks of each port group must agree. They also
@@ -486,7 +486,8 @@ comparison is stated in ``runs/handoff-readback.rst``.
 The full set with its manifest was written from routes 11 and 12 by the release ``make
 signoff`` (commit d970ead, work tree clean), and read back with a pass in both revisions at
 both corners: every port group within 2.2 ps (tolerance 5 ps), and the GDS with the LEF's
-outline, 2,770 pin shapes and 2,739 labels (``runs/signoff-release1.rst``).
+outline, 2,770 pin shapes and 2,739 labels (``runs/signoff-release1.rst``). Release 1.5's
+views of both revisions read back within 1.3 and 4.0 ps (``runs/release-1.5.rst``).
 
 Release 1.1: the CRC preset ECO
 -------------------------------

@@ -103,8 +103,9 @@ a link to a cache folder.
 | `make readme-picture` | the picture above |
 
 The make targets of releases 1.1 to 1.4 (`crc-preset`, `eco-1ghz`, `eco-spares`, `crc-rev1`
-and their checks) and of route 12 (`eco-crc`) are built at tag `v1.4`, where the RTL is
-theirs.
+and their checks) are built at tag `v1.4`, where the RTL is theirs. `make eco-crc` still lays
+out `yapok_fe_crc` with release 1.0's function, which is no longer delivered; route 12 itself
+is built at `v1.4`.
 
 ## Open items
 
