@@ -42,8 +42,9 @@ faults, whose damage no longer took placement under the floorplan band. The faul
 mended (commit ecc9836), and ``signoff run signoff/yapok_fe.toml --release`` at ecc9836 ended
 SIGNOFF PASS (30 checks, faults 18 of 18, record 18 of 18) with the record run's figures. The
 final revision's record run passed every check but the goal ``power_mw``: 84.119 mW against
-release 1.1's 83.9 mW, listed in ``signoff/pending``, so the final revision is not signed
-off. A clean clone of commit 428f185 rebuilt the base's DEF with the same hash.
+release 1.1's 83.9 mW, listed in ``signoff/pending``. With the row listed, a full run at
+commit 2a7e163 ended SIGNOFF OPEN (30 checks passed, faults 6 of 6, record 18 of 18), so the
+final revision is not signed off. A clean clone of commit 428f185 rebuilt the base's DEF with the same hash.
 
 The layouts of route 12, the preset ECO, the grade and releases 1.3 and 1.4 leave the build
 and CI. Their scripts, patches and configurations stay in the tree and are built at tag

@@ -152,3 +152,18 @@ Hand-off. ``make handoff readback`` and ``make handoff-pass readback-pass`` pass
 group of the read-back lies within 1.3 ps (base) and 4.0 ps (final) of the block's own
 timing at SS and FF (5 ps allowed), and GDS and LEF agree in outline, 2,770 pin shapes and
 2,739 labels. The two revisions' LEF and pin order are byte for byte equal.
+
+Final revision, full run. With the power goal listed in ``signoff/pending``, ``signoff run
+signoff/yapok_fe_crc_pass.toml`` at commit 2a7e163 ended SIGNOFF OPEN with the record run's
+figures. No release run was made, since the release bars allow nothing open:
+
+::
+
+   PASS  faults       6 of 6 items passed, 1126 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail power_mw: 84.119 (at most 83.9) [open: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN yapok_fe_crc_pass (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+
+Not run: further DRC draws (``--seed``) of either layout, the final revision's layout in the
+clean clone, and any layout change against the power goal.

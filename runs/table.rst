@@ -127,6 +127,7 @@ record run 1.5, base        yapok_fe      sign-off      +0.138    0        +0.01
 record run 1.5, 1           crc_pass      sign-off      killed    n/a      n/a            n/a         n/a    11,392 (47.42%)        ``release-1.5.rst``
 record run 1.5, 2           crc_pass      sign-off      +0.095    0        +0.013         n/a         0      11,392 (47.42%)        ``release-1.5.rst``
 release run 1.5, base       yapok_fe      sign-off      +0.138    0        +0.010         n/a         0      10,634 (44.26%)        ``release-1.5.rst``
+full run 1.5, pending row   crc_pass      sign-off      +0.095    0        +0.013         n/a         0      11,392 (47.42%)        ``release-1.5.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -185,4 +186,6 @@ In the release 1.5 rows, ``crc_pass`` is the configuration ``yapok_fe_crc_pass``
 layouts are new, from the core reset mend, and their rows are the flow's routed report of
 the ECO stage. Record run 1 of the final revision was killed by the out-of-memory killer;
 record run 2 failed only the power goal (84.119 mW against 83.9), and the base's record
-run only the fault ``utilization_under_band``, since mended.
+run only the fault ``utilization_under_band``, since mended. The base's release run ended
+SIGNOFF PASS, and the final revision's full run, with the power goal listed in
+``signoff/pending``, SIGNOFF OPEN.

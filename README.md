@@ -30,7 +30,9 @@ bench patch adds the core reset checks, which fail on release 1.4's RTL in both 
   base's DEF with the same hash.
 * `yapok_fe_crc_pass`: **not signed off**. Its record run at commit 428f185 passed every
   check but the goal `power_mw`, 84.119 mW against release 1.1's 83.9 mW, which stands in
-  `signoff/pending`. STATUS_PASS
+  `signoff/pending`. With the row listed, a full run at commit 2a7e163 ended SIGNOFF OPEN
+  (30 checks passed, faults 6 of 6, record 18 of 18; open: goals). No release run was made,
+  since the release bars allow nothing open.
 
 The figures below come from those runs. The layouts of route 12, the preset ECO, the grade
 and releases 1.3 and 1.4 are no longer built: their scripts, patches and configurations stay
@@ -38,7 +40,7 @@ in the tree and run at tag `v1.4` (commit 624103c).
 
 | release | configurations | commit | sign-off |
 |---|---|---|---|
-| 1.5 | `yapok_fe`, `yapok_fe_crc_pass`, both laid out anew with the core reset mend | this branch | record runs at 428f185 (base: one fault, mended), base: release run at ecc9836; final: not signed off (power goal) |
+| 1.5 | `yapok_fe`, `yapok_fe_crc_pass`, both laid out anew with the core reset mend | main, untagged while the final revision is open | record runs at 428f185; base: release run at ecc9836; final: full run at 2a7e163, SIGNOFF OPEN (power goal) |
 | 1.4 | `yapok_fe_crc_rev1`, `CRC_PASS` and revision code 1 in metal on release 1.3 | 624103c (`v1.4`) | record run at 763ec88, release run at 25ba3f6 |
 | 1.3 | `yapok_fe_crc_spares`, spares and metal revision bits | e48ad95 (`v1.3`) | record run at 012fc33, release run 3 at 750410a |
 | 1.2 | `yapok_fe_crc_1ghz` | fcb918f (`v1.2`) | record run 2, release run 3 |
