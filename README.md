@@ -91,7 +91,7 @@ a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs from a fresh clone with an empty build folder (`.ci/run`, CI_TIME): lint, the model's CRC-8, the design and bench checks of both revisions in their copies, the base's mutants and coverage, synthesis, placement of both revisions, the spare check, equivalence, the floorplan checks and early sign-off |
+| `make test` | what CI runs from a fresh clone with an empty build folder (`.ci/run`, 11 minutes on four threads at commit 32b6652 with an empty HOME, beside the last minutes of a sign-off run): lint, the model's CRC-8, the design and bench checks of both revisions in their copies, the base's mutants and coverage, synthesis, placement of both revisions, the spare check, equivalence, the floorplan checks and early sign-off |
 | `make bench` | both revisions' testbench runs in the simulator, each in its copy (`base-bench`, `crc-pass-bench`) |
 | `make synth`, `place`, `eco` | the base through synthesis, placement, or routing and the ECO stage |
 | `make synth-pass`, `place-pass`, `eco-pass` | the final revision, synthesised in the copy `build/crc_pass` and laid out with spares (`build/flow/yapok_fe_crc_pass/`) |
