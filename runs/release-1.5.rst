@@ -165,5 +165,11 @@ figures. No release run was made, since the release bars allow nothing open:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF OPEN yapok_fe_crc_pass (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
 
-Not run: further DRC draws (``--seed``) of either layout, the final revision's layout in the
-clean clone, and any layout change against the power goal.
+DRC draws. ``signoff run ... --only drc --seed N`` with seeds 2 and 3 passed on both layouts,
+four runs side by side after the sign-off runs, with 38,295 and 36,946 markers of the stock
+rules (base) and 42,162 and 39,919 (final) left unjudged. With the record run's draw,
+``flow/drc_windows.py`` counts 186 of the 437 windows judged in the base and 187 in the final
+revision, and 251 and 250 never judged.
+
+Not run: the final revision's layout in the clean clone, and any layout change against the
+power goal.

@@ -128,6 +128,8 @@ record run 1.5, 1           crc_pass      sign-off      killed    n/a      n/a  
 record run 1.5, 2           crc_pass      sign-off      +0.095    0        +0.013         n/a         0      11,392 (47.42%)        ``release-1.5.rst``
 release run 1.5, base       yapok_fe      sign-off      +0.138    0        +0.010         n/a         0      10,634 (44.26%)        ``release-1.5.rst``
 full run 1.5, pending row   crc_pass      sign-off      +0.095    0        +0.013         n/a         0      11,392 (47.42%)        ``release-1.5.rst``
+DRC seeds 2, 3, base 1.5    yapok_fe      sign-off      n/a       n/a      n/a            n/a         0      10,634 (44.26%)        ``release-1.5.rst``
+DRC seeds 2, 3, final 1.5   crc_pass      sign-off      n/a       n/a      n/a            n/a         0      11,392 (47.42%)        ``release-1.5.rst``
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),

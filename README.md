@@ -72,7 +72,7 @@ notes.
 | SLVT at most 25% of cells | 4.14% (base), 3.69% (final) | `make targets`, `targets-pass` |
 | links west and east on M4/M6, other pins south on M5/M7, signals M1 to M7 | 2,737 pins on their edges and layers; sign-off routing passes with M8 and M9 for power only | `make targets`, record runs |
 | static IR drop at most 3% per rail, 3 mW a SRAM | VDD and VSS 0.88% and 0.95% (base), 0.98% and 0.90% (final) | record runs |
-| DRC and LVS | pass in both revisions | record runs |
+| DRC and LVS | pass in both revisions; DRC also on seeds 2 and 3 of each, 186 and 187 of 437 windows judged in all | record runs, `runs/release-1.5.rst` |
 | clock-pin slew at TT at most 60 ps | 58.6 ps (base), 39.0 ps (final) | record runs |
 | power of the bench's uniform full load | 81.57 mW (base); 84.12 mW (final) against release 1.1's 83.9 mW: **missed** | record runs |
 | equivalence, gate-level simulation, mutants, coverage | pass; mutants 29 of 30 and control 20 of 20 in each revision; lines 100%, branches 99.3% (base) and 99.4% (final) | record runs |
@@ -122,8 +122,9 @@ is built at `v1.4`.
 * The base's clock-pin slew at TT is 58.6 ps against 60 ps (route 11: 54.2 ps).
 * Global routing ends with 4 (base) and 15 (final) gcell edges over the adjusted capacity.
   Detailed routing is clean in both.
-* Sign-off's DRC judged 88 of the 437 windows of each layout, in one draw each. No further
-  draw was run on release 1.5.
+* Sign-off's DRC passed on three window draws of each layout (the record run's and seeds 2
+  and 3), which judged 186 (base) and 187 (final) of the 437 windows. The other windows were
+  never judged (`runs/release-1.5.rst`).
 * At 26 buffers, 2 of 100 model windows of the bench's 3,000 slots read under 93% (lowest
   92.87%). 28 buffers would put the final revision over 48% (`runs/model-slot-use.rst`).
 * The base's utilization, 44.26%, is 0.24 points under the 44.5% at which the outline was
