@@ -130,6 +130,16 @@ release run 1.5, base       yapok_fe      sign-off      +0.138    0        +0.01
 full run 1.5, pending row   crc_pass      sign-off      +0.095    0        +0.013         n/a         0      11,392 (47.42%)        ``release-1.5.rst``
 DRC seeds 2, 3, base 1.5    yapok_fe      sign-off      n/a       n/a      n/a            n/a         0      10,634 (44.26%)        ``release-1.5.rst``
 DRC seeds 2, 3, final 1.5   crc_pass      sign-off      n/a       n/a      n/a            n/a         0      11,392 (47.42%)        ``release-1.5.rst``
+bench, reset test, 1.4 RTL  yapok_fe      bench         fail      n/a      n/a            n/a         n/a    n/a                    ``release-1.5.rst``
+bench, reset test, 1.4 RTL  crc_pass      bench         fail      n/a      n/a            n/a         n/a    n/a                    ``release-1.5.rst``
+bench, reset test, mended   yapok_fe      bench         pass      n/a      n/a            n/a         n/a    n/a                    ``release-1.5.rst``
+bench, reset test, mended   crc_pass      bench         pass      n/a      n/a            n/a         n/a    n/a                    ``release-1.5.rst``
+floorplan at v1.4, compare  yapok_fe      floorplan     n/a       n/a      n/a            n/a         n/a    n/a                    ``release-1.5.rst``
+clean clone 428f185, base   yapok_fe      eco           +0.130    0        +0.010         4 edges     n/a    10,634 (44.26%)        ``release-1.5.rst``
+hand-off read-back 1.5      yapok_fe      hand-off      n/a       n/a      n/a            n/a         n/a    10,634 (44.26%)        ``release-1.5.rst``
+hand-off read-back 1.5      crc_pass      hand-off      n/a       n/a      n/a            n/a         n/a    11,392 (47.42%)        ``release-1.5.rst``
+CI 1.5, first attempt       both          CI            fail      n/a      n/a            n/a         n/a    n/a                    README (Use)
+CI 1.5 at 32b6652           both          CI            pass      n/a      n/a            n/a         n/a    n/a                    README (Use)
 ==========================  ============  ============  ========  =======  =============  ==========  =====  =====================  =============================
 
 Other records: ``model-slot-use.rst`` (the slot-use study that set ``CELLS_PER_LINK``),
@@ -190,4 +200,7 @@ the ECO stage. Record run 1 of the final revision was killed by the out-of-memor
 record run 2 failed only the power goal (84.119 mW against 83.9), and the base's record
 run only the fault ``utilization_under_band``, since mended. The base's release run ended
 SIGNOFF PASS, and the final revision's full run, with the power goal listed in
-``signoff/pending``, SIGNOFF OPEN.
+``signoff/pending``, SIGNOFF OPEN. In the bench rows WNS holds the run's verdict: the
+``core_reset`` run with release 1.5's bench patch on release 1.4's RTL and on the mended RTL.
+The first CI attempt stopped at the model's CRC check, which needed release 1.1's copy
+target; the second passed in 10 min 43 s.
